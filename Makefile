@@ -1,0 +1,38 @@
+# MEMC block: model, bench, flow and sign-off
+
+PYTHON ?= /usr/bin/python3
+SIGNOFF ?= signoff
+NUM_CORES ?= 4
+
+.PHONY: all test ci model-test cases bench lock early signoff clean-build
+
+all: test
+
+include flow/flow.mk
+
+# Reference model and its cases
+model-test:
+	$(PYTHON) -m pytest -q model
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# Testbench on the RTL, outside sign-off
+bench:
+	scripts/sim_bench.sh
+
+lock:
+	$(SIGNOFF) lock
+
+# What CI runs on every landing
+test: model-test
+	$(SIGNOFF) run signoff/memc.toml --only lock,design,bench
+	$(MAKE) place
+	$(SIGNOFF) run signoff/memc.toml --early $(MEMC_RESULTS)/3_place.odb
+
+ci: test
+
+# Full sign-off from a clean build
+signoff:
+	$(MAKE) finish
+	$(SIGNOFF) run signoff/memc.toml

@@ -1,0 +1,50 @@
+{
+  "top": "memc",
+  "files": [
+    "rtl/kit/ihp/kit_sram_256x64.sv",
+    "rtl/kit/ihp/kit_sram_512x64.sv",
+    "rtl/kit/ihp/kit_sram_2p256x32.sv",
+    "rtl/kit/ihp/kit_icg.sv",
+    "rtl/kit/ihp/kit_sync.sv",
+    "rtl/kit/ihp/kit_rst_sync.sv",
+    "rtl/kit/ihp/kit_clkmux.sv",
+    "rtl/kit/ihp/kit_lockup.sv",
+    "rtl/memc_tile_rx.sv",
+    "rtl/memc_unpack.sv",
+    "rtl/memc_cfg.sv",
+    "rtl/memc_seq.sv",
+    "rtl/memc_win_luma.sv",
+    "rtl/memc_win_422.sv",
+    "rtl/memc_curblk.sv",
+    "rtl/memc_cand.sv",
+    "rtl/memc_sad.sv",
+    "rtl/memc_best.sv",
+    "rtl/memc_est.sv",
+    "rtl/memc_vstore.sv",
+    "rtl/memc_class.sv",
+    "rtl/memc_interp.sv",
+    "rtl/memc_pfifo.sv",
+    "rtl/memc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
+    {"port": "pclk", "period_ns": 13.468, "target_ns": 13.468}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "memc_tb",
+    "files": ["tb/memc_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+case=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/memc_model.py",
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/ihp/config.mk", "sdc": ["constraints/memc_func.sdc"]},
+  "goal": {"figure": "bench_block_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

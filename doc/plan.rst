@@ -1,0 +1,140 @@
+MEMC block plan
+===============
+
+The block is the three-frame motion estimator and interpolator of a 720p frame-rate converter, on IHP SG13G2 at
+120 MHz, with a sky130 build at 85 MHz as the reference. Its function and ports are specified in
+``doc/interface.rst``; this page describes how the RTL is built, how its memories are scheduled, and the floorplan
+and clocking.
+
+Units
+-----
+
+=================  ==========================================================================================
+unit               function
+=================  ==========================================================================================
+``memc_tile_rx``   tile port: input flops under the pins, two-entry skid buffer, ``s_tile_tready`` from a flop
+``memc_unpack``    reads each packet header, steers payload beats to the window write buffers and the current-block
+                   buffer, passes configuration headers to ``memc_cfg``
+``memc_cfg``       pending configuration set and one active copy for each side
+``memc_seq``       estimator-side sequencer: block position, row and frame starts, the 80-cycle block schedule of
+                   both estimators in lockstep, write grants of both luma windows
+``memc_win_luma``  previous- or next-luma window: column ring, two-beat write buffer, two banks, byte aligner
+``memc_win_422``   current or next 4:2:2 window for the interpolator
+``memc_curblk``    current 8x8 luma block, double buffered, one row a cycle to both estimators
+``memc_est``       one estimator: ``memc_cand`` candidates, ``memc_sad`` SAD lanes and accumulator,
+                   ``memc_best`` compare and select
+``memc_vstore``    vector store: three block rows in the 512x64 memory, ``vin_`` and ``vout_``, and the vector queue
+                   to the interpolator side
+``memc_class``     classifier: normal, covering or uncovering
+``memc_interp``    half-pel bilinear interpolator, one output pair a cycle; also the interpolator side's block counter
+``memc_pfifo``     panel FIFO: two-port memory, Gray pointers across the clocks, ``pix_`` output buffer
+=================  ==========================================================================================
+
+Memories
+--------
+
+All ten memories are instantiated in the top module, each behind a wrapper of the kit layer, so that the floorplan
+finds them by one name: ``b0`` to ``b7`` (``kit_sram_256x64``), ``vs`` (``kit_sram_512x64``) and ``pf``
+(``kit_sram_2p256x32``). A wrapper holds the read-data flops, which load in exactly the cycle after a read and
+hold their value otherwise. A read requested in cycle ``t`` therefore gives data at the wrapper output from cycle
+``t + 2`` on, until the next read.
+
+======  ===================  ===============================  ==============================================
+name    wrapper              content                          address
+======  ===================  ===============================  ==============================================
+b0, b1  kit_sram_256x64      previous luma window             ``{slot[3:0], row[4:1]}``, bank ``(slot + row) mod 2``
+b2, b3  kit_sram_256x64      next luma window                 same
+b4, b5  kit_sram_256x64      current 4:2:2 window             ``12 row + (wcol div 2)``, bank ``(wcol + row) mod 2``
+b6, b7  kit_sram_256x64      next 4:2:2 window                same
+vs      kit_sram_512x64      vector store, three block rows   ``160 (R mod 3) + e``
+pf      kit_sram_2p256x32    panel FIFO, 256 pairs            write pointer on ``clk``, read pointer on ``pclk``
+======  ===================  ===============================  ==============================================
+
+Luma windows
+  Column ``g`` (the global column index of the stream) lives in ring slot ``g mod 16``. A column has 32 rows;
+  ``row`` is the row within the column. Words of neighbouring columns and rows lie in opposite banks, so one
+  cycle reads one unaligned 8-pixel row (columns ``c`` and ``c + 1`` from both banks) or writes two rows of a
+  column. The estimators read column ``c = min(x div 8, W - 2)`` and ``c + 1`` for a candidate row starting at
+  pixel ``x``, so no column outside the frame is ever read; the aligner then takes 8 bytes at offset
+  ``x - 8c`` (0 to 8). A block needs columns ``e - 4`` to ``e + 5`` of its row.
+
+4:2:2 windows
+  A column is 8 pixels wide, two words a row (word columns ``wcol = 2 (g mod 12)`` and ``+1``), 21 rows. One cycle
+  writes one row of a column (two words in opposite banks). A block of the interpolator needs columns ``e - 2`` to
+  ``e + 3`` of its row, clamped to the frame.
+
+Vector store
+  Slot ``R mod 3``, where ``R`` counts the estimators' block rows since reset across frames, holds the previous
+  field's row ``r + 1`` when the estimators start row ``r`` of a frame. At block ``e`` they read its words ``e``
+  and ``e + 1`` (temporal candidates), and word ``e`` of slot ``(R - 1) mod 3`` (upper candidate), then
+  overwrite word ``e`` of slot ``R mod 3`` with the new word. ``vin_`` writes the previous field's row ``r + 2``
+  into slot ``(R + 1) mod 3`` during row ``r``. Each new word also goes to ``vout_`` and into a four-entry queue
+  towards the classifier.
+
+Estimator pipeline and block schedule
+-------------------------------------
+
+Both estimators run in lockstep on the same current block. A block reads 8 candidates x 8 rows; one window read
+returns one candidate row, so with 8 SAD lanes a candidate takes 8 cycles. The candidate loop, issued at cycle E0:
+E1 memory access, data into the wrapper's read flops; E2 alignment; E3 absolute differences against the current
+row; E4 adder tree; E5 accumulate and add the penalty; E6 compare and select; E7 the next block's first read
+address from the new best vector. The next block reads its left candidate first, so the gap between a block's last
+window read and the next block's first read is 7 cycles against the 10 allowed. ``memc_est`` carries an assertion
+of that bound.
+
+A block takes 80 cycles when nothing stalls: candidates 0 to 3 read in cycles 0 to 31, cycles 32 to 41 are a write
+slot of both luma windows, candidates 4 to 7 read in cycles 42 to 73, and cycles 74 to 79 are the second write slot
+while the pipeline drains. The 16 write cycles that a luma column needs per block fall in these two slots. Between
+blocks, when the next block cannot start, every cycle is a write cycle. A block never stalls once started, so the
+SAD pipeline has no stall logic.
+
+Unit interfaces
+---------------
+
+Valid/ready pairs inside the block follow the same rule as the ports. ``rst_n`` inside is the synchronized reset of
+the unit's domain.
+
+``memc_unpack`` to the windows and buffers (one 256-bit payload beat each):
+
+=====================================================  =========================================================
+signals                                                to
+=====================================================  =========================================================
+``prev_luma_valid``, ``prev_luma_data``, ``prev_luma_ready``    ``u_win_prev`` (8 beats a column)
+``next_luma_valid``, ``next_luma_data``, ``next_luma_ready``    ``u_win_next``
+``block_valid``, ``block_data``, ``block_ready``                ``u_curblk`` (2 beats a block)
+``cur422_valid``, ``cur422_data``, ``cur422_ready``              ``u_win_cur422`` (12 beats a column)
+``nxt422_valid``, ``nxt422_data``, ``nxt422_ready``              ``u_win_nxt422``
+``config_valid``, ``config_data``, ``config_ready``              ``u_cfg`` (the header beat)
+=====================================================  =========================================================
+
+``memc_cfg`` outputs the estimator side's active set (``est_width``, ``est_height``, ``est_first``,
+``est_penalty_temporal``, ``est_penalty_update``), the interpolator side's (``int_width``, ``int_height``,
+``int_class_sad``, ``int_class_vector``), ``est_pending`` and ``int_pending`` (a set is there that this side has
+not taken), the pending set's ``pending_width``, ``pending_height`` and ``pending_first``, and takes the pulses
+``est_take`` and ``int_take``.
+
+``memc_vstore`` to the interpolator side: ``vq_valid``, ``vq_data[63:0]``, ``vq_ready``, one word a block in
+block order.
+
+``memc_interp`` to ``memc_pfifo``: ``pair_valid``, ``pair_data[31:0]``, and ``fifo_free[8:0]`` back (free entries
+as seen on the ``clk`` side), which the interpolator checks for 32 before starting a block.
+
+Memory wrappers:
+
+=====================  ===================================================================================
+wrapper                ports
+=====================  ===================================================================================
+``kit_sram_256x64``    ``clk, ce, we, addr[7:0], wdata[63:0], rdata[63:0]``
+``kit_sram_512x64``    ``clk, ce, we, addr[8:0], wdata[63:0], rdata[63:0]``
+``kit_sram_2p256x32``  ``wclk, wce, waddr[7:0], wdata[31:0], rclk, rce, raddr[7:0], rdata[31:0]``
+=====================  ===================================================================================
+
+Clocking, reset and test
+------------------------
+
+``clk`` clocks everything except the panel FIFO's read side and the ``pix_`` flops. These run on ``pix_clk``, the
+output of ``kit_clkmux``, which is ``pclk`` in functional operation and ``clk`` with ``scan_mode`` high, so that
+shift has one clock. ``kit_rst_sync`` releases ``rst_n`` in each domain; with ``scan_mode`` high its output
+follows ``rst_n``. Clock gates (``kit_icg``, test enable from ``scan_en``) are instantiated for each unit enable:
+each estimator's pipeline, the interpolator, each window's write buffer, the current-block buffer and the
+configuration registers. The memory read flops are never gated.

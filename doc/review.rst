@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before any RTL was written. Each finding below gives the case
+that failed, its severity, the fix now in the plan and the test or run that shows it handled. A row stays open
+until that test has passed on the current design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 18 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - R1
+     - Luma windows filled one after the other: the estimators stall together, so the two windows wrote together
+       for only about 2 beats, giving 28 to 30 write cycles and 92 to 94 cycles a block against 88.
+     - serious
+     - One luma packet with previous and next beats alternating; ``memc_seq`` grants both luma windows the same
+       write cycles: 16 write cycles, 80 a block.
+     - bench run ``workload``: ``FIGURE block_cycles`` at most 88 (locked goal)
+     - open
+   * - R2
+     - Window writes in the block gap: with all 16 write cycles after a block's last read, the next block's
+       left-candidate read came 17 cycles later, against the 10 allowed.
+     - serious
+     - The left-candidate read has priority over writes; 6 write cycles in the gap, 10 in a slot between
+       candidates 3 and 4.
+     - RTL assertion of the 10-cycle bound in every run; run ``tilehold`` with full write buffers at block
+       boundaries
+     - open
+   * - R3
+     - Vector-store slot schedule one row out, and broken for row counts that are not a multiple of 3.
+     - serious
+     - A block-row counter that runs across frames; previous row ``r + 2`` into slot ``(R + 1) mod 3``.
+     - bench run ``sizes`` (4, 5 and 7 block rows, three frames each), compared with the model
+     - open
+   * - R4
+     - The sky130 memory models drive X after each rising edge, the IHP models hold the last read; a read flop that
+       loads late gets X on sky130 only.
+     - serious
+     - Read flops inside each ``kit_sram_*`` load exactly in the cycle after a read, outside gates and stalls,
+       with an assertion; both netlists simulated with delays kept.
+     - cross-kit comparison with random stalls on every port
+     - open
+   * - R5
+     - One configuration set for units a block row apart: a size change at one frame start cut the interpolator's
+       last blocks of the frame before.
+     - serious
+     - A pending set and an active copy for each side, each taken at that side's frame start; a further
+       configuration packet waits until both sides have taken the pending one.
+     - bench run ``sizes`` (width and height change between frames), compared beat for beat
+     - open
+   * - R6
+     - A long ``pix_`` stall, and a panel rate the estimation cannot follow.
+     - serious
+     - ``pix_`` delivers one midway frame per input frame to a panel path that holds it; a long stall stops the
+       block without loss, stated in the integration notes.
+     - bench run ``pixhold`` (stalls far longer than the 256-beat FIFO, every beat compared)
+     - open
+   * - R7
+     - Scan-shift hold across the test clock multiplexer between the ``clk`` and ``pclk`` trees.
+     - serious
+     - The ``pclk``-domain flops form one segment at the end of one chain, behind a lockup latch; hold repaired in
+       shift too.
+     - sign-off timing in mode ``shift`` at every corner; chain flush on the final netlist
+     - open
+   * - R8
+     - The vector store reads in 6.48 ns at the slow corner, and ``vs`` and ``pf`` had no pin channel.
+     - serious
+     - Both placed with their pins facing channels of about 90 um that hold their read flops; ``pix_`` pins at the
+       east end of the ``pf`` channel.
+     - placed and signed-off setup on the ``vs`` read paths at the slow corner, by path group
+     - open
+   * - R9
+     - A registered ready moved a beat twice or lost one.
+     - serious
+     - ``vout_ready`` and ``pix_ready`` drive only the load enables of their output registers, behind two-entry
+       buffers with registered fullness.
+     - bench runs with random stalls compare every beat; port timing against the 3.75 ns and 5.4 ns budgets
+     - open
+   * - R10
+     - Macro input hold of 1.05 ns (data) and 0.85 ns (address) at the slow corner on about 730 inputs would crowd
+       the channels with delay cells.
+     - serious
+     - Macro clock pins taken from an earlier point of the tree by the clock hook; delay cells for the rest; window
+       channels of about 120 um.
+     - sign-off hold at every corner; hold-cell count per channel
+     - open
+   * - R11
+     - The interpolator read outside the frame: ``p - v/2`` and its half-pel neighbours leave the frame at its edges
+       and read never-written words whose contents differ between kits.
+     - serious
+     - Every sample index clamped to the frame in ``memc_interp``; window reads limited to columns of the frame.
+     - bench run ``edges`` on the RTL and both netlists, compared with the model
+     - open
+   * - L1
+     - First frame of a sequence: no previous frame or field.
+     - lesser
+     - The ``first`` bit gives zero temporal candidates and no ``vin_`` traffic.
+     - every case begins with a first frame; run ``sizes`` starts three sequences
+     - open
+   * - L2
+     - A reset after scan is needed; the unpacker must find its framing again.
+     - lesser
+     - The stream restarts with a configuration packet after reset; framing on ``s_tile_tlast``.
+     - bench run ``reset`` (reset in mid-traffic, stream restarted in the first cycle after it)
+     - open
+   * - L3
+     - ``clk`` (8,333 ps) and ``pclk`` (13,468 ps) edges coincide every 8.63 us in simulation.
+     - lesser
+     - The ``pclk`` start is offset by a time that is not a multiple of 13 ps.
+     - every bench run; run with another ``pclk`` period
+     - open
+   * - L4
+     - The sky130 memory models print every access.
+     - lesser
+     - The cross-kit run turns the printing off.
+     - cross-kit comparison log
+     - open
+   * - L5
+     - Metal5 straps in the window channels would take the tracks that the read buses need.
+     - lesser
+     - Metal5 straps only over the macros; nets at each channel mouth counted against its tracks.
+     - global route without overflow; floorplan check script
+     - open
