@@ -28,23 +28,65 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "pclk", "period_ns": 13.468, "target_ns": 13.468}
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "pclk",
+      "period_ns": 13.468,
+      "target_ns": 13.468
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "memc_tb",
-    "files": ["tb/memc_tb.sv"],
+    "files": [
+      "tb/memc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+case=workload"]
+    "plusargs": [
+      "+case=workload",
+      "+case=workload +stall=1 +seed=1",
+      "+case=edges +stall=1 +seed=2",
+      "+case=sizes",
+      "+case=sizes +stall=1 +seed=3",
+      "+case=noise +stall=1 +seed=4",
+      "+case=edges +pixhold=1",
+      "+case=workload +tilehold=1",
+      "+case=noise +reset=1 +seed=5",
+      "+case=edges +pclk_ps=11017"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/memc_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/ihp/config.mk", "sdc": ["constraints/memc_func.sdc"]},
-  "goal": {"figure": "bench_block_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ihp/config.mk",
+    "sdc": [
+      "constraints/memc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_block_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -117,11 +117,13 @@ source sends, for each block ``n`` in turn:
 
 1. the configuration packet of the frame, if ``n`` is the frame's first block;
 2. every luma column up to ``n + 5`` that has not been sent and exists;
-3. the current block ``n``;
-4. every 4:2:2 column up to ``n + 3`` that has not been sent and exists.
+3. every 4:2:2 column up to ``n + 2`` that has not been sent and exists;
+4. the current block ``n``;
+5. every 4:2:2 column up to ``n + 3`` that has not been sent and exists.
 
-After reset this sends luma columns 0 to 5 and 4:2:2 columns 0 to 3 with block 0, and one of each with every later
-block. Columns of the next frame follow the blocks of the current frame's last row. When the last frame of the
+After reset this sends luma columns 0 to 5 and 4:2:2 columns 0 to 2 ahead of block 0 and 4:2:2 column 3 after
+it, and from then on one luma column, the current block and one 4:2:2 column for every block. The start-up columns
+come ahead of block 0, so that the first blocks of a stream follow each other as closely as all later ones. Columns of the next frame follow the blocks of the current frame's last row. When the last frame of the
 stream ends, no further column is sent. The block never makes a source that keeps this order wait on a later packet
 for want of buffer space, so the source can hold this order without looking at ``s_tile_tready`` beyond the rules
 of the stream.

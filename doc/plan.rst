@@ -12,7 +12,7 @@ Units
 =================  ==========================================================================================
 unit               function
 =================  ==========================================================================================
-``memc_tile_rx``   tile port: input flops under the pins, two-entry skid buffer, ``s_tile_tready`` from a flop
+``memc_tile_rx``   tile port: input flops under the pins, three-entry buffer, ``s_tile_tready`` from a flop
 ``memc_unpack``    reads each packet header, steers payload beats to the window write buffers and the current-block
                    buffer, passes configuration headers to ``memc_cfg``
 ``memc_cfg``       pending configuration set and one active copy for each side
@@ -82,11 +82,17 @@ address from the new best vector. The next block reads its left candidate first,
 window read and the next block's first read is 7 cycles against the 10 allowed. ``memc_est`` carries an assertion
 of that bound.
 
-A block takes 80 cycles when nothing stalls: candidates 0 to 3 read in cycles 0 to 31, cycles 32 to 41 are a write
-slot of both luma windows, candidates 4 to 7 read in cycles 42 to 73, and cycles 74 to 79 are the second write slot
-while the pipeline drains. The 16 write cycles that a luma column needs per block fall in these two slots. Between
-blocks, when the next block cannot start, every cycle is a write cycle. A block never stalls once started, so the
-SAD pipeline has no stall logic.
+A block takes 82 cycles when nothing stalls: candidates 0 to 3 read in cycles 0 to 31, cycles 32 to 43 are a write
+slot of both luma windows, candidates 4 to 7 read in cycles 44 to 75, and cycles 76 to 81 are the second write slot
+while the pipeline drains. A luma column needs 16 write cycles a block (two rows a cycle), which these 18 cycles
+hold. The first slot is 12 cycles long because of the stream order: with two-beat write buffers, the 12 cycles take
+the rest of the luma packet, so the current block that follows it in the stream arrives before the running block
+ends. With a first slot of 10 cycles the packet's last beats waited for the second slot, and a block took 91
+cycles. Between blocks, when the next block cannot start, every cycle is a write cycle. A block never stalls once
+started, so the SAD pipeline has no stall logic.
+
+The tile port holds three entries behind its input flops. Its ready is a flop and the pins are registered, so two
+beats can still arrive after ready falls; with two entries the port passed only two beats in three cycles.
 
 Unit interfaces
 ---------------

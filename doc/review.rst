@@ -20,14 +20,14 @@ until that test has passed on the current design.
        for only about 2 beats, giving 28 to 30 write cycles and 92 to 94 cycles a block against 88.
      - serious
      - One luma packet with previous and next beats alternating; ``memc_seq`` grants both luma windows the same
-       write cycles: 16 write cycles, 80 a block.
+       write cycles: 16 write cycles, 82 a block.
      - bench run ``workload``: ``FIGURE block_cycles`` at most 88 (locked goal)
      - open
    * - R2
      - Window writes in the block gap: with all 16 write cycles after a block's last read, the next block's
        left-candidate read came 17 cycles later, against the 10 allowed.
      - serious
-     - The left-candidate read has priority over writes; 6 write cycles in the gap, 10 in a slot between
+     - The left-candidate read has priority over writes; 6 write cycles in the gap, 12 in a slot between
        candidates 3 and 4.
      - RTL assertion of the 10-cycle bound in every run; run ``tilehold`` with full write buffers at block
        boundaries

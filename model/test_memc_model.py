@@ -1,0 +1,274 @@
+# Unit tests of the reference model against values worked out by hand from the specification.
+import numpy as np
+import pytest
+
+import memc_model as model
+
+
+def picture(luma, cb, cr):
+    return model.Picture(np.array(luma, dtype=np.uint8), np.array(cb, dtype=np.uint8), np.array(cr, dtype=np.uint8))
+
+
+def ramp_picture(width, height):
+    """Luma 16 y + x, Cb 0x80 + m, Cr 0xC0 + m (frames up to 16 pixels high)."""
+    y = np.arange(8 * height)[:, None]
+    x = np.arange(8 * width)[None, :]
+    m = np.arange(4 * width)[None, :]
+    return picture((16 * y + x) % 256, np.broadcast_to(0x80 + m, (8 * height, 4 * width)),
+                   np.broadcast_to(0xC0 + m, (8 * height, 4 * width)))
+
+
+# Update register
+
+def test_update_register_steps_from_reset():
+    assert model.update_step(0xACE1) == 0x59C3
+    assert model.update_step(0x59C3) == 0xB387
+    assert model.update_step(0xB387) == 0x670F
+    assert model.update_step(0x670F) == 0xCE1E
+
+
+def test_update_vectors_of_first_two_blocks():
+    vectors, state = model.block_updates(0xACE1)
+    assert vectors == [(0, -1), (0, -2), (-4, 0)]
+    assert state == 0x670F
+    vectors, state = model.block_updates(state)
+    assert vectors[0] == (4, 0)
+    assert state == model.update_step(model.update_step(0xCE1E))
+
+
+# Candidates and clamping
+
+def test_clamp_at_corner_blocks():
+    assert model.clamp_vector((5, -20), 5, 3, 6, 4) == (0, -12)
+    assert model.clamp_vector((-40, 3), 5, 3, 6, 4) == (-32, 0)
+    assert model.clamp_vector((-3, 7), 0, 0, 6, 4) == (0, 7)
+    assert model.clamp_vector((40, 15), 0, 0, 6, 4) == (32, 12)
+    assert model.clamp_vector((-9, 9), 1, 1, 3, 3) == (-8, 8)
+
+
+def test_update_candidate_adds_before_clamping():
+    candidates = model.candidate_vectors((32, 0), (0, 0), (0, 0), (0, 0), [(-4, 0), (0, 2), (1, 1)], 4, 0, 6, 4)
+    assert candidates == [(8, 0), (0, 0), (0, 0), (0, 0), (8, 0), (0, 2), (8, 1), (0, 0)]
+
+
+def test_missing_neighbours_give_zero():
+    vectors = [[(1, 1), (2, 2), (3, 3)], [(4, 4), (5, 5), (6, 6)]]
+    previous = [[(7, 0), (8, 0), (9, 0)], [(10, 0), (11, 0), (12, 0)]]
+    assert model.neighbour_vectors(vectors, previous, 0, 0, 3, 2) == ((0, 0), (0, 0), (10, 0), (11, 0))
+    assert model.neighbour_vectors(vectors, previous, 2, 0, 3, 2) == ((2, 2), (0, 0), (12, 0), (0, 0))
+    assert model.neighbour_vectors(vectors, previous, 1, 1, 3, 2) == ((4, 4), (2, 2), (0, 0), (0, 0))
+    assert model.neighbour_vectors(vectors, None, 1, 0, 3, 2) == ((1, 1), (0, 0), (0, 0), (0, 0))
+
+
+def test_penalties_by_candidate():
+    config = model.Config(4, 3, False, penalty_temporal=9, penalty_update=5)
+    assert model.candidate_penalties(config) == [0, 0, 9, 9, 5, 5, 5, 0]
+
+
+# Cost and selection
+
+def test_sad_of_shifted_ramp():
+    reference = np.broadcast_to(np.arange(16, dtype=np.uint8)[None, :], (16, 16))
+    current = np.broadcast_to(np.arange(1, 17, dtype=np.uint8)[None, :], (16, 16))
+    assert model.candidate_sads(current, reference, 0, 0, [(1, 0), (0, 0), (2, 0), (3, 5)]) == [0, 64, 64, 128]
+
+
+def test_tie_resolved_by_order():
+    sads = [9, 7, 3, 3, 5, 6, 6, 7]
+    penalties = [0, 0, 4, 4, 2, 2, 2, 0]
+    assert model.select_best(sads, penalties) == 1
+    assert model.select_best([9, 8, 3, 3, 5, 6, 6, 7], penalties) == 2
+
+
+def test_first_block_after_reset_takes_left():
+    frame = model.FrameInput(model.Config(2, 2, True), ramp_picture(2, 2), ramp_picture(2, 2), ramp_picture(2, 2))
+    words, winners, _ = model.estimate_frame(frame, None, model.UPDATE_RESET)
+    assert winners[0] == {"backward": 0, "forward": 0}
+    assert words[0] == 0
+
+
+def test_temporal_candidate_from_previous_field():
+    rng = np.random.default_rng(7)
+    current = picture(rng.integers(0, 256, (16, 16)), np.zeros((16, 8)), np.zeros((16, 8)))
+    following = picture(np.roll(current.luma, (2, 3), axis=(0, 1)), np.zeros((16, 8)), np.zeros((16, 8)))
+    config = model.Config(2, 2, False, penalty_temporal=5, penalty_update=5)
+    previous_words = [0, 0, model.pack_vector_word((0, 0), 0, (3, 2), 0), 0]
+    frame = model.FrameInput(config, current, current, following)
+    words, winners, _ = model.estimate_frame(frame, previous_words, model.UPDATE_RESET)
+    assert winners[0] == {"backward": 0, "forward": 2}
+    assert words[0] == 0x40C000000
+
+
+# Word packing
+
+def test_vector_word_fields():
+    word = model.pack_vector_word((-1, -12), 5, (32, 3), 16383)
+    assert word == 0x000FFFC680005A7F
+    assert model.unpack_vector_word(word) == ((-1, -12), 5, (32, 3), 16383)
+
+
+def test_pixel_pair_and_422_word():
+    assert model.pack_pixel_pair(0x11, 0x22, 0x33, 0x44) == 0x44332211
+    pixels = picture([[1, 2, 3, 4]], [[5, 6]], [[7, 8]])
+    assert model.word_422(pixels, 0, 0) == 0x0804060307020501
+
+
+# Configuration header
+
+def test_configuration_header_fields():
+    config = model.Config(16, 6, True, penalty_temporal=3, penalty_update=5, class_sad=0x1234, class_vector=0x56)
+    assert model.encode_config(config) == 0x561234050301061001
+
+
+def test_configuration_reserved_bits_and_size_limits():
+    config = model.Config(1, 200, False, reserved=(1 << 256) - 1)
+    header = model.encode_config(config)
+    assert header & ((1 << 72) - 1) == 0xFEC801F1
+    assert header >> 72 == (1 << 184) - 1
+    assert model.frame_size(config) == (2, 90)
+
+
+# Packets and stream order
+
+def test_stream_order_after_reset():
+    order = model.packet_order([4, 4])
+    expected = (
+        [("config", 0)] + [("luma", g) for g in range(6)] + [("422", g) for g in range(3)] + [("block", 0)]
+        + [("422", 3)]
+        + [("luma", 6), ("block", 1), ("422", 4)]
+        + [("luma", 7), ("block", 2), ("422", 5)]
+        + [("block", 3), ("422", 6)]
+        + [("config", 1), ("block", 4), ("422", 7)]
+        + [("block", 5), ("block", 6), ("block", 7)]
+    )
+    assert order == expected
+
+
+def test_stream_packet_lengths_and_last():
+    frames = model.sequence_frames([ramp_picture(2, 2)] * 3, [model.Config(2, 2, True), model.Config(2, 2, False)])
+    stream = model.build_stream(frames)
+    assert len(stream) == 2 * 1 + 8 * 17 + 8 * 3 + 8 * 25
+    assert [last for last, _ in stream[:19]] == [1] + [0] * 16 + [1] + [0]
+    assert stream[0][1] == 0x01020201
+
+
+def test_luma_column_rows():
+    previous = ramp_picture(2, 2).luma
+    following = previous + 100
+    packet = model.luma_column_packet(previous, following, 1, 0)
+    assert packet[0] == model.PACKET_LUMA_COLUMN
+    assert len(packet) == 17
+    assert packet[1] == 0
+    assert (packet[7] >> 64) & (2**64 - 1) == 0x1F1E1D1C1B1A1918
+    assert packet[8] & (2**64 - 1) == 0x737271706F6E6D6C
+    assert packet[15] == 0 and packet[16] == 0
+
+
+def test_current_block_rows():
+    packet = model.current_block_packet(ramp_picture(2, 2).luma, 0, 1)
+    assert packet[0] == model.PACKET_CURRENT_BLOCK
+    assert packet[2] >> 192 == 0xF7F6F5F4F3F2F1F0
+    assert packet[1] & (2**64 - 1) == 0x8786858483828180
+
+
+def test_422_column_rows_and_padding():
+    current = ramp_picture(2, 2)
+    packet = model.column_422_packet(current, current, 1, 1)
+    assert packet[0] == model.PACKET_422_COLUMN
+    assert len(packet) == 25
+    assert packet[1] & (2**64 - 1) == 0xC52B852AC4298428
+    assert (packet[1] >> 128) & (2**64 - 1) == 0xC53B853AC4398438
+    assert packet[15] == 0
+
+
+def test_422_column_padding_rows():
+    current = ramp_picture(2, 2)
+    packet = model.column_422_packet(current, current, 1, 0)
+    assert packet[21] & (2**64 - 1) == 0xC5EB85EAC4E984E8
+    assert packet[21] >> 128 == 0
+    assert packet[23] == 0 and packet[24] == 0
+
+
+# Classification
+
+def classification_row():
+    return [
+        model.pack_vector_word((0, 0), 10, (0, 0), 10),
+        model.pack_vector_word((0, 0), 100, (5, 0), 300),
+        model.pack_vector_word((0, 0), 10, (3, 2), 10),
+    ]
+
+
+def test_classifier_thresholds():
+    words = classification_row()
+    assert model.classify(words, 1, 0, 3, 199, 4) == model.COVERING
+    assert model.classify(words, 1, 0, 3, 200, 4) == model.NORMAL
+    assert model.classify(words, 1, 0, 3, 199, 5) == model.NORMAL
+    swapped = [model.pack_vector_word((0, 0), 300, (5, 0), 100) if index == 1 else word
+               for index, word in enumerate(words)]
+    assert model.classify(swapped, 1, 0, 3, 199, 4) == model.UNCOVERING
+
+
+def test_classifier_at_row_ends():
+    words = classification_row()
+    assert model.classify(words, 0, 0, 3, 0, 4) == model.NORMAL
+    left_end = [model.pack_vector_word((0, 0), 0, (0, 0), 50)] + words[1:]
+    assert model.classify(left_end, 0, 0, 3, 0, 4) == model.COVERING
+    right_end = words[:2] + [model.pack_vector_word((0, 0), 40, (3, 2), 10)]
+    assert model.classify(right_end, 2, 0, 3, 0, 3) == model.UNCOVERING
+    assert model.classify(right_end, 2, 0, 3, 0, 4) == model.NORMAL
+
+
+# Interpolation
+
+def test_half_sample_rounding():
+    plane = np.array([[10, 13], [21, 22]], dtype=np.uint8)
+    positions = [(0, 0), (1, 0), (0, 1), (1, 1), (2, 2), (3, 3)]
+    x = np.array([p[0] for p in positions])
+    y = np.array([p[1] for p in positions])
+    assert model.half_sample(plane, x, y).tolist() == [10, 12, 16, 17, 22, 22]
+
+
+def test_half_sample_clamps_each_index():
+    plane = np.array([[10, 13], [20, 22]], dtype=np.uint8)
+    assert model.half_sample(plane, np.array([-1, -1, 3]), np.array([0, -1, 1])).tolist() == [10, 10, 18]
+
+
+def test_chroma_sample_for_negative_odd_dx():
+    x = np.arange(16)[None, :]
+    m = np.arange(8)[None, :]
+    pixels = picture(np.broadcast_to(3 * x, (16, 16)), np.broadcast_to(10 * m + 1, (16, 8)),
+                     np.broadcast_to(200 - 10 * m, (16, 8)))
+    normal = model.interpolate_block(pixels, pixels, 1, 0, (-3, 0), model.NORMAL)
+    covering = model.interpolate_block(pixels, pixels, 1, 0, (-3, 0), model.COVERING)
+    uncovering = model.interpolate_block(pixels, pixels, 1, 0, (-3, 0), model.UNCOVERING)
+    assert normal[0] == 0xA01C2919
+    assert (covering[0] >> 8) & 0xFF == 51
+    assert (uncovering[0] >> 8) & 0xFF == 31
+    assert len(normal) == 32
+
+
+# Top level
+
+def test_run_feeds_each_field_back():
+    rng = np.random.default_rng(5)
+    video = [picture(rng.integers(0, 256, (16, 24)), rng.integers(0, 256, (16, 12)), rng.integers(0, 256, (16, 12)))
+             for _ in range(3)]
+    configs = [model.Config(3, 2, True, 1, 2, 3, 4), model.Config(3, 2, False, 1, 2, 3, 4)]
+    result = model.run(model.sequence_frames(video, configs))
+    assert result.block_counts == [6, 6]
+    assert result.vin == result.vout[:6]
+    assert len(result.vout) == 12
+    assert len(result.pix) == 12 * 32
+    for word in result.vout[:6]:
+        backward, backward_sad, _, _ = model.unpack_vector_word(word)
+        assert backward == (0, 0) and backward_sad == 0
+
+
+def test_run_rejects_size_change_without_first():
+    video = [ramp_picture(2, 2)] * 2 + [ramp_picture(3, 2)] * 2
+    configs = [model.Config(2, 2, True), model.Config(3, 2, False)]
+    frames = [model.FrameInput(configs[0], video[0], video[0], video[1]),
+              model.FrameInput(configs[1], video[2], video[2], video[3])]
+    with pytest.raises(ValueError):
+        model.run(frames)

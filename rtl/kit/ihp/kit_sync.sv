@@ -1,0 +1,26 @@
+module kit_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+
+  logic stage1_q;
+
+  sg13g2_dfrbp_1 u_stage1 (
+    .CLK     (clk),
+    .RESET_B (rst_n),
+    .D       (d),
+    .Q       (stage1_q),
+    .Q_N     ()
+  );
+
+  sg13g2_dfrbp_1 u_stage2 (
+    .CLK     (clk),
+    .RESET_B (rst_n),
+    .D       (stage1_q),
+    .Q       (q),
+    .Q_N     ()
+  );
+
+endmodule

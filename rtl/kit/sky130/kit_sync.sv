@@ -1,0 +1,24 @@
+module kit_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+
+  logic stage1_q;
+
+  sky130_fd_sc_hd__dfrtp_1 u_stage1 (
+    .CLK     (clk),
+    .RESET_B (rst_n),
+    .D       (d),
+    .Q       (stage1_q)
+  );
+
+  sky130_fd_sc_hd__dfrtp_1 u_stage2 (
+    .CLK     (clk),
+    .RESET_B (rst_n),
+    .D       (stage1_q),
+    .Q       (q)
+  );
+
+endmodule

@@ -1,0 +1,823 @@
+`timescale 1ns / 1fs
+
+// Self-checking bench of memc: it sends a case's tile and vin_ streams and compares every vout_ word and pix_ beat,
+// in order, with the case's expected streams. Plusargs choose the case (+case=NAME) and the traffic (+stall=1,
+// +pixhold=1, +tilehold=1, +reset=1, +seed=N, +pclk_ps=N); +period_ns=X sets the clk period.
+module memc_tb;
+
+  // case file capacities
+  localparam int TILE_DEPTH = 1 << 17;
+  localparam int VECTOR_DEPTH = 1 << 13;
+  localparam int PIX_DEPTH = 1 << 18;
+  localparam int META_DEPTH = 1 << 10;
+  localparam logic [63:0] VECTOR_MASK = 64'h0000_003f_fc00_0fff;
+
+  // traffic shapes
+  localparam int RESET_CLK_CYCLES = 16;
+  localparam int RESET_PCLK_CYCLES = 8;
+  localparam int RESET_SETTLE_EDGES = 2;
+  localparam int QUIET_CYCLES = 2000;
+  localparam int IDLE_LIMIT = 20000;
+  localparam int VOUT_HOLD_CYCLES = 300;
+  localparam int VOUT_HOLD_EVERY = 4;
+  localparam int PIX_HOLD_CYCLES = 2500;
+  localparam int PIX_HOLD_COUNT = 3;
+  localparam int TILE_STOP_MIN_CYCLES = 256;
+
+  // random streams
+  localparam int RANDOM_TILE = 0;
+  localparam int RANDOM_VIN = 1;
+  localparam int RANDOM_VOUT = 2;
+  localparam int RANDOM_PIX = 3;
+  localparam int RANDOM_RESET = 4;
+  localparam int RANDOM_IDLE_DATA = 5;
+  localparam int RANDOM_STREAMS = 6;
+
+  // ports
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic [255:0] s_tile_tdata;
+  logic s_tile_tvalid;
+  logic s_tile_tlast;
+  logic s_tile_tready;
+  logic [63:0] vin_data;
+  logic vin_valid;
+  logic vin_ready;
+  logic [63:0] vout_data;
+  logic vout_valid;
+  logic vout_ready;
+  logic [31:0] pix_data;
+  logic pix_valid;
+  logic pix_ready;
+  logic scan_en;
+  logic scan_mode;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  memc dut (
+    .clk(clk),
+    .pclk(pclk),
+    .rst_n(rst_n),
+    .s_tile_tdata(s_tile_tdata),
+    .s_tile_tvalid(s_tile_tvalid),
+    .s_tile_tlast(s_tile_tlast),
+    .s_tile_tready(s_tile_tready),
+    .vin_data(vin_data),
+    .vin_valid(vin_valid),
+    .vin_ready(vin_ready),
+    .vout_data(vout_data),
+    .vout_valid(vout_valid),
+    .vout_ready(vout_ready),
+    .pix_data(pix_data),
+    .pix_valid(pix_valid),
+    .pix_ready(pix_ready),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // case contents; the top bit marks an entry that the file did not fill
+  logic [259:0] tile_memory [TILE_DEPTH];
+  logic [67:0] vin_memory [VECTOR_DEPTH];
+  logic [67:0] vout_memory [VECTOR_DEPTH];
+  logic [35:0] pix_memory [PIX_DEPTH];
+  logic [35:0] meta_memory [META_DEPTH];
+
+  int tile_count;
+  int vin_count;
+  int vout_count;
+  int pix_count;
+  int frame_count;
+  int frame_blocks [META_DEPTH];
+  int frame_first_block [META_DEPTH];
+  int frame_width [META_DEPTH];
+  bit frame_first [META_DEPTH];
+
+  // run options
+  string case_name;
+  int stall_mode;
+  int pixhold_mode;
+  int tilehold_mode;
+  int reset_mode;
+  int seed;
+  real period_ns;
+  int clk_period_ps;
+  int clk_high_ps;
+  int clk_low_ps;
+  int clk_drive_ps;
+  int pclk_period_ps;
+  int pclk_high_ps;
+  int pclk_low_ps;
+  int pclk_drive_ps;
+  real pclk_offset_ns;
+
+  // random state
+  int unsigned random_state [RANDOM_STREAMS];
+  int gap_left [RANDOM_STREAMS];
+
+  // clock edge times
+  realtime clk_edge_time;
+  realtime pclk_edge_time;
+
+  // reset state
+  int reset_number;
+  int clk_reset_edges;
+  int pclk_reset_edges;
+  bit mid_reset_done;
+
+  // clk side state
+  longint clk_cycle;
+  longint release_cycle;
+  longint last_beat_cycle;
+  longint cycle_limit;
+  int tile_index;
+  bit tile_offer;
+  int vin_index;
+  bit vin_offer;
+  int vout_index;
+  bit vout_previous_valid;
+  bit vout_previous_moved;
+  logic [63:0] vout_previous_data;
+  int vout_since_hold;
+  int vout_hold_left;
+  int vout_holds;
+  longint vout_last_cycle;
+  int vout_frame;
+  longint block_cycles_max;
+  longint block_cycles_later;
+  int idle_cycles;
+  int pix_moves_seen;
+  bit quiet;
+  int quiet_left;
+  bit pix_hold_seen;
+  int tile_stop_run;
+  int tile_stop_longest;
+  int pix_holds_judged;
+
+  // pclk side state
+  longint pclk_cycle;
+  int pix_index;
+  int pix_moves;
+  bit pix_previous_valid;
+  bit pix_previous_moved;
+  logic [31:0] pix_previous_data;
+  int pix_hold_left;
+  int pix_holds_started;
+  bit pix_hold_active;
+  bit pix_quiet;
+
+  function automatic real ps_to_ns(int ps);
+    return real'(ps) / 1000.0;
+  endfunction
+
+  task automatic fail(string message);
+    $display("BENCH FAIL: %s (clk cycle %0d, time %0.3f ns)", message, clk_cycle, $realtime);
+    $error("%s", message);
+    $finish;
+  endtask
+
+  // xorshift generator, one state a stream
+  function automatic int unsigned next_random(int stream);
+    int unsigned x;
+    x = random_state[stream];
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    random_state[stream] = x;
+    return x;
+  endfunction
+
+  // one cycle of a random gap pattern: short gaps often, long ones seldom
+  function automatic bit draw_gap(int stream);
+    int unsigned draw;
+    if (gap_left[stream] > 0) begin
+      gap_left[stream] = gap_left[stream] - 1;
+      return 1'b1;
+    end
+    draw = next_random(stream) % 100;
+    if (draw < 2) begin
+      gap_left[stream] = 15 + int'(next_random(stream) % 48);
+      return 1'b1;
+    end
+    if (draw < 22) begin
+      gap_left[stream] = int'(next_random(stream) % 4);
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic [255:0] idle_data();
+    logic [255:0] value;
+    for (int i = 0; i < 8; i++) begin
+      value[32*i +: 32] = next_random(RANDOM_IDLE_DATA);
+    end
+    return value;
+  endfunction
+
+  function automatic logic [63:0] idle_word();
+    return {next_random(RANDOM_IDLE_DATA), next_random(RANDOM_IDLE_DATA)};
+  endfunction
+
+  // position of a block, for messages
+  function automatic string block_place(int block);
+    int frame;
+    int local_block;
+    frame = 0;
+    while (frame + 1 < frame_count && block >= frame_first_block[frame + 1]) begin
+      frame = frame + 1;
+    end
+    local_block = block - frame_first_block[frame];
+    return $sformatf("frame %0d block (%0d, %0d)", frame, local_block % frame_width[frame],
+                     local_block / frame_width[frame]);
+  endfunction
+
+  function automatic string vector_fields(logic [63:0] word);
+    return $sformatf("bwd (%0d, %0d) sad %0d, fwd (%0d, %0d) sad %0d, top %03h",
+                     $signed(word[6:0]), $signed(word[11:7]), word[25:12],
+                     $signed(word[32:26]), $signed(word[37:33]), word[51:38], word[63:52]);
+  endfunction
+
+  // case file reading
+  task automatic read_case();
+    string folder;
+    int block_sum;
+    int configs;
+    bit packet_start;
+    int width;
+    int height;
+    int word;
+    logic [63:0] previous;
+    folder = {"tests/cases/", case_name, "/"};
+    for (int i = 0; i < TILE_DEPTH; i++) tile_memory[i] = {1'b1, 259'd0};
+    for (int i = 0; i < VECTOR_DEPTH; i++) vin_memory[i] = {1'b1, 67'd0};
+    for (int i = 0; i < VECTOR_DEPTH; i++) vout_memory[i] = {1'b1, 67'd0};
+    for (int i = 0; i < PIX_DEPTH; i++) pix_memory[i] = {1'b1, 35'd0};
+    for (int i = 0; i < META_DEPTH; i++) meta_memory[i] = {1'b1, 35'd0};
+    $readmemh({folder, "meta.hex"}, meta_memory);
+    for (int i = 0; i < 5; i++) begin
+      if (meta_memory[i][35]) fail($sformatf("%smeta.hex is missing or has fewer than 5 lines", folder));
+    end
+    tile_count = int'(meta_memory[0][31:0]);
+    vin_count = int'(meta_memory[1][31:0]);
+    vout_count = int'(meta_memory[2][31:0]);
+    pix_count = int'(meta_memory[3][31:0]);
+    frame_count = int'(meta_memory[4][31:0]);
+    if (tile_count < 1 || tile_count >= TILE_DEPTH) fail($sformatf("tile beat count %0d out of range", tile_count));
+    if (vin_count < 0 || vin_count >= VECTOR_DEPTH) fail($sformatf("vin word count %0d out of range", vin_count));
+    if (vout_count < 1 || vout_count >= VECTOR_DEPTH) fail($sformatf("vout word count %0d out of range", vout_count));
+    if (pix_count < 1 || pix_count >= PIX_DEPTH) fail($sformatf("pix beat count %0d out of range", pix_count));
+    if (frame_count < 1 || frame_count + 6 > META_DEPTH) fail($sformatf("frame count %0d out of range", frame_count));
+    if (meta_memory[5 + frame_count][35] == 1'b0) fail("meta.hex has more lines than its frame count");
+    block_sum = 0;
+    for (int f = 0; f < frame_count; f++) begin
+      if (meta_memory[5 + f][35]) fail($sformatf("meta.hex lacks the block count of frame %0d", f));
+      frame_blocks[f] = int'(meta_memory[5 + f][31:0]);
+      frame_first_block[f] = block_sum;
+      block_sum = block_sum + frame_blocks[f];
+    end
+    if (block_sum != vout_count) fail($sformatf("meta.hex: frame blocks add to %0d, vout words %0d", block_sum, vout_count));
+    if (pix_count != 32 * vout_count) fail($sformatf("meta.hex: %0d pix beats for %0d blocks", pix_count, vout_count));
+    $readmemh({folder, "tile.hex"}, tile_memory);
+    $readmemh({folder, "vin.hex"}, vin_memory);
+    $readmemh({folder, "vout.hex"}, vout_memory);
+    $readmemh({folder, "pix.hex"}, pix_memory);
+    for (int i = 0; i <= tile_count; i++) begin
+      if (tile_memory[i][259] != (i == tile_count)) fail($sformatf("tile.hex does not hold exactly %0d beats", tile_count));
+      if (i < tile_count && tile_memory[i][258:257] != 2'd0) fail($sformatf("tile.hex line %0d: tlast digit above 1", i));
+    end
+    for (int i = 0; i <= vin_count; i++) begin
+      if (vin_memory[i][67] != (i == vin_count)) fail($sformatf("vin.hex does not hold exactly %0d words", vin_count));
+    end
+    for (int i = 0; i <= vout_count; i++) begin
+      if (vout_memory[i][67] != (i == vout_count)) fail($sformatf("vout.hex does not hold exactly %0d words", vout_count));
+    end
+    for (int i = 0; i <= pix_count; i++) begin
+      if (pix_memory[i][35] != (i == pix_count)) fail($sformatf("pix.hex does not hold exactly %0d beats", pix_count));
+    end
+    // frame sizes from the configuration packets
+    configs = 0;
+    packet_start = 1'b1;
+    for (int i = 0; i < tile_count; i++) begin
+      if (packet_start && tile_memory[i][3:0] == 4'd1) begin
+        width = int'(tile_memory[i][15:8]);
+        height = int'(tile_memory[i][23:16]);
+        width = width < 2 ? 2 : (width > 160 ? 160 : width);
+        height = height < 2 ? 2 : (height > 90 ? 90 : height);
+        if (configs < frame_count) begin
+          if (width * height != frame_blocks[configs]) begin
+            fail($sformatf("frame %0d: configuration gives %0d x %0d blocks, meta.hex %0d", configs, width, height,
+                           frame_blocks[configs]));
+          end
+          frame_width[configs] = width;
+          frame_first[configs] = tile_memory[i][24];
+        end
+        configs = configs + 1;
+      end
+      packet_start = tile_memory[i][256];
+    end
+    if (configs != frame_count) fail($sformatf("tile.hex has %0d configuration packets for %0d frames", configs, frame_count));
+    // vin_ vectors are those of the frame before, whose SAD fields are ignored
+    word = 0;
+    for (int f = 0; f < frame_count; f++) begin
+      if (f > 0 && !frame_first[f]) begin
+        for (int k = 0; k < frame_blocks[f - 1]; k++) begin
+          previous = vout_memory[frame_first_block[f - 1] + k][63:0];
+          if (word >= vin_count || (vin_memory[word][63:0] & VECTOR_MASK) != (previous & VECTOR_MASK)) begin
+            fail($sformatf("vin.hex word %0d is not the vector of vout.hex word %0d", word,
+                           frame_first_block[f - 1] + k));
+          end
+          word = word + 1;
+        end
+      end else if (!frame_first[f]) begin
+        fail("the first frame of the stream lacks first");
+      end
+    end
+    if (word != vin_count) fail($sformatf("vin.hex holds %0d words, the frames take %0d", vin_count, word));
+  endtask
+
+  // clk side: sources
+  task automatic offer_tile();
+    if (tile_index < tile_count && !(stall_mode != 0 && draw_gap(RANDOM_TILE))) begin
+      s_tile_tvalid = 1'b1;
+      s_tile_tlast = tile_memory[tile_index][256];
+      s_tile_tdata = tile_memory[tile_index][255:0];
+      tile_offer = 1'b1;
+    end else begin
+      s_tile_tvalid = 1'b0;
+      s_tile_tlast = next_random(RANDOM_IDLE_DATA) % 2 == 1;
+      s_tile_tdata = idle_data();
+      tile_offer = 1'b0;
+    end
+  endtask
+
+  task automatic offer_vin();
+    if (vin_index < vin_count && !(stall_mode != 0 && draw_gap(RANDOM_VIN))) begin
+      vin_valid = 1'b1;
+      vin_data = vin_memory[vin_index][63:0];
+      vin_offer = 1'b1;
+    end else begin
+      vin_valid = 1'b0;
+      vin_data = idle_word();
+      vin_offer = 1'b0;
+    end
+  endtask
+
+  task automatic withdraw_sources();
+    s_tile_tvalid = 1'b0;
+    s_tile_tlast = 1'b0;
+    s_tile_tdata = idle_data();
+    tile_offer = 1'b0;
+    vin_valid = 1'b0;
+    vin_data = idle_word();
+    vin_offer = 1'b0;
+  endtask
+
+  // clk side: checks at the rising edge
+  task automatic sample_clk_side();
+    bit moved;
+    bit tile_moved;
+    bit vout_moved;
+    logic [63:0] expected;
+    longint gap;
+    if (!rst_n) begin
+      clk_reset_edges = clk_reset_edges + 1;
+      if (reset_number > 0 || clk_reset_edges > RESET_SETTLE_EDGES) begin
+        if (s_tile_tready) fail("s_tile_tready high during reset");
+        if (vin_ready) fail("vin_ready high during reset");
+        if (vout_valid) fail("vout_valid high during reset");
+      end
+      tile_index = 0;
+      vin_index = 0;
+      vout_index = 0;
+      vout_previous_valid = 1'b0;
+      vout_previous_moved = 1'b0;
+      vout_since_hold = 0;
+      vout_hold_left = 0;
+      vout_frame = 0;
+      vout_last_cycle = -1;
+      idle_cycles = 0;
+      return;
+    end
+    moved = 1'b0;
+    // tile and vin_ sources
+    tile_moved = s_tile_tvalid && s_tile_tready;
+    if (tile_moved) begin
+      tile_index = tile_index + 1;
+      tile_offer = 1'b0;
+      moved = 1'b1;
+    end
+    if (vin_valid && vin_ready) begin
+      vin_index = vin_index + 1;
+      vin_offer = 1'b0;
+      moved = 1'b1;
+    end
+    // vout_ stream rule
+    if (vout_previous_valid && !vout_previous_moved) begin
+      if (!vout_valid) fail($sformatf("vout_valid fell before word %0d moved", vout_index));
+      if (vout_data != vout_previous_data) begin
+        fail($sformatf("vout_data changed from %016h to %016h before word %0d moved", vout_previous_data, vout_data,
+                       vout_index));
+      end
+    end
+    vout_moved = vout_valid && vout_ready;
+    if (vout_moved) begin
+      if (vout_index >= vout_count) fail($sformatf("vout word %0d beyond the %0d expected: %016h", vout_index,
+                                                   vout_count, vout_data));
+      expected = vout_memory[vout_index][63:0];
+      if (vout_data != expected) begin
+        fail($sformatf("vout word %0d (%s): expected %016h, got %016h; expected %s; got %s", vout_index,
+                       block_place(vout_index), expected, vout_data, vector_fields(expected),
+                       vector_fields(vout_data)));
+      end
+      // longest gap between words of one frame
+      while (vout_frame + 1 < frame_count && vout_index >= frame_first_block[vout_frame + 1]) begin
+        vout_frame = vout_frame + 1;
+        vout_last_cycle = -1;
+      end
+      if (vout_last_cycle >= 0) begin
+        gap = clk_cycle - vout_last_cycle;
+        if (gap > block_cycles_max) block_cycles_max = gap;
+        if (vout_index > 1 && gap > block_cycles_later) block_cycles_later = gap;
+      end
+      vout_last_cycle = clk_cycle;
+      vout_index = vout_index + 1;
+      last_beat_cycle = clk_cycle;
+      moved = 1'b1;
+      if (tilehold_mode != 0) begin
+        vout_since_hold = vout_since_hold + 1;
+        if (vout_since_hold == VOUT_HOLD_EVERY) begin
+          vout_since_hold = 0;
+          vout_hold_left = VOUT_HOLD_CYCLES;
+          vout_holds = vout_holds + 1;
+        end
+      end
+    end
+    vout_previous_valid = vout_valid;
+    vout_previous_moved = vout_moved;
+    vout_previous_data = vout_data;
+    // tile port stop during pix_ holds
+    if (pix_hold_active) begin
+      if (!pix_hold_seen) begin
+        pix_hold_seen = 1'b1;
+        tile_stop_run = 0;
+        tile_stop_longest = 0;
+      end
+      if (s_tile_tvalid && !s_tile_tready) begin
+        tile_stop_run = tile_stop_run + 1;
+        if (tile_stop_run > tile_stop_longest) tile_stop_longest = tile_stop_run;
+      end else begin
+        tile_stop_run = 0;
+      end
+    end else if (pix_hold_seen) begin
+      pix_hold_seen = 1'b0;
+      $display("memc_tb: pix_ready hold %0d: s_tile_tready low for at most %0d cycles in a row, tile beat %0d of %0d",
+               pix_holds_started, tile_stop_longest, tile_index, tile_count);
+      if (tile_index < tile_count) begin
+        pix_holds_judged = pix_holds_judged + 1;
+        if (tile_stop_longest < TILE_STOP_MIN_CYCLES) begin
+          fail($sformatf("pix_ready hold %0d: s_tile_tready low for only %0d cycles in a row, expected %0d or more",
+                         pix_holds_started, tile_stop_longest, TILE_STOP_MIN_CYCLES));
+        end
+      end
+    end
+    // watchdog
+    if (pix_moves != pix_moves_seen) begin
+      pix_moves_seen = pix_moves;
+      last_beat_cycle = clk_cycle;
+      moved = 1'b1;
+    end
+    if (moved || quiet) idle_cycles = 0;
+    else idle_cycles = idle_cycles + 1;
+    if (idle_cycles > IDLE_LIMIT || clk_cycle > cycle_limit) begin
+      fail($sformatf("watchdog: %0d cycles without a beat; tile %0d of %0d, vin %0d of %0d, vout %0d of %0d, pix %0d of %0d; s_tile_tready %0b vin_ready %0b vout_valid %0b pix_valid %0b",
+                     idle_cycles, tile_index, tile_count, vin_index, vin_count, vout_index, vout_count, pix_index,
+                     pix_count, s_tile_tready, vin_ready, vout_valid, pix_valid));
+    end
+  endtask
+
+  // clk side: inputs, a quarter period after the edge
+  task automatic drive_clk_side();
+    if (!rst_n) begin
+      withdraw_sources();
+      vout_ready = 1'b1;
+      return;
+    end
+    if (!tile_offer) offer_tile();
+    if (!vin_offer) offer_vin();
+    if (quiet) begin
+      vout_ready = 1'b1;
+    end else if (tilehold_mode != 0) begin
+      vout_ready = vout_hold_left == 0;
+      if (vout_hold_left > 0) vout_hold_left = vout_hold_left - 1;
+    end else if (stall_mode != 0) begin
+      vout_ready = !draw_gap(RANDOM_VOUT);
+    end else begin
+      vout_ready = 1'b1;
+    end
+  endtask
+
+  // pclk side: checks at the rising edge
+  task automatic sample_pclk_side();
+    bit pix_moved;
+    logic [31:0] expected;
+    int block;
+    int beat;
+    if (!rst_n) begin
+      pclk_reset_edges = pclk_reset_edges + 1;
+      if ((reset_number > 0 || pclk_reset_edges > RESET_SETTLE_EDGES) && pix_valid) fail("pix_valid high during reset");
+      pix_index = 0;
+      pix_previous_valid = 1'b0;
+      pix_previous_moved = 1'b0;
+      return;
+    end
+    // pix_ stream rule
+    if (pix_previous_valid && !pix_previous_moved) begin
+      if (!pix_valid) fail($sformatf("pix_valid fell before beat %0d moved", pix_index));
+      if (pix_data != pix_previous_data) begin
+        fail($sformatf("pix_data changed from %08h to %08h before beat %0d moved", pix_previous_data, pix_data,
+                       pix_index));
+      end
+    end
+    pix_moved = pix_valid && pix_ready;
+    if (pix_moved) begin
+      if (pix_index >= pix_count) fail($sformatf("pix beat %0d beyond the %0d expected: %08h", pix_index, pix_count,
+                                                 pix_data));
+      expected = pix_memory[pix_index][31:0];
+      if (pix_data != expected) begin
+        block = pix_index / 32;
+        beat = pix_index % 32;
+        fail($sformatf("pix beat %0d (%s, row %0d, pair %0d): expected %08h, got %08h", pix_index,
+                       block_place(block), beat / 4, beat % 4, expected, pix_data));
+      end
+      pix_index = pix_index + 1;
+      pix_moves = pix_moves + 1;
+      // long holds from fixed points of the stream
+      if (pixhold_mode != 0 && pix_holds_started < PIX_HOLD_COUNT
+          && pix_index >= (pix_holds_started + 1) * (pix_count / (PIX_HOLD_COUNT + 2))) begin
+        pix_holds_started = pix_holds_started + 1;
+        pix_hold_left = PIX_HOLD_CYCLES;
+        pix_hold_active = 1'b1;
+      end
+    end
+    pix_previous_valid = pix_valid;
+    pix_previous_moved = pix_moved;
+    pix_previous_data = pix_data;
+  endtask
+
+  // pclk side: pix_ready, a quarter period after the edge
+  task automatic drive_pclk_side();
+    if (!rst_n || pix_quiet) begin
+      pix_ready = 1'b1;
+    end else if (pixhold_mode != 0) begin
+      pix_ready = pix_hold_left == 0;
+      if (pix_hold_left > 0) begin
+        pix_hold_left = pix_hold_left - 1;
+        if (pix_hold_left == 0) pix_hold_active = 1'b0;
+      end
+    end else if (stall_mode != 0) begin
+      pix_ready = !draw_gap(RANDOM_PIX);
+    end else begin
+      pix_ready = 1'b1;
+    end
+  endtask
+
+  // end of the run
+  task automatic finish_run();
+    if (pixhold_mode != 0) begin
+      if (pix_holds_started < PIX_HOLD_COUNT) fail($sformatf("only %0d of %0d pix_ready holds took place",
+                                                             pix_holds_started, PIX_HOLD_COUNT));
+      if (pix_holds_judged == 0) fail("no pix_ready hold ended while tile beats were left: the tile port stop was not judged");
+    end
+    if (tilehold_mode != 0 && vout_holds == 0) fail("no vout_ready hold took place");
+    $display("memc_tb: case %s: %0d tile beats and %0d vin words sent, %0d vout words and %0d pix beats compared",
+             case_name, tile_count, vin_count, vout_count, pix_count);
+    $display("memc_tb: last output beat %0d clk cycles after reset, run ended at clk cycle %0d, pclk cycle %0d",
+             last_beat_cycle - release_cycle, clk_cycle, pclk_cycle);
+    $display("memc_tb: %0d vout_ready holds", vout_holds);
+    $display("memc_tb: longest gap between vout words of a frame %0d cycles, %0d past the first two words after reset",
+             block_cycles_max, block_cycles_later);
+    if (stall_mode == 0 && pixhold_mode == 0 && tilehold_mode == 0 && reset_mode == 0 && case_name == "workload") begin
+      $display("FIGURE block_cycles %0d", block_cycles_max);
+    end
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // setup
+  task automatic setup();
+    rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = 8'd0;
+    s_tile_tvalid = 1'b0;
+    s_tile_tlast = 1'b0;
+    s_tile_tdata = 256'd0;
+    vin_valid = 1'b0;
+    vin_data = 64'd0;
+    vout_ready = 1'b1;
+    pix_ready = 1'b1;
+    clk = 1'b0;
+    pclk = 1'b0;
+    clk_edge_time = -1.0;
+    pclk_edge_time = -1.0;
+    reset_number = 0;
+    clk_reset_edges = 0;
+    pclk_reset_edges = 0;
+    mid_reset_done = 1'b0;
+    clk_cycle = 0;
+    release_cycle = 0;
+    last_beat_cycle = 0;
+    tile_index = 0;
+    tile_offer = 1'b0;
+    vin_index = 0;
+    vin_offer = 1'b0;
+    vout_index = 0;
+    vout_previous_valid = 1'b0;
+    vout_previous_moved = 1'b0;
+    vout_previous_data = 64'd0;
+    vout_since_hold = 0;
+    vout_hold_left = 0;
+    vout_holds = 0;
+    vout_last_cycle = -1;
+    vout_frame = 0;
+    block_cycles_max = 0;
+    block_cycles_later = 0;
+    idle_cycles = 0;
+    pix_moves_seen = 0;
+    quiet = 1'b0;
+    quiet_left = 0;
+    pix_hold_seen = 1'b0;
+    tile_stop_run = 0;
+    tile_stop_longest = 0;
+    pix_holds_judged = 0;
+    pclk_cycle = 0;
+    pix_index = 0;
+    pix_moves = 0;
+    pix_previous_valid = 1'b0;
+    pix_previous_moved = 1'b0;
+    pix_previous_data = 32'd0;
+    pix_hold_left = 0;
+    pix_holds_started = 0;
+    pix_hold_active = 1'b0;
+    pix_quiet = 1'b0;
+    // options
+    if (!$value$plusargs("case=%s", case_name)) case_name = "workload";
+    if (!$value$plusargs("stall=%d", stall_mode)) stall_mode = 0;
+    if (!$value$plusargs("pixhold=%d", pixhold_mode)) pixhold_mode = 0;
+    if (!$value$plusargs("tilehold=%d", tilehold_mode)) tilehold_mode = 0;
+    if (!$value$plusargs("reset=%d", reset_mode)) reset_mode = 0;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
+    if (!$value$plusargs("pclk_ps=%d", pclk_period_ps)) pclk_period_ps = 13468;
+    clk_period_ps = int'($rtoi(period_ns * 1000.0 + 0.5));
+    if (clk_period_ps < 8 || pclk_period_ps < 8) fail($sformatf("clock periods %0d ps and %0d ps too short",
+                                                                clk_period_ps, pclk_period_ps));
+    clk_high_ps = clk_period_ps / 2;
+    clk_low_ps = clk_period_ps - clk_high_ps;
+    clk_drive_ps = clk_period_ps / 4;
+    pclk_high_ps = pclk_period_ps / 2;
+    pclk_low_ps = pclk_period_ps - pclk_high_ps;
+    pclk_drive_ps = pclk_period_ps / 4;
+    pclk_offset_ns = (2000.5 + real'(pclk_period_ps % 1000)) / 1000.0;
+    for (int i = 0; i < RANDOM_STREAMS; i++) begin
+      random_state[i] = 32'h9e3779b9 * (i + 1) ^ (32'h85ebca6b * (seed + 1));
+      if (random_state[i] == 0) random_state[i] = 32'h2545f491;
+      gap_left[i] = 0;
+    end
+    read_case();
+    cycle_limit = 50000 + 600 * longint'(vout_count);
+    $display("memc_tb: case %s, stall %0d, pixhold %0d, tilehold %0d, reset %0d, seed %0d, clk %0d ps, pclk %0d ps",
+             case_name, stall_mode, pixhold_mode, tilehold_mode, reset_mode, seed, clk_period_ps, pclk_period_ps);
+    $display("memc_tb: %0d frames, %0d tile beats, %0d vin words, %0d vout words, %0d pix beats", frame_count,
+             tile_count, vin_count, vout_count, pix_count);
+  endtask
+
+  // clk edges lie on whole picoseconds, pclk edges half a picosecond off them and the asynchronous reset edges a
+  // quarter picosecond off them, so that none of them ever fall on the same time
+  task automatic run_clk();
+    forever begin
+      #(ps_to_ns(clk_low_ps));
+      clk = 1'b1;
+      if ($realtime == pclk_edge_time) fail("clk and pclk edges at the same time");
+      clk_edge_time = $realtime;
+      #(ps_to_ns(clk_high_ps));
+      clk = 1'b0;
+      if ($realtime == pclk_edge_time) fail("clk and pclk edges at the same time");
+      clk_edge_time = $realtime;
+    end
+  endtask
+
+  task automatic run_pclk();
+    #(pclk_offset_ns);
+    forever begin
+      pclk = 1'b1;
+      if ($realtime == clk_edge_time) fail("clk and pclk edges at the same time");
+      pclk_edge_time = $realtime;
+      #(ps_to_ns(pclk_high_ps));
+      pclk = 1'b0;
+      if ($realtime == clk_edge_time) fail("clk and pclk edges at the same time");
+      pclk_edge_time = $realtime;
+      #(ps_to_ns(pclk_low_ps));
+    end
+  endtask
+
+  // reset held over both clocks, released between edges
+  task automatic hold_and_release_reset();
+    while (clk_reset_edges < RESET_CLK_CYCLES || pclk_reset_edges < RESET_PCLK_CYCLES) @(posedge clk);
+    #(ps_to_ns(clk_period_ps * 3 / 8) + 0.00025);
+    rst_n = 1'b1;
+    release_cycle = clk_cycle;
+    // the stream starts again at once, before the block leaves reset
+    tile_index = 0;
+    vin_index = 0;
+    offer_tile();
+    offer_vin();
+  endtask
+
+  task automatic run_reset();
+    int reset_at;
+    hold_and_release_reset();
+    if (reset_mode != 0) begin
+      // a second reset in mid-traffic, at a random time between edges
+      reset_at = vout_count / 4 + int'(next_random(RANDOM_RESET) % (vout_count / 2 + 1));
+      while (vout_index < reset_at) @(posedge clk);
+      #(ps_to_ns(1 + int'(next_random(RANDOM_RESET) % (2 * clk_period_ps - 1))) + 0.00025);
+      $display("memc_tb: reset asserted at %0.4f ns, after vout word %0d and pix beat %0d", $realtime, vout_index,
+               pix_index);
+      reset_number = reset_number + 1;
+      clk_reset_edges = 0;
+      pclk_reset_edges = 0;
+      rst_n = 1'b0;
+      withdraw_sources();
+      hold_and_release_reset();
+      $display("memc_tb: reset released at %0.4f ns", $realtime);
+      mid_reset_done = 1'b1;
+    end
+  endtask
+
+  task automatic run_clk_side();
+    forever begin
+      @(posedge clk);
+      clk_cycle = clk_cycle + 1;
+      sample_clk_side();
+      if (rst_n && !quiet && (reset_mode == 0 || mid_reset_done) && tile_index == tile_count
+          && vin_index == vin_count && vout_index == vout_count && pix_index == pix_count) begin
+        quiet = 1'b1;
+        pix_quiet = 1'b1;
+        quiet_left = QUIET_CYCLES;
+      end
+      if (quiet) begin
+        quiet_left = quiet_left - 1;
+        if (quiet_left == 0) finish_run();
+      end
+      #(ps_to_ns(clk_drive_ps));
+      drive_clk_side();
+    end
+  endtask
+
+  task automatic run_pclk_side();
+    forever begin
+      @(posedge pclk);
+      pclk_cycle = pclk_cycle + 1;
+      sample_pclk_side();
+      #(ps_to_ns(pclk_drive_ps));
+      drive_pclk_side();
+    end
+  endtask
+
+  // every process waits for the setup, so that none depends on the order of initial blocks
+  bit setup_done = 1'b0;
+
+  initial begin
+    setup();
+    setup_done = 1'b1;
+  end
+
+  initial begin
+    wait (setup_done);
+    run_clk();
+  end
+
+  initial begin
+    wait (setup_done);
+    run_pclk();
+  end
+
+  initial begin
+    wait (setup_done);
+    run_reset();
+  end
+
+  initial begin
+    wait (setup_done);
+    run_clk_side();
+  end
+
+  initial begin
+    wait (setup_done);
+    run_pclk_side();
+  end
+
+endmodule
