@@ -61,10 +61,12 @@
       "+case=sizes",
       "+case=sizes +stall=1 +seed=3",
       "+case=noise +stall=1 +seed=4",
+      "+case=tall",
       "+case=edges +pixhold=1",
       "+case=workload +tilehold=1",
       "+case=noise +reset=1 +seed=5",
-      "+case=edges +pclk_ps=11017"
+      "+case=edges +pclk_ps=11017",
+      "+case=noise +scanmode=1 +stall=1 +seed=6"
     ]
   },
   "spec": "doc/interface.rst",

@@ -158,11 +158,32 @@ def noise_case():
     return model.sequence_frames(video, configs), ignored
 
 
+def tall_case():
+    rng = np.random.default_rng(7211)
+    width, height = 2, 72
+    base = texture(rng, 8 * height + 16, 8 * width + 16, ((4, 1.0), (12, 2.0)), low=100, high=140)
+    video = []
+    for index in range(4):
+        # low contrast and slow motion keep the SADs of neighbouring candidates within a few levels
+        shifted = base[index:index + 8 * height, index:index + 8 * width]
+        grain = rng.integers(-2, 3, shifted.shape)
+        luma = np.clip(shifted + grain, 0, 255)
+        planes = np.stack([luma, np.full_like(luma, 128 + index), np.full_like(luma, 128 - index)])
+        video.append(to_picture(planes))
+    configs = []
+    for index in range(3):
+        # penalties with bit 4 set against spatial candidates without any
+        configs.append(model.Config(width, height, index == 0, penalty_temporal=20, penalty_update=18,
+                                    class_sad=24, class_vector=1))
+    return model.sequence_frames(video, configs), {}
+
+
 CASES = {
     "workload": workload_case,
     "sizes": sizes_case,
     "edges": edges_case,
     "noise": noise_case,
+    "tall": tall_case,
 }
 
 

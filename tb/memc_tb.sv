@@ -101,6 +101,7 @@ module memc_tb;
   int pixhold_mode;
   int tilehold_mode;
   int reset_mode;
+  int scanmode_mode;
   int seed;
   real period_ns;
   int clk_period_ps;
@@ -668,6 +669,9 @@ module memc_tb;
     if (!$value$plusargs("pixhold=%d", pixhold_mode)) pixhold_mode = 0;
     if (!$value$plusargs("tilehold=%d", tilehold_mode)) tilehold_mode = 0;
     if (!$value$plusargs("reset=%d", reset_mode)) reset_mode = 0;
+    // test mode with functional data: the panel side runs on clk through the test clock multiplexer
+    if (!$value$plusargs("scanmode=%d", scanmode_mode)) scanmode_mode = 0;
+    scan_mode = scanmode_mode != 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
     if (!$value$plusargs("pclk_ps=%d", pclk_period_ps)) pclk_period_ps = 13468;
@@ -688,8 +692,9 @@ module memc_tb;
     end
     read_case();
     cycle_limit = 50000 + 600 * longint'(vout_count);
-    $display("memc_tb: case %s, stall %0d, pixhold %0d, tilehold %0d, reset %0d, seed %0d, clk %0d ps, pclk %0d ps",
-             case_name, stall_mode, pixhold_mode, tilehold_mode, reset_mode, seed, clk_period_ps, pclk_period_ps);
+    $display("memc_tb: case %s, stall %0d, pixhold %0d, tilehold %0d, reset %0d, scanmode %0d, seed %0d, clk %0d ps, pclk %0d ps",
+             case_name, stall_mode, pixhold_mode, tilehold_mode, reset_mode, scanmode_mode, seed, clk_period_ps,
+             pclk_period_ps);
     $display("memc_tb: %0d frames, %0d tile beats, %0d vin words, %0d vout words, %0d pix beats", frame_count,
              tile_count, vin_count, vout_count, pix_count);
   endtask
@@ -779,10 +784,14 @@ module memc_tb;
 
   task automatic run_pclk_side();
     forever begin
-      @(posedge pclk);
+      if (scanmode_mode != 0) begin
+        @(posedge clk);
+      end else begin
+        @(posedge pclk);
+      end
       pclk_cycle = pclk_cycle + 1;
       sample_pclk_side();
-      #(ps_to_ns(pclk_drive_ps));
+      #(ps_to_ns(scanmode_mode != 0 ? clk_drive_ps : pclk_drive_ps));
       drive_pclk_side();
     end
   endtask
