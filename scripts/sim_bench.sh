@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Builds the memc bench with Verilator and runs it.
-#   scripts/sim_bench.sh                      every run of the list below
+#   scripts/sim_bench.sh                      the runs of design.json, else those of the list below
 #   scripts/sim_bench.sh "+case=noise +stall=1 +seed=4" ...   the given runs only
 # MEMC_RTL_FILES (a space-separated file list) replaces the design's file list.
 set -u
@@ -25,6 +25,11 @@ runs=(
 )
 if [ $# -gt 0 ]; then
   runs=("$@")
+elif [ -f design.json ]; then
+  mapfile -t listed < <(python3 -c 'import json; [print(r) for r in (json.load(open("design.json")).get("bench") or {}).get("plusargs") or []]')
+  if [ ${#listed[@]} -gt 0 ]; then
+    runs=("${listed[@]}")
+  fi
 fi
 
 # design files

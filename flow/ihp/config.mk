@@ -1,0 +1,109 @@
+# OpenROAD-flow-scripts settings of memc on IHP SG13G2
+
+MEMC_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+MEMC_FLOW = $(MEMC_ROOT)/flow/ihp
+PDK_ROOT ?= /opt/pdk
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = memc
+export DESIGN_NICKNAME = memc
+
+# Sources
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(MEMC_RTL_FILES)
+export VERILOG_INCLUDE_DIRS ?= $(MEMC_RTL_INCLUDES)
+export SDC_FILE = $(MEMC_ROOT)/constraints/memc_flow.sdc
+export MEMC_FLOW_SDC = $(SDC_FILE)
+export MEMC_CHECK_ODB ?= $(MEMC_RESULTS)/3_place.odb
+
+# Memory macros
+MEMC_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MEMC_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(MEMC_MACROS),$(MEMC_SRAM)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(MEMC_MACROS),$(MEMC_SRAM)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(MEMC_MACROS),$(MEMC_SRAM)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(MEMC_MACROS),$(MEMC_SRAM)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(MEMC_MACROS),$(MEMC_SRAM)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+# The kit's fast view of the memories is at -55 C, its cells' at -40 C
+
+# Corners: setup at slow, hold at slow and fast
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export REMOVE_ABC_BUFFERS = 1
+
+# Outline: 1.6 to 1 at 52% utilization after placement; 392 rows of 3.78 um, 4939 sites of 0.48 um
+export DIE_AREA = 0 0 2390.88 1504.44
+export CORE_AREA = 10.08 11.34 2380.80 1493.10
+export MACRO_PLACE_HALO = 20 20
+export MEMC_WINDOW_CHANNEL = 120
+export MEMC_PORT_CHANNEL = 90
+export MEMC_MOUTH_DEPTH = 40
+
+# Floorplan hooks
+export MAKE_TRACKS = $(MEMC_FLOW)/make_tracks.tcl
+export FASTROUTE_TCL = $(MEMC_FLOW)/route_layers.tcl
+export POST_FLOORPLAN_TCL = $(MEMC_FLOW)/scan.tcl
+export IO_CONSTRAINTS = $(MEMC_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(MEMC_FLOW)/macros.tcl
+export PDN_TCL = $(MEMC_FLOW)/pdn.tcl
+export IO_PLACER_V = Metal2 Metal4
+export IO_PLACER_H = Metal3
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree: the kit's fanout limit of 8 binds the tree too
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MEMC_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# Routing: signals on Metal2 to Metal5, Metal1 for pin access
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(MEMC_FLOW)/global_route.tcl
+
+# Decap cells break rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Work folders
+export WORK_HOME ?= $(MEMC_ROOT)/build/memc
+export FLOW_VARIANT ?= base
+MEMC_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+
+# Restart from the stage whose hook changed
+$(MEMC_RESULTS)/clock_period.txt: $(MEMC_ROOT)/constraints/memc_common.tcl
+$(MEMC_RESULTS)/2_1_floorplan.odb: $(MAKE_TRACKS) $(FASTROUTE_TCL) $(POST_FLOORPLAN_TCL)
+$(MEMC_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL)
+
+# Scripts on the flow's databases, in the flow's settings; each log goes to the reports
+memc_script = mkdir -p $(REPORTS_DIR) && $(OPENROAD_CMD) -no_splash $(1) > $(REPORTS_DIR)/$(2).txt 2>&1; \
+	status=$$?; cat $(REPORTS_DIR)/$(2).txt; exit $$status
+.PHONY: memc-units memc-check-place memc-check-floorplan
+memc-units:
+	mkdir -p $(REPORTS_DIR) && TMPDIR=/tmp $(YOSYS_EXE) -q -c $(MEMC_FLOW)/report_units.tcl > $(REPORTS_DIR)/synth_units.txt 2>&1; status=$$?; cat $(REPORTS_DIR)/synth_units.txt; exit $$status
+memc-check-place:
+	$(call memc_script,$(MEMC_FLOW)/check_place.tcl,check_place)
+memc-check-floorplan:
+	$(call memc_script,$(MEMC_ROOT)/scripts/check_floorplan.tcl,check_floorplan)
+
+# Picture of the placed design
+.PHONY: memc-picture
+memc-picture:
+	MEMC_PICTURE_DEF=$(OBJECTS_DIR)/memc_picture.def $(OPENROAD_CMD) -no_splash $(MEMC_FLOW)/picture.tcl
+	$(KLAYOUT_CMD) -zz -r $(MEMC_FLOW)/picture.py -rd design=$(OBJECTS_DIR)/memc_picture.def \
+		-rd png=$(REPORTS_DIR)/memc_placed.png -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)"
+
+# Timing of the checked database in the functional mode
+.PHONY: memc-timing
+memc-timing:
+	$(call memc_script,$(MEMC_FLOW)/report_timing.tcl,timing)
