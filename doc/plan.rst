@@ -144,3 +144,47 @@ shift has one clock. ``kit_rst_sync`` releases ``rst_n`` in each domain; with ``
 follows ``rst_n``. Clock gates (``kit_icg``, test enable from ``scan_en``) are instantiated for each unit enable:
 each estimator's pipeline, the interpolator, each window's write buffer, the current-block buffer and the
 configuration registers. The memory read flops are never gated.
+
+Size
+----
+
+``LANES`` is 8. One window read returns one unaligned 8-pixel row a cycle from the two banks of a window, so 16
+lanes would need two rows a cycle and four banks per luma window, which the memory map does not have. With 16
+lanes the SAD tree would wait on the window half the time and the block time would not fall.
+
+The first synthesis (run p1, ``flow/ihp/report_units.tcl``, hierarchy kept, buffers, inverters and ties not
+counted) gave 25,370 cells and 7,919 flops:
+
+=====================================  ======  =====
+units                                  cells   flops
+=====================================  ======  =====
+``u_interp``, ``u_class``              8,385   1,417
+``u_tile_rx``, ``u_unpack``, ``u_cfg``  2,822   1,169
+``u_curblk``                           2,160   1,094
+``u_est_bwd``, ``u_est_fwd``           3,492     570
+``u_win_prev``, ``u_win_next``         2,198   1,180
+``u_win_cur422``, ``u_win_nxt422``     1,997   1,078
+``u_vstore``, ``u_seq``                2,549     660
+``u_pfifo``, memory read flops, rest   1,767     751
+=====================================  ======  =====
+
+The flat netlist of the flow has 45,445 cells, of which 9,367 are buffers: 36,066 without them, near the statement
+of work's estimate of about 31,000. The interpolator is the largest unit: it keeps two 16-pixel rows of both
+sides and selects every sample through its own multiplexer, for one output pair a cycle.
+
+Floorplan
+---------
+
+The core is 2,371 x 1,482 um (1.6:1). Each side column holds four window banks and one port memory: the two banks
+of a window face each other across a 120 um channel that holds their read flops, write data and aligner, and
+``vs`` (west) and ``pf`` (east) face the south edge across 90 um channels. Macros sit flush with the core's west
+and east edges with 20 um halos, and soft blockages keep the channel mouths for the channels' own cells. The
+logic of the estimators, the sequencer, the vector store controller and the interpolator fills the centre column
+between the two macro columns. Tile and vector ports are on the north edge (``vin_`` west, ``s_tile_`` centre,
+``vout_`` east), the panel port at the south end of the east edge next to ``pf``, and clocks, reset and scan on
+the south edge. Placement reached 52.6% (856,760 um2 of cells and 991,813 um2 of macros on 3,513,822 um2);
+the clock tree and hold repair took it to 55%.
+
+The power grid has Metal1 rails, Metal5 straps running east-west over the macros, which connect the macros'
+Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and TopMetal1 straps running north-south, which are the
+block's supply pins. TopMetal2 is left to the chip.
