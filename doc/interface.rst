@@ -4,7 +4,7 @@ MEMC interface and function
 The block takes tiles of three frames and its configuration on one 256-bit stream, estimates a backward and a
 forward vector field on 8x8 luma blocks, and builds the midway frame between the current and the next frame.
 This page gives everything that can be seen at the ports, bit for bit, so that a testbench and a reference model
-can be written from it alone. The model in ``model/`` follows it exactly.
+can be written from it alone. The reference model follows it exactly.
 
 Frames are counted in blocks. A frame is ``W`` blocks wide and ``H`` blocks high (720p is 160 x 90), so it has
 ``8W`` x ``8H`` pixels. Block ``(e, r)`` is column ``e`` and row ``r`` of a frame, and covers pixels

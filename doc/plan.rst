@@ -2,9 +2,9 @@ MEMC block plan
 ===============
 
 The block is the three-frame motion estimator and interpolator of a 720p frame-rate converter, on IHP SG13G2 at
-120 MHz, with a sky130 build at 85 MHz as the reference. Its function and ports are specified in
-``doc/interface.rst``; this page describes how the RTL is built, how its memories are scheduled, and the floorplan
-and clocking.
+120 MHz, with a sky130 build at 85 MHz as the reference. Its function and ports are specified in the interface
+specification (*MEMC interface and function*); this page describes how the RTL is built, how its memories are
+scheduled, and the floorplan and clocking.
 
 Units
 -----
