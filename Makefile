@@ -9,6 +9,7 @@ NUM_CORES ?= 4
 all: test
 
 include flow/flow.mk
+include flow/sky130.mk
 
 # Reference model and its cases
 model-test:
