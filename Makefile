@@ -4,7 +4,7 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 NUM_CORES ?= 4
 
-.PHONY: all test ci model-test cases bench lock early signoff clean-build
+.PHONY: all test ci model-test cases bench xcheck crosskit lock signoff
 
 all: test
 
@@ -21,6 +21,14 @@ cases:
 # Testbench on the RTL, outside sign-off
 bench:
 	scripts/sim_bench.sh
+
+# Four-state reset check in Icarus
+xcheck:
+	scripts/xcheck.sh
+
+# Same bench on the IHP netlist and the sky130 reference netlist, transactions compared
+crosskit: sky130
+	scripts/crosskit.sh
 
 lock:
 	$(SIGNOFF) lock

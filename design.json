@@ -58,7 +58,7 @@
       "+case=workload",
       "+case=workload +stall=1 +seed=1",
       "+case=edges +stall=1 +seed=2",
-      "+case=sizes",
+      "+case=sizes +vinhold=1",
       "+case=sizes +stall=1 +seed=3",
       "+case=noise +stall=1 +seed=4",
       "+case=tall",

@@ -2,7 +2,8 @@
 
 // Self-checking bench of memc: it sends a case's tile and vin_ streams and compares every vout_ word and pix_ beat,
 // in order, with the case's expected streams. Plusargs choose the case (+case=NAME) and the traffic (+stall=1,
-// +pixhold=1, +tilehold=1, +reset=1, +seed=N, +pclk_ps=N); +period_ns=X sets the clk period.
+// +pixhold=1, +tilehold=1, +vinhold=1, +reset=1, +seed=N, +pclk_ps=N); +period_ns=X sets the clk period.
+// +log=1 prints a line for every beat that moves at a port, with its cycle counted from the last reset release.
 module memc_tb;
 
   // case file capacities
@@ -23,6 +24,8 @@ module memc_tb;
   localparam int PIX_HOLD_CYCLES = 2500;
   localparam int PIX_HOLD_COUNT = 3;
   localparam int TILE_STOP_MIN_CYCLES = 256;
+  localparam int VIN_HOLD_EVERY = 11;
+  localparam int VIN_HOLD_IDLE_CYCLES = 120;
 
   // random streams
   localparam int RANDOM_TILE = 0;
@@ -100,8 +103,10 @@ module memc_tb;
   int stall_mode;
   int pixhold_mode;
   int tilehold_mode;
+  int vinhold_mode;
   int reset_mode;
   int scanmode_mode;
+  int log_mode;
   int seed;
   real period_ns;
   int clk_period_ps;
@@ -137,6 +142,10 @@ module memc_tb;
   bit tile_offer;
   int vin_index;
   bit vin_offer;
+  int vin_since_hold;
+  bit vin_held;
+  int vin_holds;
+  int vout_idle_cycles;
   int vout_index;
   bit vout_previous_valid;
   bit vout_previous_moved;
@@ -159,6 +168,7 @@ module memc_tb;
 
   // pclk side state
   longint pclk_cycle;
+  longint pclk_release_cycle;
   int pix_index;
   int pix_moves;
   bit pix_previous_valid;
@@ -354,7 +364,7 @@ module memc_tb;
   endtask
 
   task automatic offer_vin();
-    if (vin_index < vin_count && !(stall_mode != 0 && draw_gap(RANDOM_VIN))) begin
+    if (vin_index < vin_count && !vin_held && !(stall_mode != 0 && draw_gap(RANDOM_VIN))) begin
       vin_valid = 1'b1;
       vin_data = vin_memory[vin_index][63:0];
       vin_offer = 1'b1;
@@ -391,6 +401,9 @@ module memc_tb;
       end
       tile_index = 0;
       vin_index = 0;
+      vin_since_hold = 0;
+      vin_held = 1'b0;
+      vout_idle_cycles = 0;
       vout_index = 0;
       vout_previous_valid = 1'b0;
       vout_previous_moved = 1'b0;
@@ -405,14 +418,24 @@ module memc_tb;
     // tile and vin_ sources
     tile_moved = s_tile_tvalid && s_tile_tready;
     if (tile_moved) begin
+      if (log_mode != 0) $display("LOG s_tile %0d %0d %064h", clk_cycle - release_cycle, s_tile_tlast, s_tile_tdata);
       tile_index = tile_index + 1;
       tile_offer = 1'b0;
       moved = 1'b1;
     end
     if (vin_valid && vin_ready) begin
+      if (log_mode != 0) $display("LOG vin %0d %016h", clk_cycle - release_cycle, vin_data);
       vin_index = vin_index + 1;
       vin_offer = 1'b0;
       moved = 1'b1;
+      if (vinhold_mode != 0) begin
+        vin_since_hold = vin_since_hold + 1;
+        if (vin_since_hold == VIN_HOLD_EVERY) begin
+          vin_since_hold = 0;
+          vin_held = 1'b1;
+          vin_holds = vin_holds + 1;
+        end
+      end
     end
     // vout_ stream rule
     if (vout_previous_valid && !vout_previous_moved) begin
@@ -424,6 +447,7 @@ module memc_tb;
     end
     vout_moved = vout_valid && vout_ready;
     if (vout_moved) begin
+      if (log_mode != 0) $display("LOG vout %0d %016h", clk_cycle - release_cycle, vout_data);
       if (vout_index >= vout_count) fail($sformatf("vout word %0d beyond the %0d expected: %016h", vout_index,
                                                    vout_count, vout_data));
       expected = vout_memory[vout_index][63:0];
@@ -458,6 +482,13 @@ module memc_tb;
     vout_previous_valid = vout_valid;
     vout_previous_moved = vout_moved;
     vout_previous_data = vout_data;
+    // vin_ holds end once the estimators have stopped, so that the words that follow arrive while blocks start
+    if (vout_moved) begin
+      vout_idle_cycles = 0;
+    end else begin
+      vout_idle_cycles = vout_idle_cycles + 1;
+    end
+    if (vin_held && vout_idle_cycles >= VIN_HOLD_IDLE_CYCLES) vin_held = 1'b0;
     // tile port stop during pix_ holds
     if (pix_hold_active) begin
       if (!pix_hold_seen) begin
@@ -543,6 +574,7 @@ module memc_tb;
     end
     pix_moved = pix_valid && pix_ready;
     if (pix_moved) begin
+      if (log_mode != 0) $display("LOG pix %0d %08h", pclk_cycle - pclk_release_cycle, pix_data);
       if (pix_index >= pix_count) fail($sformatf("pix beat %0d beyond the %0d expected: %08h", pix_index, pix_count,
                                                  pix_data));
       expected = pix_memory[pix_index][31:0];
@@ -592,14 +624,16 @@ module memc_tb;
       if (pix_holds_judged == 0) fail("no pix_ready hold ended while tile beats were left: the tile port stop was not judged");
     end
     if (tilehold_mode != 0 && vout_holds == 0) fail("no vout_ready hold took place");
+    if (vinhold_mode != 0 && vin_holds == 0) fail("no vin_ hold took place");
     $display("memc_tb: case %s: %0d tile beats and %0d vin words sent, %0d vout words and %0d pix beats compared",
              case_name, tile_count, vin_count, vout_count, pix_count);
     $display("memc_tb: last output beat %0d clk cycles after reset, run ended at clk cycle %0d, pclk cycle %0d",
              last_beat_cycle - release_cycle, clk_cycle, pclk_cycle);
-    $display("memc_tb: %0d vout_ready holds", vout_holds);
+    $display("memc_tb: %0d vout_ready holds, %0d vin_ holds", vout_holds, vin_holds);
     $display("memc_tb: longest gap between vout words of a frame %0d cycles, %0d past the first two words after reset",
              block_cycles_max, block_cycles_later);
-    if (stall_mode == 0 && pixhold_mode == 0 && tilehold_mode == 0 && reset_mode == 0 && case_name == "workload") begin
+    if (stall_mode == 0 && pixhold_mode == 0 && tilehold_mode == 0 && vinhold_mode == 0 && reset_mode == 0
+        && case_name == "workload") begin
       $display("FIGURE block_cycles %0d", block_cycles_max);
     end
     $display("BENCH PASS");
@@ -634,6 +668,10 @@ module memc_tb;
     tile_offer = 1'b0;
     vin_index = 0;
     vin_offer = 1'b0;
+    vin_since_hold = 0;
+    vin_held = 1'b0;
+    vin_holds = 0;
+    vout_idle_cycles = 0;
     vout_index = 0;
     vout_previous_valid = 1'b0;
     vout_previous_moved = 1'b0;
@@ -654,6 +692,7 @@ module memc_tb;
     tile_stop_longest = 0;
     pix_holds_judged = 0;
     pclk_cycle = 0;
+    pclk_release_cycle = 0;
     pix_index = 0;
     pix_moves = 0;
     pix_previous_valid = 1'b0;
@@ -668,10 +707,12 @@ module memc_tb;
     if (!$value$plusargs("stall=%d", stall_mode)) stall_mode = 0;
     if (!$value$plusargs("pixhold=%d", pixhold_mode)) pixhold_mode = 0;
     if (!$value$plusargs("tilehold=%d", tilehold_mode)) tilehold_mode = 0;
+    if (!$value$plusargs("vinhold=%d", vinhold_mode)) vinhold_mode = 0;
     if (!$value$plusargs("reset=%d", reset_mode)) reset_mode = 0;
     // test mode with functional data: the panel side runs on clk through the test clock multiplexer
     if (!$value$plusargs("scanmode=%d", scanmode_mode)) scanmode_mode = 0;
     scan_mode = scanmode_mode != 0;
+    if (!$value$plusargs("log=%d", log_mode)) log_mode = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
     if (!$value$plusargs("pclk_ps=%d", pclk_period_ps)) pclk_period_ps = 13468;
@@ -692,9 +733,9 @@ module memc_tb;
     end
     read_case();
     cycle_limit = 50000 + 600 * longint'(vout_count);
-    $display("memc_tb: case %s, stall %0d, pixhold %0d, tilehold %0d, reset %0d, scanmode %0d, seed %0d, clk %0d ps, pclk %0d ps",
-             case_name, stall_mode, pixhold_mode, tilehold_mode, reset_mode, scanmode_mode, seed, clk_period_ps,
-             pclk_period_ps);
+    $display("memc_tb: case %s, stall %0d, pixhold %0d, tilehold %0d, vinhold %0d, reset %0d, scanmode %0d, seed %0d, clk %0d ps, pclk %0d ps, log %0d",
+             case_name, stall_mode, pixhold_mode, tilehold_mode, vinhold_mode, reset_mode, scanmode_mode, seed,
+             clk_period_ps, pclk_period_ps, log_mode);
     $display("memc_tb: %0d frames, %0d tile beats, %0d vin words, %0d vout words, %0d pix beats", frame_count,
              tile_count, vin_count, vout_count, pix_count);
   endtask
@@ -734,6 +775,7 @@ module memc_tb;
     #(ps_to_ns(clk_period_ps * 3 / 8) + 0.00025);
     rst_n = 1'b1;
     release_cycle = clk_cycle;
+    pclk_release_cycle = pclk_cycle;
     // the stream starts again at once, before the block leaves reset
     tile_index = 0;
     vin_index = 0;
