@@ -10,6 +10,7 @@ all: test
 
 include flow/flow.mk
 include flow/sky130.mk
+include flow/measure.mk
 
 # Reference model and its cases
 model-test:
