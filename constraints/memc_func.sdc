@@ -27,9 +27,10 @@ memc_output_budget clk 3.75 {vin_ready vout_data* vout_valid}
 memc_input_budget pclk 5.4 pix_ready
 memc_output_budget pclk 5.4 {pix_data* pix_valid}
 
-# Scan ports, half the core period
+# Scan ports, half the core period; the last chain ends in the panel domain, so its output counts from pclk here
 memc_input_budget clk 4.0 scan_in*
-memc_output_budget clk 4.0 scan_out*
+memc_output_budget clk 4.0 {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}
+memc_output_budget pclk 4.0 {scan_out[7]}
 
 # rst_n is asynchronous and reaches only the reset synchronizers, whose two stages settle its release;
 # the bound keeps its wire short
@@ -48,3 +49,12 @@ set_false_path -hold -to [memc_pins *g_write_sync*u_stage1/D]
 set_max_delay -ignore_clock_latency 6.0 -to [memc_pins *g_read_sync*u_stage1/D]
 # Read pointer of the panel FIFO: pclk and clk are asynchronous, so there is no hold relation
 set_false_path -hold -to [memc_pins *g_read_sync*u_stage1/D]
+
+# Scan path into the panel domain through the lockup latch: scan_en holds it off in this mode, where clk and pclk
+# are asynchronous; the bound keeps its wire short. The latch exists once the chains are stitched.
+set memc_lockup [get_pins -quiet scan_lockup/Q]
+if {[llength $memc_lockup] > 0} {
+    set_max_delay -ignore_clock_latency 6.0 -through $memc_lockup
+    # No hold relation between the asynchronous clocks on that path
+    set_false_path -hold -through $memc_lockup
+}

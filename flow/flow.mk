@@ -8,6 +8,7 @@ MEMC_WORK ?= $(MEMC_ROOT)/build/memc
 MEMC_DESIGN_JSON ?= $(MEMC_ROOT)/design.json
 MEMC_RESULTS = $(MEMC_WORK)/results/ihp-sg13g2/memc/$(FLOW_VARIANT)
 MEMC_CHECK_ODB ?= $(MEMC_RESULTS)/3_place.odb
+MEMC_PICTURE ?= memc_placed
 
 # Sources: design.json unless MEMC_RTL_FILES is given
 MEMC_JSON_FIELD = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join("$(MEMC_ROOT)/"+f for f in (d.get(sys.argv[2]) or [])))' $(MEMC_DESIGN_JSON) $(1))
@@ -22,9 +23,11 @@ MEMC_RTL_INCLUDES ?=
 MEMC_ORFS = $(MAKE) --no-print-directory -C $(MEMC_ROOT) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(MEMC_ROOT)/flow/ihp/config.mk MEMC_ROOT=$(MEMC_ROOT) \
 	WORK_HOME=$(MEMC_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
-	MEMC_RTL_FILES="$(MEMC_RTL_FILES)" MEMC_RTL_INCLUDES="$(MEMC_RTL_INCLUDES)" MEMC_CHECK_ODB=$(MEMC_CHECK_ODB)
+	MEMC_RTL_FILES="$(MEMC_RTL_FILES)" MEMC_RTL_INCLUDES="$(MEMC_RTL_INCLUDES)" MEMC_CHECK_ODB=$(MEMC_CHECK_ODB) \
+	MEMC_PICTURE=$(MEMC_PICTURE)
 
-.PHONY: synth floorplan place cts grt route finish flow-check floorplan-check synth-units picture timing flow-clean memc-rtl-files
+.PHONY: synth floorplan place cts grt route finish eco eco-shift eco-views flow-check floorplan-check synth-units picture picture-routed timing \
+	flow-clean memc-rtl-files
 
 memc-rtl-files:
 	@test -n "$(strip $(MEMC_RTL_FILES))" || { echo "No RTL: give MEMC_RTL_FILES or write design.json"; exit 1; }
@@ -52,8 +55,26 @@ flow-check:
 floorplan-check:
 	$(MEMC_ORFS) memc-check-floorplan
 
-cts grt route finish: memc-rtl-files
+# Clock tree, then hold in shift
+cts: memc-rtl-files
+	TMPDIR=/tmp $(MEMC_ORFS) cts
+	$(MEMC_ORFS) memc-shift-hold
+
+grt route finish: memc-rtl-files
 	TMPDIR=/tmp $(MEMC_ORFS) $@
+
+# Timing repair on the routed base variant, as the variant eco, then its final views
+eco: memc-rtl-files
+	$(MAKE) --no-print-directory -f $(MEMC_ROOT)/flow/flow.mk eco-views FLOW_VARIANT=eco
+
+# Shift-mode clock and hold repair on the variant eco, as the variant eco_shift
+eco-shift: memc-rtl-files
+	$(MAKE) --no-print-directory -f $(MEMC_ROOT)/flow/flow.mk eco-views FLOW_VARIANT=eco_shift \
+		MEMC_ECO_SOURCE=$(MEMC_WORK)/results/ihp-sg13g2/memc/eco MEMC_ECO_SCRIPT=$(MEMC_ROOT)/flow/ihp/eco_shift.tcl
+
+eco-views:
+	$(MEMC_ORFS) memc-eco
+	$(MEMC_ORFS) do-6_report do-gds
 
 flow-clean:
 	rm -rf $(MEMC_WORK)/results/ihp-sg13g2/memc/$(FLOW_VARIANT) $(MEMC_WORK)/logs/ihp-sg13g2/memc/$(FLOW_VARIANT) \
@@ -62,6 +83,11 @@ flow-clean:
 # Picture of the placed design, in the reports
 picture:
 	$(MEMC_ORFS) memc-picture
+
+# Picture of the routed design
+picture-routed:
+	$(MAKE) --no-print-directory -f $(MEMC_ROOT)/flow/flow.mk picture MEMC_CHECK_ODB=$(MEMC_RESULTS)/6_final.odb \
+		MEMC_PICTURE=memc_routed MEMC_PICTURE_WIDTH=1000
 
 # Timing of the placed design in the functional mode, in the reports
 timing:

@@ -58,19 +58,27 @@ export IO_PLACER_H = Metal3
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(MEMC_FLOW)/scan_stitch.tcl
 
 # Clock tree: the kit's fanout limit of 8 binds the tree too
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(MEMC_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(MEMC_FLOW)/post_cts.tcl
+export MEMC_SHIFT_SDC = $(MEMC_ROOT)/constraints/memc_shift.sdc
+# Memory clocks ahead of the flops: their read paths and input hold gain, their input setup has room
+export MEMC_MACRO_CLOCK_ADVANCE = 0.35
 export HOLD_SLACK_MARGIN = 0.05
 
 # Routing: signals on Metal2 to Metal5, Metal1 for pin access
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(MEMC_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(MEMC_FLOW)/post_global_route.tcl
+# The stock antenna repair has no margin: the hook after global routing repairs instead
+export SKIP_ANTENNA_REPAIR = 1
 
 # Decap cells break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
@@ -83,7 +91,26 @@ MEMC_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIAN
 # Restart from the stage whose hook changed
 $(MEMC_RESULTS)/clock_period.txt: $(MEMC_ROOT)/constraints/memc_common.tcl
 $(MEMC_RESULTS)/2_1_floorplan.odb: $(MAKE_TRACKS) $(FASTROUTE_TCL) $(POST_FLOORPLAN_TCL)
-$(MEMC_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL)
+$(MEMC_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(MEMC_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
+$(MEMC_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
+
+# Hold in shift after the tree, written over the tree stage's database
+.PHONY: memc-shift-hold
+memc-shift-hold: $(MEMC_RESULTS)/4_2_shift_hold.odb
+$(MEMC_RESULTS)/4_2_shift_hold.odb: $(MEMC_RESULTS)/4_1_cts.odb $(MEMC_FLOW)/shift_hold.tcl $(MEMC_SHIFT_SDC)
+	mkdir -p $(LOG_DIR)
+	MEMC_SHIFT_HOLD_IN=$< MEMC_SHIFT_HOLD_OUT=$@ $(OPENROAD_CMD) -no_splash $(MEMC_FLOW)/shift_hold.tcl \
+		2>&1 | tee $(LOG_DIR)/4_2_shift_hold.log
+	cp $@ $(MEMC_RESULTS)/4_cts.odb
+
+# Repair on the routed database of another variant, as the fill stage's database of this variant
+MEMC_ECO_SOURCE ?= $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+MEMC_ECO_SCRIPT ?= $(MEMC_FLOW)/eco.tcl
+.PHONY: memc-eco
+memc-eco:
+	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR)
+	MEMC_ECO_SOURCE=$(MEMC_ECO_SOURCE) $(OPENROAD_CMD) -no_splash $(MEMC_ECO_SCRIPT) 2>&1 | tee $(LOG_DIR)/6_0_eco.log
 
 # Scripts on the flow's databases, in the flow's settings; each log goes to the reports
 memc_script = mkdir -p $(REPORTS_DIR) && $(OPENROAD_CMD) -no_splash $(1) > $(REPORTS_DIR)/$(2).txt 2>&1; \
@@ -96,12 +123,15 @@ memc-check-place:
 memc-check-floorplan:
 	$(call memc_script,$(MEMC_ROOT)/scripts/check_floorplan.tcl,check_floorplan)
 
-# Picture of the placed design
+# Picture of the checked database
+MEMC_PICTURE ?= memc_placed
+MEMC_PICTURE_WIDTH ?= 1200
 .PHONY: memc-picture
 memc-picture:
-	MEMC_PICTURE_DEF=$(OBJECTS_DIR)/memc_picture.def $(OPENROAD_CMD) -no_splash $(MEMC_FLOW)/picture.tcl
-	$(KLAYOUT_CMD) -zz -r $(MEMC_FLOW)/picture.py -rd design=$(OBJECTS_DIR)/memc_picture.def \
-		-rd png=$(REPORTS_DIR)/memc_placed.png -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)"
+	MEMC_PICTURE_DEF=$(OBJECTS_DIR)/$(MEMC_PICTURE).def $(OPENROAD_CMD) -no_splash $(MEMC_FLOW)/picture.tcl
+	$(KLAYOUT_CMD) -zz -r $(MEMC_FLOW)/picture.py -rd design=$(OBJECTS_DIR)/$(MEMC_PICTURE).def \
+		-rd png=$(REPORTS_DIR)/$(MEMC_PICTURE).png -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+		-rd width=$(MEMC_PICTURE_WIDTH)
 
 # Timing of the checked database in the functional mode
 .PHONY: memc-timing

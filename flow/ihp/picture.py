@@ -1,6 +1,8 @@
-# Picture of a placed design: the DEF with the kit's and the memories' LEF views, as a PNG.
-# klayout -zz -r picture.py -rd design=DESIGN.def -rd png=OUT.png -rd lefs="TECH.lef CELLS.lef ..."
+# Picture of a placed or routed design: the DEF with the kit's and the memories' LEF views, as a PNG.
+# klayout -zz -r picture.py -rd design=DESIGN.def -rd png=OUT.png -rd lefs="TECH.lef CELLS.lef ..." [-rd width=PIXELS]
 import pya
+
+width = int(globals().get("width", 1200))
 
 options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs.split()
@@ -22,4 +24,4 @@ while not layer.at_end():
         layer.current().visible = False
     layer.next()
 view.zoom_fit()
-view.save_image(png, 1200, 760)
+view.save_image(png, width, width * 760 // 1200)
