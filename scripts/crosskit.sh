@@ -11,12 +11,13 @@ cd "$(dirname "$0")/.."
 
 : "${PDK_ROOT:?PDK_ROOT is not set}"
 out=${CROSSKIT_OUT:-build/verif/crosskit}
-ihp_results=build/memc/results/ihp-sg13g2/memc/base
+# the signed-off variant's final netlist (eco, the repair of the routed base), else the synthesized one
+ihp_results=build/memc/results/ihp-sg13g2/memc
 if [ -z "${IHP_NETLIST:-}" ]; then
-  if [ -f "$ihp_results/6_final.v" ]; then
-    IHP_NETLIST=$ihp_results/6_final.v
+  if [ -f "$ihp_results/eco/6_final.v" ]; then
+    IHP_NETLIST=$ihp_results/eco/6_final.v
   else
-    IHP_NETLIST=$ihp_results/1_2_yosys.v
+    IHP_NETLIST=$ihp_results/base/1_2_yosys.v
   fi
 fi
 SKY130_NETLIST=${SKY130_NETLIST:-build/memc_sky130/memc.v}

@@ -1,5 +1,6 @@
 # Worst setup paths of a database by group of the design's data flow, slow corner, functional constraints
-# Usage: openroad -exit -no_splash scripts/report_path_groups.tcl  (MEMC_ODB names the database)
+# Usage: openroad -exit -no_splash scripts/report_path_groups.tcl  (MEMC_ODB names the database, MEMC_SPEF the
+# extracted parasitics of a routed one; without it, wires are estimated from placement)
 
 set odb $::env(MEMC_ODB)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -13,7 +14,11 @@ read_db $odb
 source $platform/setRC.tcl
 set ::clock_tree_built [regexp {/[4-6]_[^/]*\.odb$} $odb]
 source constraints/memc_func.sdc
-estimate_parasitics -placement
+if {[info exists ::env(MEMC_SPEF)]} {
+    read_spef $::env(MEMC_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 # Groups, each a list of report_checks selections
 set window_banks {b0 b1 b2 b3 b4 b5 b6 b7}
