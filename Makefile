@@ -36,7 +36,7 @@ lock:
 
 # What CI runs on every landing
 test: model-test
-	$(SIGNOFF) run signoff/memc.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/memc.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	$(SIGNOFF) run signoff/memc.toml --early $(MEMC_RESULTS)/3_place.odb
 

@@ -188,3 +188,18 @@ the clock tree and hold repair took it to 55%.
 The power grid has Metal1 rails, Metal5 straps running east-west over the macros, which connect the macros'
 Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and TopMetal1 straps running north-south, which are the
 block's supply pins. TopMetal2 is left to the chip.
+
+Outline
+-------
+
+Run r1 ended at 1,980,839 um2 of cells and memories: 989,026 um2 of standard cells after the clock tree, the
+repairs and the ECO, and 991,813 um2 of memories, which is 56.4% of the first core of 2,371 x 1,482 um. The core
+that gives 52% at 1.6:1 is 1,980,839 / 0.52 = 3,809,306 um2, that is 2,469 x 1,543 um, or 2,468.64 x 1,543.08 um
+on the site grid (die 2,488.80 x 1,565.82 um). Run p2 placed the design on this outline with the same floorplan
+scripts at 48.8% before the tree, every floorplan check passing. The routed run r1 is still on the first core.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2f789fa. From here an RTL change needs a reason from a report, a review or a failing
+test, named in its commit message. The bench, the model and the flow may change without one.

@@ -22,7 +22,7 @@ until that test has passed on the current design.
      - One luma packet with previous and next beats alternating; ``memc_seq`` grants both luma windows the same
        write cycles: 16 write cycles, 82 a block.
      - bench run ``workload``: ``FIGURE block_cycles`` at most 88 (locked goal)
-     - open
+     - closed: ``bench_block_cycles`` 82 (run s1)
    * - R2
      - Window writes in the block gap: with all 16 write cycles after a block's last read, the next block's
        left-candidate read came 17 cycles later, against the 10 allowed.
@@ -31,13 +31,13 @@ until that test has passed on the current design.
        candidates 3 and 4.
      - RTL assertion of the 10-cycle bound in every run; run ``tilehold`` with full write buffers at block
        boundaries
-     - open
+     - closed: assertion held in all runs, ``tilehold`` passes (run s1)
    * - R3
      - Vector-store slot schedule one row out, and broken for row counts that are not a multiple of 3.
      - serious
      - A block-row counter that runs across frames; previous row ``r + 2`` into slot ``(R + 1) mod 3``.
      - bench run ``sizes`` (4, 5 and 7 block rows, three frames each), compared with the model
-     - open
+     - closed: ``sizes`` passes on the RTL and both netlists (run s1)
    * - R4
      - The sky130 memory models drive X after each rising edge, the IHP models hold the last read; a read flop that
        loads late gets X on sky130 only.
@@ -45,7 +45,7 @@ until that test has passed on the current design.
      - Read flops inside each ``kit_sram_*`` load exactly in the cycle after a read, outside gates and stalls,
        with an assertion; both netlists simulated with delays kept.
      - cross-kit comparison with random stalls on every port
-     - open
+     - closed on the workload runs: identical transactions on both netlists (cross-kit)
    * - R5
      - One configuration set for units a block row apart: a size change at one frame start cut the interpolator's
        last blocks of the frame before.
@@ -53,35 +53,35 @@ until that test has passed on the current design.
      - A pending set and an active copy for each side, each taken at that side's frame start; a further
        configuration packet waits until both sides have taken the pending one.
      - bench run ``sizes`` (width and height change between frames), compared beat for beat
-     - open
+     - closed: ``sizes`` passes (run s1)
    * - R6
      - A long ``pix_`` stall, and a panel rate the estimation cannot follow.
      - serious
      - ``pix_`` delivers one midway frame per input frame to a panel path that holds it; a long stall stops the
        block without loss, stated in the integration notes.
      - bench run ``pixhold`` (stalls far longer than the 256-beat FIFO, every beat compared)
-     - open
+     - closed: ``pixhold`` passes (run s1)
    * - R7
      - Scan-shift hold across the test clock multiplexer between the ``clk`` and ``pclk`` trees.
      - serious
      - The ``pclk``-domain flops form one segment at the end of one chain, behind a lockup latch; hold repaired in
        shift too.
      - sign-off timing in mode ``shift`` at every corner; chain flush on the final netlist
-     - open
+     - open: shift hold -0.098 ns on one endpoint (run s1); chain flush passes
    * - R8
      - The vector store reads in 6.48 ns at the slow corner, and ``vs`` and ``pf`` had no pin channel.
      - serious
      - Both placed with their pins facing channels of about 90 um that hold their read flops; ``pix_`` pins at the
        east end of the ``pf`` channel.
      - placed and signed-off setup on the ``vs`` read paths at the slow corner, by path group
-     - open
+     - closed: +1.66 ns on the vector store read at the slow corner (run s1)
    * - R9
      - A registered ready moved a beat twice or lost one.
      - serious
      - ``vout_ready`` and ``pix_ready`` drive only the load enables of their output registers, behind two-entry
        buffers with registered fullness.
      - bench runs with random stalls compare every beat; port timing against the 3.75 ns and 5.4 ns budgets
-     - open
+     - closed: stall runs pass, port budgets met (run s1)
    * - R10
      - Macro input hold of 1.05 ns (data) and 0.85 ns (address) at the slow corner on about 730 inputs would crowd
        the channels with delay cells.
@@ -89,41 +89,41 @@ until that test has passed on the current design.
      - Macro clock pins taken from an earlier point of the tree by the clock hook; delay cells for the rest; window
        channels of about 120 um.
      - sign-off hold at every corner; hold-cell count per channel
-     - open
+     - closed: hold met at every corner in ``func``, 3 to 10 hold cells per window channel (run r1)
    * - R11
      - The interpolator read outside the frame: ``p - v/2`` and its half-pel neighbours leave the frame at its edges
        and read never-written words whose contents differ between kits.
      - serious
      - Every sample index clamped to the frame in ``memc_interp``; window reads limited to columns of the frame.
      - bench run ``edges`` on the RTL and both netlists, compared with the model
-     - open
+     - closed: ``edges`` passes on the RTL and both netlists (run s1)
    * - L1
      - First frame of a sequence: no previous frame or field.
      - lesser
      - The ``first`` bit gives zero temporal candidates and no ``vin_`` traffic.
      - every case begins with a first frame; run ``sizes`` starts three sequences
-     - open
+     - closed (run s1)
    * - L2
      - A reset after scan is needed; the unpacker must find its framing again.
      - lesser
      - The stream restarts with a configuration packet after reset; framing on ``s_tile_tlast``.
      - bench run ``reset`` (reset in mid-traffic, stream restarted in the first cycle after it)
-     - open
+     - closed (run s1)
    * - L3
      - ``clk`` (8,333 ps) and ``pclk`` (13,468 ps) edges coincide every 8.63 us in simulation.
      - lesser
      - The ``pclk`` start is offset by a time that is not a multiple of 13 ps.
      - every bench run; run with another ``pclk`` period
-     - open
+     - closed (run s1)
    * - L4
      - The sky130 memory models print every access.
      - lesser
      - The cross-kit run turns the printing off.
      - cross-kit comparison log
-     - open
+     - closed: cross-kit run with printing off
    * - L5
      - Metal5 straps in the window channels would take the tracks that the read buses need.
      - lesser
      - Metal5 straps only over the macros; nets at each channel mouth counted against its tracks.
      - global route without overflow; floorplan check script
-     - open
+     - closed: overflow 0 (run r1)

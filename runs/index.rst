@@ -47,3 +47,53 @@ constraints and 5% derates; hold at the fast corner. A dash means the stage did 
      - -
      - -
      - ``p1-place.rst``
+   * - r1 (base)
+     - f38e952
+     - routed
+     - -2.10
+     - -14.6
+     - -0.23
+     - 0
+     - 0 (router)
+     - 989,026 (after ECO)
+     - ``r1-route.rst``
+   * - r1 (eco)
+     - f38e952
+     - routed, ECO
+     - +0.058 (flow); -0.611 at sign-off
+     - 0; -4.88 at sign-off
+     - +0.032; -0.098 in shift at sign-off
+     - 0
+     - 0 (router)
+     - 989,026
+     - ``r1-route.rst``
+   * - s1
+     - f38e952
+     - full sign-off of r1 (eco)
+     - -0.611
+     - -4.876
+     - +0.023 func, -0.098 shift
+     - 0
+     - 0 (KLayout deck)
+     - 989,026
+     - ``s1-signoff.rst``
+   * - p2
+     - f38e952
+     - placement on the 52% outline
+     - +0.258 (input port), +0.695 (vector store)
+     - 0
+     - -
+     - -
+     - -
+     - 867,965
+     - ``p2-outline.rst``
+   * - x1
+     - 8f9a1ee
+     - netlist simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``x1-netlists.rst``

@@ -1,0 +1,51 @@
+Port from sky130 to IHP SG13G2
+==============================
+
+The same RTL is built on both kits. Only the wrapper layer differs (``rtl/kit/sky130/`` and ``rtl/kit/ihp/``), and
+no kit cell appears outside it. The sky130 build is synthesized only, at its original 85 MHz, as the reference.
+
+Cells, area and memories
+------------------------
+
+==================================  =====================================  ==========================================
+item                                sky130 (sky130_fd_sc_hd, 85 MHz)       IHP SG13G2 (120 MHz)
+==================================  =====================================  ==========================================
+standard cells after synthesis      33,361                                 45,435 (36,066 without buffers)
+standard-cell area after synthesis  322,187 um2                            about 704,000 um2
+standard cells routed               not laid out                           56,153 placed, 989,026 um2 (run s1)
+flip-flops                          7,925                                  7,906, all scan flops
+clock gates                         18                                     18
+window banks (8)                    two 1RW+1R 256x32 each, RW port        one 1P 256x64 each
+vector store                        two 1RW+1R 512x32, RW port             one 1P 512x64
+panel FIFO                          one 1RW+1R 256x32, RW port writes on   one 2P 256x32, port A writes on ``clk``,
+                                    ``clk``, R port reads on ``pclk``      port B reads on ``pclk``
+memories after synthesis            18 (17 of 256x32, 1 of 512x32)         10
+memory area                         3,526,652 um2                          991,813 um2
+==================================  =====================================  ==========================================
+
+The vector store keeps only the 24 vector bits of each word, because no candidate reads the SAD fields back. On
+sky130 the upper 512x32 half of the vector store therefore holds no used bit, and synthesis removes it; on IHP the
+unused 40 bits of the 64-bit memory are written as zero.
+
+The sky130 figures come from ``make sky130`` (``build/memc_sky130/area.txt``), the IHP synthesis figures from the
+flow's synthesis report, and the routed ones from run s1.
+
+Constraints that changed
+------------------------
+
+=====================================  ========================  ============================  ==========================================
+constraint                             sky130                    IHP SG13G2                    cause
+=====================================  ========================  ============================  ==========================================
+``clk`` period                         11.765 ns                 8.333 ns                      the port's purpose: 120 MHz
+tile port budget                       7.65 ns (65%)             5.4 ns (65%)                  kept as a share of the period
+vector port budgets                    5.3 ns (45%)              3.75 ns (45%)                 kept as a share of the period
+derates                                5%, 10% on memories       5% on cells and nets          sky130 memories have a typical view only
+port driver                            ``sky130_fd_sc_hd__buf_4`` ``sg13g2_buf_4``              the kit's four-times buffer
+corners                                typical only              slow, typical, fast           the kits' views; sky130 is not laid out
+mode ``shift``                         not constrained           40 ns, case analysis          scan is inserted in the IHP flow only
+scan enable in the flow                not used                  four-cycle setup allowance    the tester shifts at 40 ns, not 8.333 ns
+=====================================  ========================  ============================  ==========================================
+
+Unchanged on both: ``pclk`` at 13.468 ns with 0.40 ns setup and 0.05 ns hold uncertainty, the ``clk``
+uncertainties of 0.25 ns and 0.05 ns, the panel port budget of 5.4 ns, the 10 fF port load, the bounds of 6.0 ns
+on the panel FIFO's Gray pointers and 4.0 ns on ``rst_n``, and the false hold paths that go with them.
