@@ -42,7 +42,14 @@ test: model-test
 
 ci: test
 
-# Full sign-off from a clean build
+# Full sign-off from a clean build: the flow, its ECO on the routed database, the sky130 reference, the
+# sign-off command and the project's own checks
 signoff:
 	$(MAKE) finish
+	$(MAKE) eco
+	$(MAKE) sky130
 	$(SIGNOFF) run signoff/memc.toml
+	$(SIGNOFF) run signoff/memc_sky130.toml --only design,bench,size,goals --out build/signoff-sky130
+	$(MAKE) xcheck crosskit
+	$(MAKE) measure scan-flush MEASURE_ODB=$(MEMC_WORK)/results/ihp-sg13g2/memc/eco/6_final.odb \
+		SCAN_NETLIST=$(MEMC_WORK)/results/ihp-sg13g2/memc/eco/6_final.v
