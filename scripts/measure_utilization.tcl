@@ -6,7 +6,8 @@ MEMC_MEASURE_ARGS="$*" exec openroad -threads "${NUM_CORES:-4}" -no_splash -exit
 source [file join [file dirname [info script]] measure_common.tcl]
 
 # Targets: 52% of the core and 1.6 to 1. The clock tree and hold repair come after placement and add cells, so
-# from the clock tree stage on the placed cells are held to the target and all cells to a ceiling above it.
+# at the clock tree stage the placed cells are held to the target and all cells to a ceiling above it; a routed
+# database holds all its cells to the target.
 set target_utilization 52.0
 set utilization_tolerance 2.0
 set utilization_ceiling 57.0
@@ -121,7 +122,13 @@ row $label [format "%.2f" $placed_utilization] [format "%.0f +-%.0f points" $tar
 if {$verdict ne "pass"} {
     measure_fail [format "utilization %.2f%%, target %.0f%% +-%.0f points" $placed_utilization $target_utilization $utilization_tolerance]
 }
-if {$tree_count + $hold_count > 0 || $stage > 3} {
+if {$stage >= 5} {
+    set verdict [expr {$utilization >= $low && $utilization <= $high ? "pass" : "FAIL"}]
+    row "utilization, all cells (%)" [format "%.2f" $utilization] [format "%.0f +-%.0f points" $target_utilization $utilization_tolerance] $verdict
+    if {$verdict ne "pass"} {
+        measure_fail [format "routed utilization %.2f%%, target %.0f%% +-%.0f points" $utilization $target_utilization $utilization_tolerance]
+    }
+} elseif {$tree_count + $hold_count > 0 || $stage > 3} {
     set verdict [expr {$utilization <= $utilization_ceiling ? "pass" : "FAIL"}]
     row "utilization, all cells (%)" [format "%.2f" $utilization] [format "at most %.0f" $utilization_ceiling] $verdict
     if {$verdict ne "pass"} {
