@@ -183,14 +183,14 @@ Updates
   ``s' = {s[14:0], s[15] ^ s[13] ^ s[12] ^ s[10]}``. Update ``u_k`` is entry ``s_{k+1}[3:0]`` of this table, and
   both estimators use the same three updates for a block.
 
-  =====  ======  =====  ======  =====  ======  =====  ======
-  entry  vector  entry  vector  entry  vector  entry  vector
-  =====  ======  =====  ======  =====  ======  =====  ======
-  0      (1,0)   4      (2,0)   8      (3,0)   12     (1,-1)
-  1      (-1,0)  5      (-2,0)  9      (-3,0)  13     (-1,1)
-  2      (0,1)   6      (0,2)   10     (1,1)   14     (4,0)
-  3      (0,-1)  7      (0,-2)  11     (-1,-1) 15     (-4,0)
-  =====  ======  =====  ======  =====  ======  =====  ======
+  =====  ======  =====  ======  =====  =======  =====  ======
+  entry  vector  entry  vector  entry  vector   entry  vector
+  =====  ======  =====  ======  =====  =======  =====  ======
+  0      (1,0)   4      (2,0)   8      (3,0)    12     (1,-1)
+  1      (-1,0)  5      (-2,0)  9      (-3,0)   13     (-1,1)
+  2      (0,1)   6      (0,2)   10     (1,1)    14     (4,0)
+  3      (0,-1)  7      (0,-2)  11     (-1,-1)  15     (-4,0)
+  =====  ======  =====  ======  =====  =======  =====  ======
 
 Clamping
   Every candidate ``(dx, dy)`` is clamped so that it lies within the vector range and the block it points to

@@ -16,7 +16,7 @@ unit               function
 ``memc_unpack``    reads each packet header, steers payload beats to the window write buffers and the current-block
                    buffer, passes configuration headers to ``memc_cfg``
 ``memc_cfg``       pending configuration set and one active copy for each side
-``memc_seq``       estimator-side sequencer: block position, row and frame starts, the 80-cycle block schedule of
+``memc_seq``       estimator-side sequencer: block position, row and frame starts, the 82-cycle block schedule of
                    both estimators in lockstep, write grants of both luma windows
 ``memc_win_luma``  previous- or next-luma window: column ring, two-beat write buffer, two banks, byte aligner
 ``memc_win_422``   current or next 4:2:2 window for the interpolator
@@ -102,16 +102,16 @@ the unit's domain.
 
 ``memc_unpack`` to the windows and buffers (one 256-bit payload beat each):
 
-=====================================================  =========================================================
-signals                                                to
-=====================================================  =========================================================
-``prev_luma_valid``, ``prev_luma_data``, ``prev_luma_ready``    ``u_win_prev`` (8 beats a column)
-``next_luma_valid``, ``next_luma_data``, ``next_luma_ready``    ``u_win_next``
-``block_valid``, ``block_data``, ``block_ready``                ``u_curblk`` (2 beats a block)
-``cur422_valid``, ``cur422_data``, ``cur422_ready``              ``u_win_cur422`` (12 beats a column)
-``nxt422_valid``, ``nxt422_data``, ``nxt422_ready``              ``u_win_nxt422``
-``config_valid``, ``config_data``, ``config_ready``              ``u_cfg`` (the header beat)
-=====================================================  =========================================================
+============================================================  ====================================
+signals                                                       to
+============================================================  ====================================
+``prev_luma_valid``, ``prev_luma_data``, ``prev_luma_ready``  ``u_win_prev`` (8 beats a column)
+``next_luma_valid``, ``next_luma_data``, ``next_luma_ready``  ``u_win_next``
+``block_valid``, ``block_data``, ``block_ready``              ``u_curblk`` (2 beats a block)
+``cur422_valid``, ``cur422_data``, ``cur422_ready``           ``u_win_cur422`` (12 beats a column)
+``nxt422_valid``, ``nxt422_data``, ``nxt422_ready``           ``u_win_nxt422``
+``config_valid``, ``config_data``, ``config_ready``           ``u_cfg`` (the header beat)
+============================================================  ====================================
 
 ``memc_cfg`` outputs the estimator side's active set (``est_width``, ``est_height``, ``est_first``,
 ``est_penalty_temporal``, ``est_penalty_update``), the interpolator side's (``int_width``, ``int_height``,
@@ -155,18 +155,18 @@ lanes the SAD tree would wait on the window half the time and the block time wou
 The first synthesis (run p1, ``flow/ihp/report_units.tcl``, hierarchy kept, buffers, inverters and ties not
 counted) gave 25,370 cells and 7,919 flops:
 
-=====================================  ======  =====
-units                                  cells   flops
-=====================================  ======  =====
-``u_interp``, ``u_class``              8,385   1,417
-``u_tile_rx``, ``u_unpack``, ``u_cfg``  2,822   1,169
-``u_curblk``                           2,160   1,094
-``u_est_bwd``, ``u_est_fwd``           3,492     570
-``u_win_prev``, ``u_win_next``         2,198   1,180
-``u_win_cur422``, ``u_win_nxt422``     1,997   1,078
-``u_vstore``, ``u_seq``                2,549     660
-``u_pfifo``, memory read flops, rest   1,767     751
-=====================================  ======  =====
+======================================  =====  =====
+units                                   cells  flops
+======================================  =====  =====
+``u_interp``, ``u_class``               8,385  1,417
+``u_tile_rx``, ``u_unpack``, ``u_cfg``  2,822  1,169
+``u_curblk``                            2,160  1,094
+``u_est_bwd``, ``u_est_fwd``            3,492  570
+``u_win_prev``, ``u_win_next``          2,198  1,180
+``u_win_cur422``, ``u_win_nxt422``      1,997  1,078
+``u_vstore``, ``u_seq``                 2,549  660
+``u_pfifo``, memory read flops, rest    1,767  751
+======================================  =====  =====
 
 The flat netlist of the flow has 45,445 cells, of which 9,367 are buffers: 36,066 without them, near the statement
 of work's estimate of about 31,000. The interpolator is the largest unit: it keeps two 16-pixel rows of both

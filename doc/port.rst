@@ -33,18 +33,18 @@ flow's synthesis report, and the routed ones from run s1.
 Constraints that changed
 ------------------------
 
-=====================================  ========================  ============================  ==========================================
-constraint                             sky130                    IHP SG13G2                    cause
-=====================================  ========================  ============================  ==========================================
-``clk`` period                         11.765 ns                 8.333 ns                      the port's purpose: 120 MHz
-tile port budget                       7.65 ns (65%)             5.4 ns (65%)                  kept as a share of the period
-vector port budgets                    5.3 ns (45%)              3.75 ns (45%)                 kept as a share of the period
-derates                                5%, 10% on memories       5% on cells and nets          sky130 memories have a typical view only
-port driver                            ``sky130_fd_sc_hd__buf_4`` ``sg13g2_buf_4``              the kit's four-times buffer
-corners                                typical only              slow, typical, fast           the kits' views; sky130 is not laid out
-mode ``shift``                         not constrained           40 ns, case analysis          scan is inserted in the IHP flow only
-scan enable in the flow                not used                  four-cycle setup allowance    the tester shifts at 40 ns, not 8.333 ns
-=====================================  ========================  ============================  ==========================================
+=======================  ==========================  ==========================  ========================================
+constraint               sky130                      IHP SG13G2                  cause
+=======================  ==========================  ==========================  ========================================
+``clk`` period           11.765 ns                   8.333 ns                    the port's purpose: 120 MHz
+tile port budget         7.65 ns (65%)               5.4 ns (65%)                kept as a share of the period
+vector port budgets      5.3 ns (45%)                3.75 ns (45%)               kept as a share of the period
+derates                  5%, 10% on memories         5% on cells and nets        sky130 memories have a typical view only
+port driver              ``sky130_fd_sc_hd__buf_4``  ``sg13g2_buf_4``            the kit's four-times buffer
+corners                  typical only                slow, typical, fast         the kits' views; sky130 is not laid out
+mode ``shift``           not constrained             40 ns, case analysis        scan is inserted in the IHP flow only
+scan enable in the flow  not used                    four-cycle setup allowance  the tester shifts at 40 ns, not 8.333 ns
+=======================  ==========================  ==========================  ========================================
 
 Unchanged on both: ``pclk`` at 13.468 ns with 0.40 ns setup and 0.05 ns hold uncertainty, the ``clk``
 uncertainties of 0.25 ns and 0.05 ns, the panel port budget of 5.4 ns, the 10 fF port load, the bounds of 6.0 ns

@@ -2,7 +2,7 @@ Run b1: block time of the estimators
 ====================================
 
 Made by the testbench's workload run (``+case=workload``, sources and sinks always ready) on the RTL of commit
-2f789fa and the two states before it. The figure is the largest number of ``clk`` cycles between two vout_ words
+2f789fa and the two states before it. The figure is the largest number of ``clk`` cycles between two ``vout_`` words
 of one frame; the limit is 88.
 
 .. list-table::
