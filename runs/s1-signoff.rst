@@ -40,3 +40,9 @@ The vector store's read path, the plan's tightest (R8), has +1.66 ns at the slow
 parasitics (``scripts/report_path_groups.tcl``); every window read has at least +1.90 ns.
 
 Each failing item stands in ``signoff/pending`` with its figure and cause.
+
+The same sign-off was repeated with ``--record`` on the same database, with these rows in ``signoff/pending``,
+and wrote ``runs/signoff.csv``::
+
+    SIGNOFF OPEN memc (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen,
+    rebuilt, levels, faults, record

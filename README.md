@@ -13,7 +13,7 @@ model, the testbench, the constraints and the OpenROAD flow for IHP SG13G2 at 12
 The routed block (run r1, variant `eco`): eight window banks and the vector store (west, south) and panel FIFO
 (east, south) along the core edges, the logic in the centre column.
 
-**The design is not signed off.** The full sign-off of the routed block (run s1) fails on setup at the slow corner,
+**The design is not signed off.** The full sign-off of the routed block (run s1) ends SIGNOFF OPEN: it misses setup at the slow corner,
 hold and removal in shift, slew and capacitance on the same few nets, and port skew. Everything else passes.
 
 ## Targets and results
