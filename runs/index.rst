@@ -2,7 +2,8 @@ Runs
 ====
 
 Every run that decided something, newest last. Slack is at the slow corner (1.08 V, 125 C) with the functional
-constraints and 5% derates; hold at the fast corner. A dash means the stage did not produce the figure.
+constraints and 5% derates; hold at the fast corner. A dash means the stage did not produce the figure. Pictures: ``p1-placed.png`` (run p1, commit 42b8b56) and
+``r1-routed.png`` (run r1, variant ``eco``, commit f38e952).
 
 .. list-table::
    :header-rows: 1
