@@ -90,7 +90,8 @@ Current block (type 3)
   and beat 11) are padding and are discarded. Rows outside the frame carry zero.
 
 Configuration (type 1)
-  The header beat alone, with ``s_tile_tlast`` set. Every frame begins with one.
+  The header beat alone, with ``s_tile_tlast`` set. It sets the configuration of the frames that follow
+  (see Configuration and frame starts below).
 
   ===========  ======================  =============================================================
   bits         field                   meaning
@@ -115,18 +116,20 @@ Luma columns, current blocks and 4:2:2 columns are numbered by one global index 
 frames since reset in raster order, so column ``n`` and block ``n`` belong to the same frame, row and column. The
 source sends, for each block ``n`` in turn:
 
-1. the configuration packet of the frame, if ``n`` is the frame's first block;
+1. the configuration packet of the frame, if ``n`` is the frame's first block and the configuration is new;
 2. every luma column up to ``n + 5`` that has not been sent and exists;
 3. every 4:2:2 column up to ``n + 2`` that has not been sent and exists;
 4. the current block ``n``;
 5. every 4:2:2 column up to ``n + 3`` that has not been sent and exists.
 
-After reset this sends luma columns 0 to 5 and 4:2:2 columns 0 to 2 ahead of block 0 and 4:2:2 column 3 after
-it, and from then on one luma column, the current block and one 4:2:2 column for every block. The start-up columns
-come ahead of block 0, so that the first blocks of a stream follow each other as closely as all later ones. Columns of the next frame follow the blocks of the current frame's last row. When the last frame of the
-stream ends, no further column is sent. The block never makes a source that keeps this order wait on a later packet
-for want of buffer space, so the source can hold this order without looking at ``s_tile_tready`` beyond the rules
-of the stream.
+After reset this sends luma columns 0 to 5 and 4:2:2 columns 0 to 2 ahead of block 0 and 4:2:2 column 3 after it,
+and from then on one luma column, the current block and one 4:2:2 column for every block. The start-up columns come
+ahead of block 0, so that the first blocks of a stream follow each other as closely as all later ones. Columns of
+the next frame follow the blocks of the current frame's last row. When the last frame of the stream ends, no further
+column is sent. A configuration packet may also come earlier, anywhere after the first current block of the frame
+before, and it may be left out for a frame that keeps the configuration of the frame before. The block never makes a
+source that keeps this order wait on a later packet for want of buffer space, so the source can hold this order
+without looking at ``s_tile_tready`` beyond the rules of the stream.
 
 Vector streams
 --------------
@@ -248,36 +251,48 @@ its four pairs left to right. One midway frame leaves for every input frame, 32 
 Configuration and frame starts
 ------------------------------
 
-A configuration packet is written into a pending set. Two sides take copies: the estimator side (estimators and
-vector store) when it starts the first block of a frame, and the interpolator side (classifier, interpolator and
-panel FIFO) when it starts the first block of a frame. Because the interpolator works a few blocks behind the
-estimators, the two sides change frames at different times. A side waits at its frame start until a pending set
-is there that it has not yet taken. Once both sides have taken it, the pending set is free. A further configuration
-packet waits, with ``s_tile_tready`` low, until then. The unpacker itself needs no configuration.
+A configuration packet writes the pending set, and is taken at once, whenever it comes. A frame begins with its
+first current block: when the unpacker takes that block, the frame takes the pending set as it stands, and the
+first bit of the pending set is cleared. So a packet applies to the frame whose first current block is the next
+to follow it in the stream, a later packet before that block replaces an earlier one, and a frame that no packet
+precedes keeps the configuration of the frame before, with ``first`` clear. Reset sets the pending set to 160 x 90
+blocks with ``first`` set and every other field zero. For example, a packet that arrives during the first block
+row of frame ``N`` applies to frame ``N+1``, and frame ``N`` keeps its own configuration throughout.
 
-The estimator side also reads the pending set before taking it: once the next frame's pending set is there and has
-``first`` clear, ``vin_`` starts to accept that frame's field.
+The frame's set then passes down the pipeline in three copies: the stream set, taken by the unpacker as above;
+the estimator set, which the estimators and the vector store take from the stream set when they start the frame;
+and the interpolator set, which the classifier, the interpolator and the panel FIFO take from the estimator set
+when they start the frame. Because the interpolator works a few blocks behind the estimators, and the estimators
+a block or two behind the stream, the sides change frames at different times. A side waits at its frame start
+until the side before has a set that it has not yet passed on, and the estimators start a frame only once the
+interpolator has taken the set of the frame before. No side waits on a packet that comes later in the stream.
+
+Once the unpacker has taken the next frame's set and its ``first`` bit is clear, ``vin_`` starts to accept that
+frame's field (below). A frame with ``first`` set takes no ``vin_`` word, so a source that follows the bit never
+has to guess it ahead of the frame.
 
 Flow control and ordering
 -------------------------
 
 Each packet type fills its own buffer, and ``s_tile_tready`` falls only while the buffer addressed by the current
-beat is full or, for a configuration packet, while the pending set is occupied. Windows hold a ring of columns:
+beat is full. Headers never wait. Windows hold a ring of columns:
 16 for each luma window and 12 for each 4:2:2 window. A column's slot is free for writing once no later block
 needs the column it held.
 
 The estimators start block ``n`` once luma columns up to ``n + 5`` (or the row's last column, if sooner) are written,
 the current block is buffered, the words of the previous field that its temporal candidates read have arrived
 (unless ``first`` is set or the row is the last), there is room for its word on ``vout_`` and towards the
-interpolator, and, at a frame start, the pending set is there. The interpolator starts a block once the words of
+interpolator, and, at a frame start, the stream set of the frame is there and the interpolator has taken the set
+of the frame before. The interpolator starts a block once the words of
 the block and of its right neighbour are there, its 4:2:2 columns are written, and the panel FIFO has room for 32
 beats.
 
-``vin_`` accepts the words of a previous-field row ``p`` of frame ``F`` once the estimators have begun frame
-``F``'s row ``p - 2`` (for ``p = 1``, the previous frame's last row), so ``vin_`` runs up to two rows ahead of the
-estimators. Since only data is compared, the exact cycle in which a beat moves is not specified; the order of beats
-on each port and their contents are. Requests never meet on one address: window columns, current blocks, vector
-store slots and panel FIFO entries are each written once and read after that, in the order above.
+``vin_`` accepts the words of a previous-field row ``p`` of frame ``F`` once the estimators have begun frame ``F``'s
+row ``p - 2`` (for rows 0 and 1, the previous frame's last row, and only once the unpacker has taken frame ``F``'s
+first current block), so ``vin_`` runs up to two rows ahead of the estimators. Since only data is compared, the
+exact cycle in which a beat moves is not specified; the order of beats on each port and their contents are. Requests
+never meet on one address: window columns, current blocks, vector store slots and panel FIFO entries are each
+written once and read after that, in the order above.
 
 Stalls
   A stall on ``vout_`` stops the estimators after the current block and its output buffer, and then the tile
@@ -288,13 +303,13 @@ Stalls
 Reset
 -----
 
-``rst_n`` is asserted asynchronously and released through a two-flop synchronizer in each clock domain. Reset
-clears the pending and active configuration, the window rings, the block counters, the update register, the vector
-store schedule and both sides of the panel FIFO; stored pixels and vectors are not cleared and are never read before
-they are written again. While a domain is in reset, no port in it accepts or offers a beat: ``s_tile_tready``,
-``vin_ready``, ``vout_valid`` and ``pix_valid`` are low. After reset the block expects the stream to begin again
-with a configuration packet, and block 0 is the first block of a frame. Every reset of ``clk`` also resets the
-``pclk`` domain, because both come from ``rst_n``; with ``pclk`` stopped, its domain stays in reset until
+``rst_n`` is asserted asynchronously and released through a two-flop synchronizer in each clock domain. Reset sets
+the pending set as above and clears the sides' sets, the window rings, the block counters, the update register, the
+vector store schedule and both sides of the panel FIFO; stored pixels and vectors are not cleared and are never read
+before they are written again. While a domain is in reset, no port in it accepts or offers a beat:
+``s_tile_tready``, ``vin_ready``, ``vout_valid`` and ``pix_valid`` are low. After reset the stream begins again,
+normally with a configuration packet, and block 0 is the first block of a frame. Every reset of ``clk`` also resets
+the ``pclk`` domain, because both come from ``rst_n``; with ``pclk`` stopped, its domain stays in reset until
 ``pclk`` runs. A reset is needed after scan.
 
 Scan

@@ -75,10 +75,10 @@ def workload_case():
         video.append(to_picture(planes))
     configs = [model.Config(width, height, index == 0, penalty_temporal=6, penalty_update=12,
                             class_sad=48, class_vector=3) for index in range(4)]
-    return model.sequence_frames(video, configs), {}
+    return model.sequence_frames(video, configs), {}, {}
 
 
-def sizes_case():
+def size_frames():
     rng = np.random.default_rng(2002)
     sequences = [
         ((2, 1), model.Config(8, 4, True, penalty_temporal=0, penalty_update=0, class_sad=0, class_vector=0)),
@@ -92,7 +92,7 @@ def sizes_case():
         video = [to_picture(crop(layer, 32 - speed_x * t, 32 - speed_y * t, width, height)) for t in range(4)]
         configs = [config] + [dataclasses.replace(config, first=False)] * 2
         frames += model.sequence_frames(video, configs)
-    return frames, {}
+    return frames, {}, {}
 
 
 def edges_case():
@@ -116,7 +116,7 @@ def edges_case():
     video = [to_picture(crop(layer, span_x - x, span_y - y, width, height)) for x, y in positions]
     configs = [model.Config(width, height, index == 0, penalty_temporal=1, penalty_update=2,
                             class_sad=16, class_vector=8) for index in range(len(steps))]
-    return model.sequence_frames(video, configs), {}
+    return model.sequence_frames(video, configs), {}, {}
 
 
 def random_beat(rng):
@@ -155,10 +155,10 @@ def noise_case():
             reserved=random_beat(rng),
         ))
     ignored = {5: [ignored_packet(rng, 0, 2)], 12: [ignored_packet(rng, 15, 0), ignored_packet(rng, 9, 1)]}
-    return model.sequence_frames(video, configs), ignored
+    return model.sequence_frames(video, configs), ignored, {}
 
 
-def tall_case():
+def tall_frames():
     rng = np.random.default_rng(7211)
     width, height = 2, 72
     base = texture(rng, 8 * height + 16, 8 * width + 16, ((4, 1.0), (12, 2.0)), low=100, high=140)
@@ -175,7 +175,101 @@ def tall_case():
         # penalties with bit 4 set against spatial candidates without any
         configs.append(model.Config(width, height, index == 0, penalty_temporal=20, penalty_update=18,
                                     class_sad=24, class_vector=1))
-    return model.sequence_frames(video, configs), {}
+    return model.sequence_frames(video, configs), {}, {}
+
+
+def panning_video(rng, width, height, speed, count):
+    speed_x, speed_y = speed
+    layer = world(rng, 8 * height + 64, 8 * width + 64, ((2, 1.0), (6, 1.0)))
+    return [to_picture(crop(layer, 32 - speed_x * t, 32 - speed_y * t, width, height)) for t in range(count)]
+
+
+def config_frames():
+    # Configuration packets away from the frame starts: two after reset, frames without a packet, a packet in the
+    # first block row of a frame for the frame after, a packet replaced before its frame starts, and a change
+    # of size announced during the last row of the frame before.
+    rng = np.random.default_rng(5101)
+    first_set = model.Config(6, 3, True, penalty_temporal=6, penalty_update=12, class_sad=48, class_vector=3)
+    later_set = model.Config(6, 3, False, penalty_temporal=2, penalty_update=30, class_sad=10, class_vector=1)
+    third_set = model.Config(6, 3, False, penalty_temporal=0, penalty_update=0, class_sad=0, class_vector=0)
+    size_set = model.Config(4, 4, True, penalty_temporal=9, penalty_update=5, class_sad=200, class_vector=2)
+    video = panning_video(rng, 6, 3, (2, 1), 5)
+    frames = model.sequence_frames(video, [
+        first_set,
+        dataclasses.replace(first_set, first=False),
+        later_set,
+        third_set,
+    ])
+    frames[1].announced = False
+    frames[2].announced = False
+    video = panning_video(rng, 4, 4, (-1, 2), 3)
+    frames += model.sequence_frames(video, [size_set, dataclasses.replace(size_set, first=False)])
+    frames[4].announced = False
+    frames[5].announced = False
+    # frames of four blocks, whose estimators can run a whole frame ahead of the interpolator
+    small_set = model.Config(2, 2, True, penalty_temporal=3, penalty_update=4, class_sad=8, class_vector=1)
+    video = panning_video(rng, 2, 2, (1, 1), 5)
+    frames += model.sequence_frames(video, [
+        small_set,
+        dataclasses.replace(small_set, first=False),
+        dataclasses.replace(small_set, first=False, class_sad=0, class_vector=0),
+        dataclasses.replace(small_set, first=False, penalty_temporal=0, class_sad=500),
+    ])
+    frames[7].announced = False
+    blocks = 6 * 3
+    early = {
+        # overwritten before frame 0 starts, and before frame 3 starts
+        0: [[model.encode_config(model.Config(4, 2, False, penalty_temporal=200, penalty_update=200))]],
+        3 * blocks: [[model.encode_config(model.Config(5, 3, True, class_sad=999))]],
+    }
+    late = {
+        # for frame 2, sent during the first block row of frame 1
+        blocks + 2: [[model.encode_config(later_set)]],
+        # for frame 4, sent during the last block row of frame 3 and replaced a block later
+        3 * blocks + 13: [[model.encode_config(dataclasses.replace(size_set, penalty_update=77))]],
+        3 * blocks + 14: [[model.encode_config(size_set)]],
+    }
+    return frames, early, late
+
+
+def wide_frames():
+    # Full-width frames: the first frame after reset, a frame that doubles the width of the one before, and a
+    # new sequence of the same size right after a frame that took a previous field.
+    rng = np.random.default_rng(6203)
+    frames = []
+    sequences = [
+        (model.Config(160, 2, True, penalty_temporal=4, penalty_update=8, class_sad=32, class_vector=3), 1, (3, 1)),
+        (model.Config(80, 2, True, penalty_temporal=4, penalty_update=8, class_sad=32, class_vector=3), 1, (-2, 0)),
+        (model.Config(160, 2, True, penalty_temporal=4, penalty_update=8, class_sad=32, class_vector=3), 2, (1, 2)),
+        (model.Config(160, 2, True, penalty_temporal=7, penalty_update=3, class_sad=16, class_vector=2), 2, (-3, -1)),
+    ]
+    for config, count, speed in sequences:
+        video = panning_video(rng, config.width, config.height, speed, count + 1)
+        configs = [config] + [dataclasses.replace(config, first=False)] * (count - 1)
+        frames += model.sequence_frames(video, configs)
+    return frames, {}, {}
+
+
+def joined(*parts):
+    """Frames and extra packets of several parts sent one after the other, block numbers moved on."""
+    frames, early, late = [], {}, {}
+    offset = 0
+    for part_frames, part_early, part_late in parts:
+        frames += part_frames
+        early.update({n + offset: packets for n, packets in part_early.items()})
+        late.update({n + offset: packets for n, packets in part_late.items()})
+        offset += sum(model.frame_size(frame.config)[0] * model.frame_size(frame.config)[1] for frame in part_frames)
+    return frames, early, late
+
+
+def sizes_case():
+    # configuration packets first, so that two of them come right after reset
+    return joined(config_frames(), size_frames())
+
+
+def tall_case():
+    # full-width frames first, so that the first frame after reset is 160 blocks wide
+    return joined(wide_frames(), tall_frames())
 
 
 CASES = {
@@ -233,8 +327,8 @@ def summary(name, result):
 def main(names):
     total = 0
     for name in names or CASES:
-        frames, ignored = CASES[name]()
-        result = model.run(frames, ignored)
+        frames, early, late = CASES[name]()
+        result = model.run(frames, early, late)
         write_case(name, result)
         text, cycles = summary(name, result)
         total += cycles

@@ -1,5 +1,5 @@
 # Bit-exact function model of the MEMC block: tile stream, vector fields and midway frames.
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 import numpy as np
 
@@ -58,6 +58,8 @@ class FrameInput:
     previous: Picture
     current: Picture
     next: Picture
+    # whether the stream sends the frame's configuration packet right before its first block
+    announced: bool = True
 
 
 @dataclass
@@ -82,6 +84,10 @@ class Result:
 
 # Configuration
 
+# The pending set after reset
+RESET_CONFIG = Config(160, 90, True)
+
+
 def frame_size(config):
     width = min(max(config.width, 2), 160)
     height = min(max(config.height, 2), 90)
@@ -99,6 +105,52 @@ def encode_config(config):
     header |= (config.class_vector & 0xFF) << 64
     header |= config.reserved & RESERVED_MASK
     return header
+
+
+def decode_config(header):
+    """Configuration of a header beat, with the frame size clamped and the reserved bits dropped."""
+    config = Config(
+        width=header >> 8 & 0xFF,
+        height=header >> 16 & 0xFF,
+        first=bool(header >> 24 & 1),
+        penalty_temporal=header >> 32 & 0xFF,
+        penalty_update=header >> 40 & 0xFF,
+        class_sad=header >> 48 & 0xFFFF,
+        class_vector=header >> 64 & 0xFF,
+    )
+    width, height = frame_size(config)
+    return replace(config, width=width, height=height)
+
+
+def normal_config(config):
+    width, height = frame_size(config)
+    return replace(config, width=width, height=height, reserved=0)
+
+
+def stream_configs(tile):
+    """Configuration that each frame of a tile stream takes, in frame order.
+
+    A configuration packet writes the pending set. The first current block of a frame takes the pending set as
+    it stands and clears its first bit, so a frame that no packet precedes repeats the one before without first.
+    """
+    pending = RESET_CONFIG
+    configs = []
+    remaining = 0
+    header = True
+    for last, data in tile:
+        if header:
+            packet_type = data & 0xF
+            if packet_type == PACKET_CONFIG:
+                pending = decode_config(data)
+            elif packet_type == PACKET_CURRENT_BLOCK:
+                if remaining == 0:
+                    configs.append(pending)
+                    width, height = frame_size(pending)
+                    remaining = width * height
+                    pending = replace(pending, first=False)
+                remaining -= 1
+        header = bool(last)
+    return configs
 
 
 # Word packing
@@ -203,8 +255,11 @@ def framed(beats):
 
 # Stream order
 
-def packet_order(block_counts, ignored_blocks=()):
-    """List of (kind, index): ("config", frame) or ("luma" | "block" | "422" | "ignored", global block n)."""
+def packet_order(block_counts, early_blocks=(), late_blocks=()):
+    """List of (kind, index): ("config", frame) or ("luma" | "block" | "422" | "early" | "late", global block n).
+
+    Early packets come first in the step of block n, late ones right after its current block.
+    """
     total = sum(block_counts)
     frame_starts = {}
     start = 0
@@ -215,8 +270,8 @@ def packet_order(block_counts, ignored_blocks=()):
     luma_sent = 0
     column_422_sent = 0
     for n in range(total):
-        if n in ignored_blocks:
-            order.append(("ignored", n))
+        if n in early_blocks:
+            order.append(("early", n))
         if n in frame_starts:
             order.append(("config", frame_starts[n]))
         while luma_sent <= min(n + 5, total - 1):
@@ -226,6 +281,8 @@ def packet_order(block_counts, ignored_blocks=()):
             order.append(("422", column_422_sent))
             column_422_sent += 1
         order.append(("block", n))
+        if n in late_blocks:
+            order.append(("late", n))
         while column_422_sent <= min(n + 3, total - 1):
             order.append(("422", column_422_sent))
             column_422_sent += 1
@@ -241,18 +298,24 @@ def block_position(frames, n):
     raise IndexError("block beyond the last frame")
 
 
-def build_stream(frames, ignored_packets=None):
-    """Tile beats (tlast, tdata); ignored_packets maps a block n to packets of other types sent first in its step."""
-    ignored_packets = ignored_packets or {}
+def build_stream(frames, early_packets=None, late_packets=None):
+    """Tile beats (tlast, tdata).
+
+    early_packets and late_packets map a block n to further packets: early ones are sent first in its step,
+    late ones right after its current block.
+    """
+    early_packets = early_packets or {}
+    late_packets = late_packets or {}
     counts = [frame_size(frame.config)[0] * frame_size(frame.config)[1] for frame in frames]
     stream = []
-    for kind, index in packet_order(counts, ignored_packets.keys()):
-        if kind == "ignored":
-            for packet in ignored_packets[index]:
+    for kind, index in packet_order(counts, early_packets.keys(), late_packets.keys()):
+        if kind in ("early", "late"):
+            for packet in (early_packets if kind == "early" else late_packets)[index]:
                 stream += framed(packet)
             continue
         if kind == "config":
-            stream += framed([encode_config(frames[index].config)])
+            if frames[index].announced:
+                stream += framed([encode_config(frames[index].config)])
             continue
         frame_index, e, r = block_position(frames, index)
         frame = frames[frame_index]
@@ -545,8 +608,11 @@ def sequence_frames(video, configs):
     return frames
 
 
-def run(frames, ignored_packets=None):
-    """Tile beats, vin words, expected vout words and pix beats of a stream of frames from reset."""
+def run(frames, early_packets=None, late_packets=None):
+    """Tile beats, vin words, expected vout words and pix beats of a stream of frames from reset.
+
+    Each frame's configuration must be the one that the block takes from the stream.
+    """
     statistics = Statistics()
     state = UPDATE_RESET
     vin = []
@@ -569,5 +635,9 @@ def run(frames, ignored_packets=None):
         counts.append(width * height)
         previous_words = words
         previous_size = (width, height)
-    tile = build_stream(frames, ignored_packets)
+    tile = build_stream(frames, early_packets, late_packets)
+    taken = stream_configs(tile)
+    expected = [normal_config(frame.config) for frame in frames]
+    if taken != expected:
+        raise ValueError("the stream gives the frames other configurations than they are computed with")
     return Result(tile, vin, vout, pix, counts, statistics)

@@ -1,4 +1,6 @@
 # Unit tests of the reference model against values worked out by hand from the specification.
+import dataclasses
+
 import numpy as np
 import pytest
 
@@ -150,6 +152,65 @@ def test_stream_packet_lengths_and_last():
     assert len(stream) == 2 * 1 + 8 * 17 + 8 * 3 + 8 * 25
     assert [last for last, _ in stream[:19]] == [1] + [0] * 16 + [1] + [0]
     assert stream[0][1] == 0x01020201
+
+
+def block_stream(headers_and_blocks):
+    """Tile beats of configuration headers (Config) and current blocks (None), one beat a packet."""
+    stream = []
+    for item in headers_and_blocks:
+        header = model.encode_config(item) if item is not None else model.PACKET_CURRENT_BLOCK
+        stream.append((1, header))
+    return stream
+
+
+def test_configuration_taken_at_first_block_of_frame():
+    first = model.Config(2, 2, True, penalty_temporal=5)
+    later = model.Config(3, 2, False, class_vector=9)
+    # two headers after reset, a frame without a header, and a header during a frame for the frame after
+    stream = block_stream([model.Config(4, 4, False), first] + [None] * 4 + [None] + [later] + [None] * 3
+                          + [None] * 6)
+    assert model.stream_configs(stream) == [first, dataclasses.replace(first, first=False), later]
+
+
+def test_configuration_after_reset_without_header():
+    assert model.stream_configs(block_stream([None])) == [model.RESET_CONFIG]
+    assert model.RESET_CONFIG == model.Config(160, 90, True)
+
+
+def test_configuration_header_clamped_and_reserved_dropped():
+    header = model.Config(1, 200, True, class_sad=7, reserved=(1 << 256) - 1)
+    assert model.stream_configs(block_stream([header, None])) == [model.Config(2, 90, True, class_sad=7)]
+
+
+def test_stream_config_ignores_payload_beats():
+    # a payload beat whose low bits read as a configuration header must not count
+    stream = [(0, model.PACKET_LUMA_COLUMN), (1, model.encode_config(model.Config(9, 9, False)))]
+    stream += block_stream([model.Config(2, 2, True), None])
+    assert model.stream_configs(stream) == [model.Config(2, 2, True)]
+
+
+def test_stream_of_unannounced_frame_and_late_packet():
+    video = [ramp_picture(2, 2)] * 4
+    base = model.Config(2, 2, True, penalty_update=3)
+    frames = model.sequence_frames(video, [base, dataclasses.replace(base, first=False),
+                                           dataclasses.replace(base, first=False, class_sad=11)])
+    frames[1].announced = False
+    frames[2].announced = False
+    late = {5: [[model.encode_config(dataclasses.replace(base, first=False, class_sad=11))]]}
+    stream = model.build_stream(frames, None, late)
+    configs = sum(1 for index, (_, data) in enumerate(stream)
+                  if (index == 0 or stream[index - 1][0]) and data & 0xF == model.PACKET_CONFIG)
+    assert configs == 2
+    assert model.stream_configs(stream) == [model.normal_config(frame.config) for frame in frames]
+
+
+def test_run_rejects_frames_that_the_stream_configures_otherwise():
+    video = [ramp_picture(2, 2)] * 3
+    base = model.Config(2, 2, True)
+    frames = model.sequence_frames(video, [base, dataclasses.replace(base, first=False, penalty_update=9)])
+    frames[1].announced = False
+    with pytest.raises(ValueError):
+        model.run(frames)
 
 
 def test_luma_column_rows():

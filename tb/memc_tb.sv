@@ -258,6 +258,10 @@ module memc_tb;
     bit packet_start;
     int width;
     int height;
+    int pending_width;
+    int pending_height;
+    bit pending_first;
+    int remaining;
     int word;
     logic [63:0] previous;
     folder = {"tests/cases/", case_name, "/"};
@@ -307,28 +311,42 @@ module memc_tb;
     for (int i = 0; i <= pix_count; i++) begin
       if (pix_memory[i][35] != (i == pix_count)) fail($sformatf("pix.hex does not hold exactly %0d beats", pix_count));
     end
-    // frame sizes from the configuration packets
+    // frame sizes as the frames take them: a configuration packet writes the pending set, and the first current
+    // block of a frame takes it and clears its first bit
     configs = 0;
     packet_start = 1'b1;
+    pending_width = 160;
+    pending_height = 90;
+    pending_first = 1'b1;
+    remaining = 0;
     for (int i = 0; i < tile_count; i++) begin
       if (packet_start && tile_memory[i][3:0] == 4'd1) begin
         width = int'(tile_memory[i][15:8]);
         height = int'(tile_memory[i][23:16]);
-        width = width < 2 ? 2 : (width > 160 ? 160 : width);
-        height = height < 2 ? 2 : (height > 90 ? 90 : height);
-        if (configs < frame_count) begin
-          if (width * height != frame_blocks[configs]) begin
-            fail($sformatf("frame %0d: configuration gives %0d x %0d blocks, meta.hex %0d", configs, width, height,
-                           frame_blocks[configs]));
+        pending_width = width < 2 ? 2 : (width > 160 ? 160 : width);
+        pending_height = height < 2 ? 2 : (height > 90 ? 90 : height);
+        pending_first = tile_memory[i][24];
+      end
+      if (packet_start && tile_memory[i][3:0] == 4'd3) begin
+        if (remaining == 0) begin
+          if (configs < frame_count) begin
+            if (pending_width * pending_height != frame_blocks[configs]) begin
+              fail($sformatf("frame %0d: configuration gives %0d x %0d blocks, meta.hex %0d", configs, pending_width,
+                             pending_height, frame_blocks[configs]));
+            end
+            frame_width[configs] = pending_width;
+            frame_first[configs] = pending_first;
           end
-          frame_width[configs] = width;
-          frame_first[configs] = tile_memory[i][24];
+          configs = configs + 1;
+          remaining = pending_width * pending_height;
+          pending_first = 1'b0;
         end
-        configs = configs + 1;
+        remaining = remaining - 1;
       end
       packet_start = tile_memory[i][256];
     end
-    if (configs != frame_count) fail($sformatf("tile.hex has %0d configuration packets for %0d frames", configs, frame_count));
+    if (configs != frame_count) fail($sformatf("tile.hex starts %0d frames, meta.hex has %0d", configs, frame_count));
+    if (remaining != 0) fail($sformatf("tile.hex ends %0d blocks before the end of its last frame", remaining));
     // vin_ vectors are those of the frame before, whose SAD fields are ignored
     word = 0;
     for (int f = 0; f < frame_count; f++) begin
