@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the statement of work before any RTL was written. Each finding below gives the case
 that failed, its severity, the fix now in the plan and the test or run that shows it handled. A row stays open
-until that test has passed on the current design.
+until that test has passed on the current design. Rows R12 to R14 come from a second reading of the plan, made
+after the first layout had been routed; each was tested on the design as it stood before anything was changed.
 
 .. list-table::
    :header-rows: 1
@@ -50,10 +51,11 @@ until that test has passed on the current design.
      - One configuration set for units a block row apart: a size change at one frame start cut the interpolator's
        last blocks of the frame before.
      - serious
-     - A pending set and an active copy for each side, each taken at that side's frame start; a further
-       configuration packet waits until both sides have taken the pending one.
+     - A pending set and a copy for each side, each taken at that side's frame start. The first form of this fix,
+       in which a further packet waited until both sides had taken the pending set, failed in R12; the copies
+       are now passed down from side to side.
      - bench run ``sizes`` (width and height change between frames), compared beat for beat
-     - closed: ``sizes`` passes (run s1)
+     - closed: ``sizes`` passes (run s1, and on the RTL of R12)
    * - R6
      - A long ``pix_`` stall, and a panel rate the estimation cannot follow.
      - serious
@@ -127,3 +129,40 @@ until that test has passed on the current design.
      - Metal5 straps only over the macros; nets at each channel mouth counted against its tracks.
      - global route without overflow; floorplan check script
      - closed: overflow 0 (run r1)
+   * - R12
+     - Configuration packets away from frame starts. A second packet before a frame had to wait until both sides
+       had taken the first, and they take it only from tiles behind the waiting packet, so the stream stopped for
+       good; a packet in the first block row of a frame for the frame after likewise. In the RTL as it stood,
+       the estimators took the first of two packets sent before frame 0 and built the frame at the wrong size
+       (run ``sizes``: first ``vout_`` word wrong). A frame without a packet waited for one.
+     - serious
+     - Packets never wait. A frame takes the pending set at its first current block, in the unpacker, which then
+       clears the pending ``first`` bit; the estimators load the stream set at their frame start, the
+       interpolator side loads the estimators' set at its own, and the estimators start a frame only after the
+       interpolator has taken the set before. A frame without a packet keeps the set before with ``first``
+       clear. The rule is in the interface specification and the model.
+     - bench runs ``sizes`` (with ``vin_`` held back, and with stalls that make the estimators wait for the
+       interpolator at frame starts); model unit tests of the rule
+     - closed on the RTL: both runs pass; netlist figures with the next sign-off run
+   * - R13
+     - With the interpolator a block row behind the estimators and one 4:2:2 column sent per estimator block, a
+       frame wider than the one before (80 to 160 blocks), or the first frame after reset, would fill the
+       12-column 4:2:2 ring with columns that the interpolator cannot use yet, and stop the stream.
+     - serious
+     - Already in the specification: 4:2:2 column ``n`` is sent with block ``n`` (up to ``n + 3``), and the
+       interpolator works a few blocks behind the estimators in the same row, since the classifier reads only
+       the left and right neighbours. The ring never holds columns for a later row.
+     - bench run ``tall``, whose first frames are 160 blocks wide after reset and then go from 80 to 160
+       blocks, with sources always ready
+     - closed: ``tall`` passed on the design as it stood and passes after R12
+   * - R14
+     - Row 1 of the next frame's previous field was to be loaded during the last row of the frame before, before
+       that frame's ``first`` bit is known: a source that follows the bit sends nothing and the store waits,
+       or words of a later field fill the request.
+     - serious
+     - Already in the specification: ``vin_`` accepts a frame's field only once that frame's configuration is
+       known with ``first`` clear (now: once the unpacker has taken the frame's first current block); a frame
+       with ``first`` set takes no word, after reset or in mid-stream.
+     - bench run ``tall`` (a new sequence at full width right after a frame that took a field); ``sizes`` with
+       ``vin_`` held back
+     - closed: both passed on the design as it stood and pass after R12

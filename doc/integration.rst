@@ -24,17 +24,18 @@ through the vector queue and the 4:2:2 windows, and finally the tile stream (``s
 A stall on ``vout_`` stops the estimators and then the tile stream. No beat is lost or repeated. With ``pclk``
 stopped the whole block stops once its buffers are full.
 
-The DRAM fetch unit must send the tile stream in the order of the interface specification, with a configuration
-packet at the start of every frame. ``vin_`` must carry the field that ``vout_`` produced for the frame before,
-except for a frame marked ``first``.
+The DRAM fetch unit must send the tile stream in the order of the interface specification. A configuration packet
+applies to the next frame whose first current block follows it, and a frame without one keeps the configuration of
+the frame before, so the fetch unit can send a packet whenever software writes a new configuration. ``vin_`` must
+carry the field that ``vout_`` produced for the frame before, except for a frame marked ``first``.
 
 Clocks and reset
 ----------------
 
 ``clk`` (120 MHz) and ``pclk`` (74.25 MHz) are asynchronous. The only data crossing is the panel FIFO, whose
 pointers cross in Gray code through two-flop synchronizers. ``rst_n`` is asserted asynchronously and released
-through a synchronizer in each domain; the block needs a reset after scan, and the stream starts again with a
-configuration packet after every reset.
+through a synchronizer in each domain; the block needs a reset after scan, and the stream starts again after
+every reset, normally with a configuration packet.
 
 Test
 ----

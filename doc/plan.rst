@@ -15,7 +15,7 @@ unit               function
 ``memc_tile_rx``   tile port: input flops under the pins, three-entry buffer, ``s_tile_tready`` from a flop
 ``memc_unpack``    reads each packet header, steers payload beats to the window write buffers and the current-block
                    buffer, passes configuration headers to ``memc_cfg``
-``memc_cfg``       pending configuration set and one active copy for each side
+``memc_cfg``       pending configuration set and its copies for the stream, the estimators and the interpolator
 ``memc_seq``       estimator-side sequencer: block position, row and frame starts, the 82-cycle block schedule of
                    both estimators in lockstep, write grants of both luma windows
 ``memc_win_luma``  previous- or next-luma window: column ring, two-beat write buffer, two banks, byte aligner
@@ -110,14 +110,16 @@ signals                                                       to
 ``block_valid``, ``block_data``, ``block_ready``              ``u_curblk`` (2 beats a block)
 ``cur422_valid``, ``cur422_data``, ``cur422_ready``           ``u_win_cur422`` (12 beats a column)
 ``nxt422_valid``, ``nxt422_data``, ``nxt422_ready``           ``u_win_nxt422``
-``config_valid``, ``config_data``, ``config_ready``           ``u_cfg`` (the header beat)
+``config_valid``, ``config_data``, ``block_header``           ``u_cfg`` (header beats)
 ============================================================  ====================================
 
-``memc_cfg`` outputs the estimator side's active set (``est_width``, ``est_height``, ``est_first``,
-``est_penalty_temporal``, ``est_penalty_update``), the interpolator side's (``int_width``, ``int_height``,
-``int_class_sad``, ``int_class_vector``), ``est_pending`` and ``int_pending`` (a set is there that this side has
-not taken), the pending set's ``pending_width``, ``pending_height`` and ``pending_first``, and takes the pulses
-``est_take`` and ``int_take``.
+``memc_cfg`` takes every configuration header into the pending set, and counts the current-block headers with the
+stream set's size, so that the first block of each frame loads the stream set from the pending set. It outputs the
+stream set (``stream_pending``, ``stream_width``, ``stream_height``, ``stream_first``) to the vector store, the
+estimator set (``est_width``, ``est_height``, ``est_first``, ``est_penalty_temporal``, ``est_penalty_update``)
+and the interpolator set (``int_width``, ``int_height``, ``int_class_sad``, ``int_class_vector``), with
+``est_pending`` and ``int_pending`` (a set is there that this side may take), and takes the pulses ``est_take``
+and ``int_take``.
 
 ``memc_vstore`` to the interpolator side: ``vq_valid``, ``vq_data[63:0]``, ``vq_ready``, one word a block in
 block order.

@@ -16,17 +16,23 @@ case           content
 =============  ========================================================================================
 ``workload``   16 x 6 blocks, four frames of one sequence: a panning textured background, a moving
                object and a static logo, so that covering and uncovering blocks and every candidate kind occur
-``sizes``      three sequences of 8 x 4, 6 x 5 and 5 x 7 blocks, three frames each, with other penalties and
+``sizes``      configuration packets away from frame starts: two right after reset, frames without a
+               packet, a packet in the first block row of a frame for the frame after, packets replaced
+               before their frame, a size change announced in the last row of the frame before, and frames
+               of 2 x 2 blocks whose estimators run a whole frame ahead of the interpolator; then three
+               sequences of 8 x 4, 6 x 5 and 5 x 7 blocks, three frames each, with other penalties and
                thresholds in each
 ``edges``      6 x 4 blocks, ten frames of motion beyond the vector range, so that candidates clamp at all four
                frame edges and all four range limits and the interpolator clamps samples at all four edges
 ``noise``      4 x 3 blocks of random pixels, random configuration values and reserved bits, and packets of
                unknown types
-``tall``       2 x 72 blocks of low contrast with penalties that decide between candidates, so that vector
-               store rows above 63 are used
+``tall``       frames 160 blocks wide and 2 high: the first frame after reset at full width, a frame twice as
+               wide as the one before, and a new sequence of the same size right after a frame that took a
+               previous field; then 2 x 72 blocks of low contrast with penalties that decide between
+               candidates, so that vector store rows above 63 are used
 =============  ========================================================================================
 
-The twelve runs of ``design.json`` take about 4 s together:
+The twelve runs of ``design.json`` take about 7 s together:
 
 =========================================  =================================================================
 run                                        purpose
@@ -34,10 +40,13 @@ run                                        purpose
 ``+case=workload``                         sources and sinks always ready; prints ``FIGURE block_cycles``
 ``+case=workload +stall=1 +seed=1``        random gaps on every stream
 ``+case=edges +stall=1 +seed=2``           motion at the range ends with stalls
-``+case=sizes +vinhold=1``                 frame-size changes; ``vin_`` held back so blocks wait on it
-``+case=sizes +stall=1 +seed=3``           frame-size changes with stalls
+``+case=sizes +vinhold=1``                 configuration packets and frame-size changes; ``vin_`` held back so
+                                           blocks wait on it
+``+case=sizes +stall=1 +seed=3``           the same with stalls, so that the estimators wait at a frame start
+                                           until the interpolator has taken the set of the frame before
 ``+case=noise +stall=1 +seed=4``           odd configuration values and ignored packets with stalls
-``+case=tall``                             tall frame, penalties deciding
+``+case=tall``                             full-width frames with sources always ready, then a tall frame with
+                                           penalties deciding
 ``+case=edges +pixhold=1``                 ``pix_ready`` held far longer than the panel FIFO; the stall must reach
                                            ``s_tile_tready``
 ``+case=workload +tilehold=1``             ``vout_ready`` held every few blocks so that all write buffers fill

@@ -62,14 +62,15 @@ module memc (
   logic         nxt422_ready;
   logic         config_valid;
   logic [71:0]  config_data;
-  logic         config_ready;
+  logic         block_header;
 
   // Configuration
+  logic         stream_pending;
+  logic [7:0]   stream_width;
+  logic [7:0]   stream_height;
+  logic         stream_first;
   logic         est_pending;
   logic         int_pending;
-  logic [7:0]   pending_width;
-  logic [7:0]   pending_height;
-  logic         pending_first;
   logic         est_take;
   logic [7:0]   est_width;
   logic [7:0]   est_height;
@@ -259,7 +260,7 @@ module memc (
     .nxt422_ready    (nxt422_ready),
     .config_valid    (config_valid),
     .config_data     (config_data),
-    .config_ready    (config_ready)
+    .block_header    (block_header)
   );
 
   // Configuration
@@ -269,18 +270,19 @@ module memc (
     .scan_en              (scan_en),
     .config_valid         (config_valid),
     .config_data          (config_data),
-    .config_ready         (config_ready),
+    .block_header         (block_header),
+    .stream_pending       (stream_pending),
+    .stream_width         (stream_width),
+    .stream_height        (stream_height),
+    .stream_first         (stream_first),
     .est_pending          (est_pending),
-    .int_pending          (int_pending),
-    .pending_width        (pending_width),
-    .pending_height       (pending_height),
-    .pending_first        (pending_first),
     .est_take             (est_take),
     .est_width            (est_width),
     .est_height           (est_height),
     .est_first            (est_first),
     .est_penalty_temporal (est_penalty_temporal),
     .est_penalty_update   (est_penalty_update),
+    .int_pending          (int_pending),
     .int_take             (int_take),
     .int_width            (int_width),
     .int_height           (int_height),
@@ -519,10 +521,10 @@ module memc (
     .vs_addr            (vs_addr),
     .vs_wdata           (vs_wdata),
     .vs_rdata           (vs_rdata),
-    .est_pending        (est_pending),
-    .pending_width      (pending_width),
-    .pending_height     (pending_height),
-    .pending_first      (pending_first),
+    .stream_pending     (stream_pending),
+    .stream_width       (stream_width),
+    .stream_height      (stream_height),
+    .stream_first       (stream_first),
     .est_first          (est_first),
     .est_take           (est_take),
     .block_begin        (block_begin),

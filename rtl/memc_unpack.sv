@@ -1,7 +1,8 @@
 // Packet unpacker. The first beat of a packet is its header; its type selects where the payload beats go
 // until the beat with tlast, which ends the packet whatever its length. Luma and 4:2:2 columns alternate
 // their payload beats between the two windows of the type, starting with the previous or current frame.
-// The payload data is passed on unchanged to every target; only the valid signals are steered.
+// The payload data is passed on unchanged to every target; only the valid signals are steered. Headers are
+// taken at once.
 module memc_unpack (
   input  logic         clk,
   input  logic         rst_n,
@@ -33,7 +34,8 @@ module memc_unpack (
   // Configuration header
   output logic         config_valid,
   output logic [71:0]  config_data,
-  input  logic         config_ready
+  // Current-block header
+  output logic         block_header
 );
 
   localparam logic [3:0] TYPE_CONFIG = 4'd1;
@@ -55,7 +57,6 @@ module memc_unpack (
   logic [3:0]  header_type;
   logic        in_header;
   logic        second_q;
-  logic        header_ready;
   logic        payload_ready;
   logic        move;
 
@@ -79,6 +80,7 @@ module memc_unpack (
   assign cur422_valid = beat_valid & (state_q == STATE_422) & ~second_q;
   assign nxt422_valid = beat_valid & (state_q == STATE_422) & second_q;
   assign config_valid = beat_valid & in_header & (header_type == TYPE_CONFIG);
+  assign block_header = beat_valid & in_header & (header_type == TYPE_BLOCK);
 
   assign prev_luma_data = beat_data;
   assign next_luma_data = beat_data;
@@ -86,9 +88,6 @@ module memc_unpack (
   assign cur422_data = beat_data;
   assign nxt422_data = beat_data;
   assign config_data = beat_data[71:0];
-
-  // Ready of the addressed target
-  assign header_ready = (header_type != TYPE_CONFIG) | config_ready;
 
   always_comb begin
     case (state_q)
@@ -99,7 +98,7 @@ module memc_unpack (
     endcase
   end
 
-  assign beat_ready = in_header ? header_ready : payload_ready;
+  assign beat_ready = in_header | payload_ready;
   assign move = beat_valid & beat_ready;
 
   // Framing on tlast

@@ -31,13 +31,13 @@ module memc_vstore (
   input  logic [63:0] vs_rdata,
   /* verilator lint_on UNUSEDSIGNAL */
   // Configuration
-  input  logic        est_pending,
-  input  logic [7:0]  pending_width,
+  input  logic        stream_pending,
+  input  logic [7:0]  stream_width,
   // Heights above 90 are clamped away, so the top bit is always clear
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [7:0]  pending_height,
+  input  logic [7:0]  stream_height,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic        pending_first,
+  input  logic        stream_first,
   input  logic        est_first,
   input  logic        est_take,
   // Sequencer
@@ -247,9 +247,9 @@ module memc_vstore (
   assign arrived = vin_valid_q & vin_taken_q;
   assign discard = port_row_q == 7'd0;
 
-  // A field is taken up once the pending set is there with first clear and the estimators are in their
-  // frame's last row; it is not taken up again before the estimators take that set
-  assign claim = ~busy_q & ~wait_take_q & est_pending & ~pending_first & last_row_q
+  // A field is taken up once the unpacker has taken the next frame's set, with first clear, and the estimators
+  // are in their frame's last row; it is not taken up again before the estimators take that set
+  assign claim = ~busy_q & ~wait_take_q & stream_pending & ~stream_first & last_row_q
                  & (fifo_count_q == 2'd0) & ~arrived;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -273,7 +273,7 @@ module memc_vstore (
       if (claim) begin
         busy_q <= 1'b1;
         port_row_q <= 7'd0;
-        port_remaining_q <= pending_width - 8'd1;
+        port_remaining_q <= stream_width - 8'd1;
       end else if (arrived) begin
         if (port_remaining_q == 8'd0) begin
           port_row_q <= port_row_q + 7'd1;
@@ -290,8 +290,8 @@ module memc_vstore (
 
   always_ff @(posedge clk) begin
     if (claim) begin
-      width_less_q <= pending_width - 8'd1;
-      height_q <= pending_height[6:0];
+      width_less_q <= stream_width - 8'd1;
+      height_q <= stream_height[6:0];
     end
   end
 

@@ -65,7 +65,7 @@ Tools the project needs: the machine's `signoff` command (the sign-off, which th
 
 | folder | content |
 |---|---|
-| `doc/` | the plan, the interface specification, the integration notes, the review table and the verification notes |
+| `doc/` | the plan, the interface specification, the integration notes, the design review table and the verification notes |
 | `runs/` | the run table (`runs/index.rst`), a record of each run that decided something, pictures and report excerpts |
 | `rtl/` | the RTL, one module a file; `rtl/kit/ihp/` and `rtl/kit/sky130/` the wrapper layers |
 | `model/`, `tests/cases/`, `tb/` | reference model with its unit tests and case generator, the generated cases, the benches |
