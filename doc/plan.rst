@@ -203,5 +203,6 @@ scripts at 48.8% before the tree, every floorplan check passing. The routed run 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2f789fa. From here an RTL change needs a reason from a report, a review or a failing
-test, named in its commit message. The bench, the model and the flow may change without one.
+The RTL was frozen at commit 2f789fa. From there an RTL change needs a reason from a report, a review or a failing
+test, named in its commit message. The bench, the model and the flow may change without one. One change has been
+made since: commit e3cd6d9 passes the configuration sets from side to side (design review R12).

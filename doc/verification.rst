@@ -59,13 +59,14 @@ run                                        purpose
 Results
 -------
 
-Figures from ``signoff run signoff/memc.toml --only design,bench,coverage,mutants`` at commit d2fa56d:
+Figures from ``signoff run signoff/memc.toml --only lock,design,bench,coverage,mutants`` at commit e3cd6d9:
 design 14 of 14, bench 16 of 16, ``bench_block_cycles`` 82 (limit 88), coverage 99.8% of lines and 99.8% of
 branches, mutants 26 of 30 over all modules and 18 of 20 in control logic.
 
-Six mutants survive. Each was analysed, and five of them were shown by reasoning and by simulation assertions
-(in copies of the RTL, which hold in all twelve runs and fail when perturbed) to change no output; none of this is
-a formal proof:
+Six mutants survive, the same six as before commit e3cd6d9 under new numbers. Each was analysed, and five of them
+were shown by reasoning and by simulation assertions (in copies of the RTL before commit e3cd6d9, which held in its
+twelve runs and failed when perturbed, and were not run again on the present cases) to change no output; none of
+this is a formal proof:
 
 =====  ===========================================================  ===================================================
 id     mutant                                                       why no test catches it
@@ -74,15 +75,15 @@ id     mutant                                                       why no test 
                                                                     5 and 7, and reads never stop in between
 9      ``next_right_near_q`` inverted                               columns ``c-1, c`` at offset 8 give the same bytes
                                                                     as ``c, c+1`` at offset 0
-25     read-pointer synchronizer bit 0 stuck at 1                   the interpolator tests the free count only when the
+24     read-pointer synchronizer bit 0 stuck at 1                   the interpolator tests the free count only when the
                                                                     write pointer is a multiple of 32, where the error
                                                                     never changes the decision
-31     select index beyond the operand in ``memc_interp``           Yosys gives x, Verilator drops the index bits above
+30     select index beyond the operand in ``memc_interp``           Yosys gives x, Verilator drops the index bits above
                                                                     those it needs, so the mutant simulates as the
                                                                     original
 90     classifier input register enable inverted                    the configuration it loads is stable for two cycles
                                                                     around every valid input
-110    ``cycle_q <= LAST_READ`` stuck at 0                          under the specified stream order the two bounds
+111    ``cycle_q <= LAST_READ`` stuck at 0                          under the specified stream order the two bounds
                                                                     differ only at values the counter cannot reach
 =====  ===========================================================  ===================================================
 

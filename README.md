@@ -39,7 +39,9 @@ unless another run is named.
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.8%; 26 of 30 and 18 of 20 | met |
 | cells | about 31,000 | 36,066 logic cells (45,435 after synthesis with buffers) | recorded |
 
-Each open item stands in `signoff/pending` with its figure and cause. The RTL is frozen at commit 2f789fa.
+Each open item stands in `signoff/pending` with its figure and cause. The RTL was frozen at commit 2f789fa; commit
+e3cd6d9 changed the configuration registers (design review R12), so the layout figures above are those of the RTL
+before it. The RTL figures of the coverage and mutant row are of commit e3cd6d9.
 
 ## Using it
 
