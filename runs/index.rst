@@ -98,3 +98,13 @@ constraints and 5% derates; hold at the fast corner. A dash means the stage did 
      - -
      - -
      - ``x1-netlists.rst``
+   * - b2
+     - e3cd6d9
+     - RTL bench, sign-off of the RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``b2-configuration.rst``
