@@ -36,7 +36,8 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8333
 export REMOVE_ABC_BUFFERS = 1
 
-# Outline: 1.6 to 1 at 52% utilization after placement; 392 rows of 3.78 um, 4939 sites of 0.48 um
+# Outline: 1.6 to 1; 392 rows of 3.78 um, 4939 sites of 0.48 um. The core for 52% with every cell of the routed
+# block (DIE_AREA 0 0 2488.80 1565.82, CORE_AREA 10.08 11.34 2478.72 1554.42) did not route globally in run g1.
 export DIE_AREA = 0 0 2390.88 1504.44
 export CORE_AREA = 10.08 11.34 2380.80 1493.10
 export MACRO_PLACE_HALO = 20 20
@@ -56,9 +57,16 @@ export IO_PLACER_H = Metal3
 
 # Placement
 export PLACE_DENSITY = 0.55
+# Fences for the luma windows' read-data flops at the inner ends of their channels, filled to this fraction; 0
+# leaves them out (run g1 placed them at 0.4)
+export MEMC_READ_FENCE_FILL = 0
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(MEMC_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(MEMC_FLOW)/post_global_place.tcl
+# Slew and capacitance repaired to 80% of the limits: global routes and placement estimates fall short of the
+# extracted nets, and the memories' data inputs allow 0.38 ns at the fast corner
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Clock tree: the kit's fanout limit of 8 binds the tree too
 export CTS_CLUSTER_SIZE = 8
@@ -91,7 +99,7 @@ MEMC_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIAN
 # Restart from the stage whose hook changed
 $(MEMC_RESULTS)/clock_period.txt: $(MEMC_ROOT)/constraints/memc_common.tcl
 $(MEMC_RESULTS)/2_1_floorplan.odb: $(MAKE_TRACKS) $(FASTROUTE_TCL) $(POST_FLOORPLAN_TCL)
-$(MEMC_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(MEMC_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(MEMC_FLOW)/fences.tcl $(MEMC_FLOW)/scan_stitch.tcl
 $(MEMC_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
 $(MEMC_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
 

@@ -158,6 +158,208 @@ foreach entry $::memc_macro_clocks {
     puts [format "memc clock tree: %s/%s from %s (%.3f ns), flops of its tree at %.3f ns" \
         $inst_name $pin_name [$best getName] $best_arrival $mean]
 }
+
+# Shift clock: in shift the panel domain takes clk through the clock mux, whose clk input the tree builder balanced
+# as a sink of its own, so that the panel tree came on top of the core flops' arrival. The input moves to the point
+# of the clk tree that brings the panel flops to the core flops' mean arrival; delay buffers left without a load go.
+# The arrivals are read with scan_mode at 1 for the time of the measurement.
+set clock_net [[$block findBTerm clk] getNet]
+lassign [memc_tree $clock_net] core_nets core_sinks
+set mux ""
+foreach inst [$block getInsts] {
+    if {[string match {*u_clkmux*} [string map {\\ {}} [$inst getName]]] && [regexp {^sg13g2_mux2_} [[$inst getMaster] getName]]} {
+        set mux $inst
+    }
+}
+if {$mux eq ""} {
+    error "memc shift clock: no clock mux"
+}
+set mux_input ""
+foreach pin {A0 A1} {
+    if {[[$mux findITerm $pin] getNet] in $core_nets} {
+        set mux_input [$mux findITerm $pin]
+    }
+}
+if {$mux_input eq ""} {
+    error "memc shift clock: no input of [$mux getName] on the clk tree"
+}
+set mux_input_name "[$mux getName]/[[$mux_input getMTerm] getName]"
+set old_net [$mux_input getNet]
+lassign [memc_tree [[$mux findITerm X] getNet]] panel_nets panel_sinks
+set_case_analysis 1 [get_ports scan_mode]
+proc memc_mean {pins} {
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+        set arrival [memc_arrival $pin]
+        if {$arrival ne ""} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "memc shift clock: no timed clock pin among [llength $pins]"
+    }
+    return [expr {$total / $count}]
+}
+set input_arrival [memc_arrival $mux_input_name]
+set panel_mean [memc_mean $panel_sinks]
+set core_mean [memc_mean $core_sinks]
+set target [expr {$core_mean - ($panel_mean - $input_arrival)}]
+set mux_box [$mux getBBox]
+set best ""
+foreach net $core_nets {
+    if {[string match memc_macro_clock_* [$net getName]] || $net eq $old_net} {
+        continue
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+        if {[$candidate getIoType] eq "OUTPUT"} {
+            set driver $candidate
+        }
+    }
+    if {$driver eq "" || [llength [$net getITerms]] > 8} {
+        continue
+    }
+    set arrival [memc_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    if {$arrival eq ""} {
+        continue
+    }
+    set box [[$driver getInst] getBBox]
+    set distance [expr {abs([$box xMin] - [$mux_box xMin]) + abs([$box yMin] - [$mux_box yMin])}]
+    set score [expr {abs($arrival + $distance * $wire_delay - $target)}]
+    if {$best eq "" || $score < $best_score} {
+        set best $net
+        set best_score $score
+        set best_arrival $arrival
+    }
+}
+set_case_analysis 0 [get_ports scan_mode]
+if {$best eq ""} {
+    error "memc shift clock: no net of the clk tree can feed the clock mux"
+}
+puts [format "memc shift clock: panel flops at %.3f ns, core flops at %.3f ns in shift; %s at %.3f ns, wanted at %.3f ns; now from %s (%.3f ns)" \
+    $panel_mean $core_mean $mux_input_name $input_arrival $target [$best getName] $best_arrival]
+$mux_input disconnect
+$mux_input connect $best
+set net $old_net
+while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set driver [lindex [$net getITerms] 0]
+    set inst [$driver getInst]
+    if {[$driver getIoType] ne "OUTPUT" || ![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        break
+    }
+    set upstream [[$inst findITerm A] getNet]
+    puts "memc shift clock: [$inst getName] drives nothing now and goes"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $upstream
+}
+
+# Chain heads: the first flop of each scan chain takes scan_in, so it counts among the port registers, whose clock
+# arrivals are held near the mean. Of the first head_reach flops of each chain, the one nearest the mean arrival of
+# the clk flops moves to the head; the others keep their order, and the chain report follows.
+set head_reach 16
+set core_mean [memc_mean $core_sinks]
+proc memc_scan_next {inst} {
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+set moved_heads {}
+set chain 0
+while {[set buffer [$block findInst "scan_in_buffer_$chain"]] ne "NULL"} {
+    set in_net [[$buffer findITerm X] getNet]
+    set flops {}
+    foreach iterm [$in_net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            lappend flops [$iterm getInst]
+        }
+    }
+    if {[llength $flops] != 1} {
+        error "memc chain heads: scan_in_buffer_$chain feeds [llength $flops] scan inputs"
+    }
+    while {[llength $flops] < $head_reach + 2} {
+        set next [memc_scan_next [lindex $flops end]]
+        if {$next eq ""} {
+            break
+        }
+        lappend flops $next
+    }
+    set best 0
+    set best_score ""
+    for {set index 0} {$index < [llength $flops] - 1 && $index < $head_reach} {incr index} {
+        set inst [lindex $flops $index]
+        set name [string map {\\ {}} [$inst getName]]
+        if {[string match {*u_stage[12]} $name] || [string match {*u_sync*} $name]} {
+            continue
+        }
+        set arrival [memc_arrival "[$inst getName]/CLK"]
+        if {$arrival eq ""} {
+            continue
+        }
+        set score [expr {abs($arrival - $core_mean)}]
+        if {$best_score eq "" || $score < $best_score} {
+            set best $index
+            set best_score $score
+        }
+    }
+    set head [lindex $flops 0]
+    if {$best > 0} {
+        # in, head ... before, moved, after becomes in, moved, head ... before, after
+        set moved [lindex $flops $best]
+        set before [lindex $flops [expr {$best - 1}]]
+        set after [lindex $flops [expr {$best + 1}]]
+        set moved_q [[$moved findITerm Q] getNet]
+        set before_q [[$before findITerm Q] getNet]
+        foreach {inst net} [list $moved $in_net $head $moved_q $after $before_q] {
+            set iterm [$inst findITerm SCD]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        set head $moved
+        dict set moved_heads $chain [string map {\\ {}} [$moved getName]]
+    }
+    puts [format "memc chain heads: chain %d starts at %s (%.3f ns; clk flops at %.3f ns)" $chain \
+        [string map {\\ {}} [$head getName]] [memc_arrival "[$head getName]/CLK"] $core_mean]
+    incr chain
+}
+# The chain report follows the new heads
+set chain_report [file join $::env(REPORTS_DIR) scan_chains.txt]
+if {[dict size $moved_heads] > 0 && [file exists $chain_report]} {
+    set stream [open $chain_report]
+    set lines [split [string trimright [read $stream] \n] \n]
+    close $stream
+    set by_chain {}
+    foreach line [lrange $lines 1 end] {
+        lassign $line chain order name
+        dict lappend by_chain $chain $name
+    }
+    set stream [open $chain_report w]
+    puts $stream [lindex $lines 0]
+    foreach chain [lsort -integer [dict keys $by_chain]] {
+        set names [dict get $by_chain $chain]
+        if {[dict exists $moved_heads $chain]} {
+            set moved [dict get $moved_heads $chain]
+            set index [lsearch -exact $names $moved]
+            set names [linsert [lreplace $names $index $index] 0 $moved]
+        }
+        set order 0
+        foreach name $names {
+            puts $stream "$chain $order $name"
+            incr order
+        }
+    }
+    close $stream
+}
+
 global_connect
 
 # Port budgets follow the built tree: read the constraints again, so that they count from the mean clock arrival,
