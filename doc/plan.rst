@@ -187,6 +187,17 @@ between the two macro columns. Tile and vector ports are on the north edge (``vi
 the south edge. Placement reached 52.6% (856,760 um2 of cells and 991,813 um2 of macros on 3,513,822 um2);
 the clock tree and hold repair took it to 55%.
 
+After global placement, ``flow/ihp/fences.tcl`` can fence each luma window's ``read_data`` flops just outside
+the inner end of its channel, next to the aligner that drives them; ``MEMC_READ_FENCE_FILL`` sets the fill and 0
+leaves the fences out. They are out for now, because no fenced run has routed yet (run g1).
+
+After the clock tree, ``flow/ihp/post_cts.tcl`` moves the clock inputs of the memories to an earlier point of the
+tree, and two more things. In shift the ``pclk`` domain takes ``clk`` through the test clock multiplexer, which the
+tree builder balanced as a sink of its own, so its flops came 2.4 ns after the core flops: the multiplexer's
+``clk`` input moves to the tree net that brings them to the core flops' mean arrival. The head of each scan chain
+is a port register of ``scan_in``, whose clock arrival must lie near the mean: of the first 16 flops of each chain,
+the one whose clock arrives nearest the mean moves to the head.
+
 The power grid has Metal1 rails, Metal5 straps running east-west over the macros, which connect the macros'
 Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and TopMetal1 straps running north-south, which are the
 block's supply pins. TopMetal2 is left to the chip.
@@ -198,7 +209,10 @@ Run r1 ended at 1,980,839 um2 of cells and memories: 989,026 um2 of standard cel
 repairs and the ECO, and 991,813 um2 of memories, which is 56.4% of the first core of 2,371 x 1,482 um. The core
 that gives 52% at 1.6:1 is 1,980,839 / 0.52 = 3,809,306 um2, that is 2,469 x 1,543 um, or 2,468.64 x 1,543.08 um
 on the site grid (die 2,488.80 x 1,565.82 um). Run p2 placed the design on this outline with the same floorplan
-scripts at 48.8% before the tree, every floorplan check passing. The routed run r1 is still on the first core.
+scripts at 48.8% before the tree, every floorplan check passing. Global routing on it failed in run g1, with and
+without the read-data fences, with an overflow of 25 to 28 at the inner end of the channel between ``b6`` and
+``b7``, while the first core routed with no overflow. The flow therefore stays on the first core, and the
+utilization target stays open until the cause is found.
 
 RTL freeze
 ----------

@@ -108,3 +108,13 @@ constraints and 5% derates; hold at the fast corner. A dash means the stage did 
      - -
      - -
      - ``b2-configuration.rst``
+   * - g1
+     - 0f0cf49
+     - global route, four variants
+     - +0.08 (v3, after repair)
+     - 0
+     - +0.05 (v3)
+     - 0 (v3); 28 and 25 on the 52% outline
+     - -
+     - -
+     - ``g1-global-route.rst``
