@@ -69,7 +69,8 @@ after the first layout had been routed; each was tested on the design as it stoo
      - The ``pclk``-domain flops form one segment at the end of one chain, behind a lockup latch; hold repaired in
        shift too.
      - sign-off timing in mode ``shift`` at every corner; chain flush on the final netlist
-     - open: shift hold -0.098 ns on one endpoint (run s1); chain flush passes
+     - closed: hold and removal in ``shift`` met at every corner (run s2), after the clock multiplexer's ``clk``
+       input moved to an earlier point of the tree; chain flush passes on the final netlist
    * - R8
      - The vector store reads in 6.48 ns at the slow corner, and ``vs`` and ``pf`` had no pin channel.
      - serious
@@ -143,7 +144,7 @@ after the first layout had been routed; each was tested on the design as it stoo
        clear. The rule is in the interface specification and the model.
      - bench runs ``sizes`` (with ``vin_`` held back, and with stalls that make the estimators wait for the
        interpolator at frame starts); model unit tests of the rule
-     - closed on the RTL: both runs pass; netlist figures with the next sign-off run
+     - closed: both runs pass on the RTL and, in sign-off's gate-level simulation, on the final netlist (run s2)
    * - R13
      - With the interpolator a block row behind the estimators and one 4:2:2 column sent per estimator block, a
        frame wider than the one before (80 to 160 blocks), or the first frame after reset, would fill the

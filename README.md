@@ -8,40 +8,42 @@ exchanges vector fields with DRAM on two 64-bit streams, and sends two 4:2:2 pix
 clock. This repository holds the SystemVerilog RTL with wrapper layers for IHP SG13G2 and sky130, the reference
 model, the testbench, the constraints and the OpenROAD flow for IHP SG13G2 at 120 MHz.
 
-![routed block](runs/r1-routed.png)
+![routed block](runs/r2-routed.png)
 
-The routed block (run r1, variant `eco`): eight window banks and the vector store (west, south) and panel FIFO
+The routed block (run r2, variant `eco`): eight window banks and the vector store (west, south) and panel FIFO
 (east, south) along the core edges, the logic in the centre column.
 
-**The design is not signed off.** The full sign-off of the routed block (run s1) ends SIGNOFF OPEN: it misses setup at the slow corner,
-hold and removal in shift, slew and capacitance on the same few nets, and port skew. Everything else passes.
+**The design is not signed off.** The full sign-off of the routed block (run s2) ends SIGNOFF OPEN: it misses
+setup at the slow corner on the luma windows' read-data paths, slew and capacitance on some nets, clock slew on
+one pin at the typical corner, and the utilization target. Everything else passes, hold and port skew in both
+modes included.
 
 ## Targets and results
 
-Figures from run s1 (`signoff run signoff/memc.toml` on the routed variant `eco`, commit f38e952, RTL of 2f789fa)
-unless another run is named.
+Figures from run s2 (`signoff run signoff/memc.toml` on the routed variant `eco` of run r2, flow of commit
+0f0cf49, RTL of commit e3cd6d9) unless another run is named.
 
 | target | requirement | result | state |
 |---|---|---|---|
 | block time (`FIGURE block_cycles`) | at most 88 cycles | 82 | met |
-| core clock `clk`, setup | 8.333 ns at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | -0.611 ns on 16 endpoints (window aligner to read flops) | open |
-| hold, `func` | fast corner, 0.05 ns uncertainty | +0.023 ns | met |
-| hold and removal, `shift` | every corner | -0.098 ns (1 endpoint), removal -0.073 ns (2) | open |
+| core clock `clk`, setup | 8.333 ns at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | -0.387 ns on 31 endpoints (window aligner to read flops) | open |
+| hold, `func` and `shift` | every corner, 0.05 ns uncertainty | met at every corner | met |
+| recovery and removal | every corner | met | met |
 | panel clock `pclk` | 13.468 ns, 0.40 ns uncertainty | met at every corner | met |
-| port budgets | tile 5.4 ns, vectors 3.75 ns, panel 5.4 ns | met; port skew 0.644 ns against 0.5 on one register in `func` | open |
-| slew, capacitance, fanout | Liberty limits, fanout 8 | 160 pins over slew, 35 over capacitance | open |
-| outline | 1.6:1 at 52% | routed at 56.4% on 2,371 x 1,482 um; 52% outline 2,469 x 1,543 um placed (run p2) | open |
-| static IR drop | 2.5% per rail | 0.09% at 102 mW | met |
+| port budgets and port skew | tile 5.4 ns, vectors 3.75 ns, panel 5.4 ns; skew 0.5 ns (`func`), 1.2 ns (`shift`) | met | met |
+| slew, capacitance, fanout | Liberty limits, fanout 8 | 83 pins over slew at slow, 11 at fast; 6 over capacitance | open |
+| clock slew | 150 ps at the typical corner | 154 ps on one pin | open |
+| outline | 1.6:1 at 52% | 56.6% on 2,371 x 1,482 um; the 52% core did not route globally (run g1) | open |
+| static IR drop | 2.5% per rail | 0.07% at 102 mW | met |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | met |
 | DRC, LVS | no marker, no mismatch | 0 markers (main rules), LVS clean | met |
-| scan | eight chains balanced within one flop | 988 to 989 flops a chain; flush passes | met |
-| cross-kit comparison | identical frames, vectors and cycles | identical on the workload runs (RTL, IHP and sky130 netlists) | met |
+| scan | eight chains balanced within one flop | 1,000 to 1,001 flops a chain; flush passes on the final netlist | met |
+| cross-kit comparison | identical frames, vectors and cycles | identical on the workload runs (IHP final and sky130 netlists) | met |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.8%; 26 of 30 and 18 of 20 | met |
-| cells | about 31,000 | 36,066 logic cells (45,435 after synthesis with buffers) | recorded |
+| cells | about 31,000 | 32,270 cells on the routed block, without buffers, inverters, ties, fill, diodes and hold cells (`make measure`) | recorded |
 
-Each open item stands in `signoff/pending` with its figure and cause. The RTL was frozen at commit 2f789fa; commit
-e3cd6d9 changed the configuration registers (design review R12), so the layout figures above are those of the RTL
-before it. The RTL figures of the coverage and mutant row are of commit e3cd6d9.
+Each open item stands in `signoff/pending` with its figure and cause. The RTL was frozen at commit 2f789fa;
+commit e3cd6d9 changed the configuration registers (design review R12), and every figure above is of that RTL.
 
 ## Using it
 
