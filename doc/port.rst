@@ -10,11 +10,11 @@ Cells, area and memories
 ==================================  =====================================  ==========================================
 item                                sky130 (sky130_fd_sc_hd, 85 MHz)       IHP SG13G2 (120 MHz)
 ==================================  =====================================  ==========================================
-standard cells after synthesis      33,361                                 45,435 (36,066 without buffers)
-standard-cell area after synthesis  322,187 um2                            about 704,000 um2
-standard cells routed               not laid out                           56,153 placed, 989,026 um2 (run s1)
-flip-flops                          7,925                                  7,906, all scan flops
-clock gates                         18                                     18
+standard cells after synthesis      33,861                                 45,641 (36,226 without buffers)
+standard-cell area after synthesis  325,411 um2                            about 707,000 um2
+standard cells routed               not laid out                           995,155 um2 (run s2)
+flip-flops                          8,022                                  8,001, all scan flops
+clock gates                         19                                     19
 window banks (8)                    two 1RW+1R 256x32 each, RW port        one 1P 256x64 each
 vector store                        two 1RW+1R 512x32, RW port             one 1P 512x64
 panel FIFO                          one 1RW+1R 256x32, RW port writes on   one 2P 256x32, port A writes on ``clk``,
@@ -28,7 +28,7 @@ sky130 the upper 512x32 half of the vector store therefore holds no used bit, an
 unused 40 bits of the 64-bit memory are written as zero.
 
 The sky130 figures come from ``make sky130`` (``build/memc_sky130/area.txt``), the IHP synthesis figures from the
-flow's synthesis report, and the routed ones from run s1.
+flow's synthesis report, and the routed ones from ``make measure`` on run s2, all on the RTL of commit e3cd6d9.
 
 Constraints that changed
 ------------------------
