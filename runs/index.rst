@@ -2,8 +2,9 @@ Runs
 ====
 
 Every run that decided something, newest last. Slack is at the slow corner (1.08 V, 125 C) with the functional
-constraints and 5% derates; hold at the fast corner. A dash means the stage did not produce the figure. Pictures: ``p1-placed.png`` (run p1, commit 42b8b56) and
-``r1-routed.png`` (run r1, variant ``eco``, commit f38e952).
+constraints and 5% derates; hold at the fast corner. A dash means the stage did not produce the figure. Pictures:
+``p1-placed.png`` (run p1, commit 42b8b56), ``r1-routed.png`` (run r1, variant ``eco``, commit f38e952) and
+``r2-routed.png`` (run r2, variant ``eco``, commit 0f0cf49).
 
 .. list-table::
    :header-rows: 1
@@ -118,3 +119,33 @@ constraints and 5% derates; hold at the fast corner. A dash means the stage did 
      - -
      - -
      - ``g1-global-route.rst``
+   * - r2 (base)
+     - 0f0cf49
+     - routed
+     - -0.80
+     - -3.25
+     - -0.02
+     - 0
+     - 0 (router)
+     - -
+     - ``r2-route.rst``
+   * - r2 (eco)
+     - 0f0cf49
+     - routed, ECO
+     - +0.05 (flow); -0.387 at sign-off
+     - 0; -3.64 at sign-off
+     - +0.05; +0.033 at sign-off
+     - 0
+     - 0 (router)
+     - 995,155
+     - ``r2-route.rst``
+   * - s2
+     - 68c2bb6
+     - full sign-off of r2 (eco)
+     - -0.387
+     - -3.638
+     - +0.033 func and shift
+     - 0
+     - 0 (KLayout deck)
+     - 995,155
+     - ``s2-signoff.rst``
