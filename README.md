@@ -31,7 +31,7 @@ Figures from run s2 (`signoff run signoff/memc.toml` on the routed variant `eco`
 | recovery and removal | every corner | met | met |
 | panel clock `pclk` | 13.468 ns, 0.40 ns uncertainty | met at every corner | met |
 | port budgets and port skew | tile 5.4 ns, vectors 3.75 ns, panel 5.4 ns; skew 0.5 ns (`func`), 1.2 ns (`shift`) | met | met |
-| slew, capacitance, fanout | Liberty limits, fanout 8 | 83 pins over slew at slow, 11 at fast; 6 over capacitance | open |
+| slew, capacitance, fanout | Liberty limits, fanout 8 | 83 pins over slew at slow, 19 at typical, 11 at fast; 6 over capacitance | open |
 | clock slew | 150 ps at the typical corner | 154 ps on one pin | open |
 | outline | 1.6:1 at 52% | 56.6% on 2,371 x 1,482 um; the 52% core did not route globally (run g1) | open |
 | static IR drop | 2.5% per rail | 0.07% at 102 mW | met |
