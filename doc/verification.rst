@@ -87,6 +87,11 @@ id     mutant                                                       why no test 
                                                                     differ only at values the counter cannot reach
 =====  ===========================================================  ===================================================
 
+Not covered by a bench run: a stream whose first frame after reset has no configuration packet, and so takes
+the reset set of 160 x 90 blocks. A case of that size would take over a million cycles and a tile file of about
+40 MB, so the rule is checked only by the model's unit tests and by reading ``memc_cfg``. The survivors' assertions
+above were not run again on the cases of commit 1f335ed.
+
 Own checks
 ----------
 

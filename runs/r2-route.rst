@@ -51,4 +51,4 @@ The setup miss after extraction fell from -2.10 ns (r1) to -0.80 ns: repair at 8
 the aligner-to-``read_data`` nets, which still run round the lower bank, since the fences are off. The ECO
 repaired what the flow saw; sign-off (run s2) reads -0.387 ns on the same paths.
 
-Picture: ``r2-routed.png`` (variant ``eco``).
+Picture: ``r2-routed.png`` (run r2, variant ``eco``, commit 0f0cf49).

@@ -10,7 +10,7 @@ model, the testbench, the constraints and the OpenROAD flow for IHP SG13G2 at 12
 
 ![routed block](runs/r2-routed.png)
 
-The routed block (run r2, variant `eco`): eight window banks and the vector store (west, south) and panel FIFO
+The routed block (run r2, variant `eco`, commit 0f0cf49): eight window banks and the vector store (west, south) and panel FIFO
 (east, south) along the core edges, the logic in the centre column.
 
 **The design is not signed off.** The full sign-off of the routed block (run s2) ends SIGNOFF OPEN: it misses
