@@ -62,3 +62,11 @@ output_ns = [0.0, 5.4]
 [[goal]]
 figure = "bench_block_cycles"
 max = 88
+
+# Outline: a 1.6:1 rectangle at 52% utilization. The routed block at RTL freeze holds 1,980,839 um2 of standard
+# cells and memories, so the core is 2,468.64 x 1,543.08 um and the die 2,488.80 x 1,565.82 um (3,897,010 um2).
+# The bounds allow about two points of utilization either way.
+[[goal]]
+figure = "die_area_um2"
+min = 3760000
+max = 3980000
