@@ -5,7 +5,7 @@ set target_aspect_ratio 1.6
 set target_utilization 52.0
 set utilization_tolerance 4.0
 set least_halo 20.0
-set window_channel 120.0
+set window_channel 150.0
 set port_channel 90.0
 set channel_tolerance 20.0
 set top_signal_layer Metal5

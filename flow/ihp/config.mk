@@ -36,12 +36,14 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8333
 export REMOVE_ABC_BUFFERS = 1
 
-# Outline: 1.6 to 1; 392 rows of 3.78 um, 4939 sites of 0.48 um. The core for 52% with every cell of the routed
-# block (DIE_AREA 0 0 2488.80 1565.82, CORE_AREA 10.08 11.34 2478.72 1554.42) did not route globally in run g1.
-export DIE_AREA = 0 0 2390.88 1504.44
-export CORE_AREA = 10.08 11.34 2380.80 1493.10
+# Outline: 1.6 to 1 at 52% with every cell of the routed block at RTL freeze; 408 rows of 3.78 um, 5143 sites of
+# 0.48 um
+export DIE_AREA = 0 0 2488.80 1565.82
+export CORE_AREA = 10.08 11.34 2478.72 1554.42
 export MACRO_PLACE_HALO = 20 20
-export MEMC_WINDOW_CHANNEL = 120
+# Window channels of 150 um: at 120 um the 52% core overflowed in global routing at the inner end of the channel
+# between b6 and b7, where the 4:2:2 window's write data and aligned output cross (runs g1, g2a)
+export MEMC_WINDOW_CHANNEL = 150
 export MEMC_PORT_CHANNEL = 90
 export MEMC_MOUTH_DEPTH = 40
 
@@ -58,8 +60,11 @@ export IO_PLACER_H = Metal3
 # Placement
 export PLACE_DENSITY = 0.55
 # Fences for the luma windows' read-data flops at the inner ends of their channels, filled to this fraction; 0
-# leaves them out (run g1 placed them at 0.4)
-export MEMC_READ_FENCE_FILL = 0
+# leaves them out
+export MEMC_READ_FENCE_FILL = 0.4
+# The optimizer after legalization (improve_placement) swaps cells without regard to fences, and left fenced
+# read-data flops outside their region (DPL-0033)
+export ENABLE_DPO = 0
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(MEMC_FLOW)/post_global_place.tcl
@@ -115,10 +120,15 @@ $(MEMC_RESULTS)/4_2_shift_hold.odb: $(MEMC_RESULTS)/4_1_cts.odb $(MEMC_FLOW)/shi
 # Repair on the routed database of another variant, as the fill stage's database of this variant
 MEMC_ECO_SOURCE ?= $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 MEMC_ECO_SCRIPT ?= $(MEMC_FLOW)/eco.tcl
+# The ECO repairs at every corner that sign-off times, with sign-off's extraction; clock pins are held to this slew
+# at the typical corner, 15 ps under sign-off's 150 ps
+MEMC_ECO_CORNERS = slow typ fast
+export MEMC_CLOCK_SLEW_TARGET = 0.135
 .PHONY: memc-eco
 memc-eco:
 	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR)
-	MEMC_ECO_SOURCE=$(MEMC_ECO_SOURCE) $(OPENROAD_CMD) -no_splash $(MEMC_ECO_SCRIPT) 2>&1 | tee $(LOG_DIR)/6_0_eco.log
+	CORNERS="$(MEMC_ECO_CORNERS)" MEMC_ECO_SOURCE=$(MEMC_ECO_SOURCE) $(OPENROAD_CMD) -no_splash $(MEMC_ECO_SCRIPT) \
+		2>&1 | tee $(LOG_DIR)/6_0_eco.log
 
 # Scripts on the flow's databases, in the flow's settings; each log goes to the reports
 memc_script = mkdir -p $(REPORTS_DIR) && $(OPENROAD_CMD) -no_splash $(1) > $(REPORTS_DIR)/$(2).txt 2>&1; \

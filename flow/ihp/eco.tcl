@@ -1,14 +1,18 @@
-# Timing repair on a routed database with its extracted parasitics: the fill comes out, repair buffers and sizes
-# go in, the nets whose pins changed or moved are routed again, and the fill goes back. The result is the fill
-# stage's database of another flow variant, from which the flow writes the final views.
+# Timing repair on a routed database with the parasitics that sign-off reads: the fill comes out, repair buffers
+# and sizes go in, the nets whose pins changed or moved are routed again, and the fill goes back. The result is the
+# fill stage's database of another flow variant, from which the flow writes the final views. The repair sees the
+# slow, typical and fast corners, each with sign-off's extraction, and the committed flow constraints; the slack
+# before and after, extracted the same way, is printed for each corner.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(MEMC_ECO_SOURCE)/6_final.odb
-read_sdc $::env(MEMC_ECO_SOURCE)/6_1_fill.sdc
+set ::clock_tree_built 1
+source $::env(MEMC_FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(MEMC_ECO_SOURCE)/6_final.spef
-}
+source [file join [file dirname [info script]] extract.tcl]
+source [file join [file dirname [info script]] clock_slew.tcl]
+memc_extract [file join $::env(RESULTS_DIR) parasitics_before]
+memc_report_corners before
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
@@ -36,13 +40,14 @@ foreach net [$block getNets] {
     }
 }
 
-report_worst_slack -max
-report_worst_slack -min
 remove_fillers
 global_route -start_incremental
-repair_design -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Hold cells drive memory inputs with slow edges: those nets are repaired again
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+memc_repair_clock_slew typ $::env(MEMC_CLOCK_SLEW_TARGET)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
@@ -81,3 +86,9 @@ global_connect
 check_placement -verbose
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Slack on the repaired layout, extracted as sign-off extracts it, after the database is written (extraction drops
+# the router's patches)
+memc_extract [file join $::env(RESULTS_DIR) parasitics_after]
+memc_report_corners after
+memc_report_clock_slew typ
