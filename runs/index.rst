@@ -149,3 +149,13 @@ constraints and 5% derates; hold at the fast corner. A dash means the stage did 
      - 0 (KLayout deck)
      - 995,155
      - ``s2-signoff.rst``
+   * - g2
+     - 0f0cf49, settings on the command line
+     - global route, 52% outline, three variants
+     - +0.031 (g2b, after repair)
+     - 0 (g2b)
+     - +0.05 (g2b)
+     - 73 (g2a, 120 um channels); 0 (g2b, 150 um)
+     - -
+     - -
+     - ``g2-channels.rst``
