@@ -83,6 +83,8 @@ export POST_CTS_TCL = $(MEMC_FLOW)/post_cts.tcl
 export MEMC_SHIFT_SDC = $(MEMC_ROOT)/constraints/memc_shift.sdc
 # Memory clocks ahead of the flops: their read paths and input hold gain, their input setup has room
 export MEMC_MACRO_CLOCK_ADVANCE = 0.35
+# Clock pins are held to this slew after the tree and in the ECO, 15 ps under sign-off's 150 ps at typical
+export MEMC_CLOCK_SLEW_TARGET = 0.135
 export HOLD_SLACK_MARGIN = 0.05
 
 # Routing: signals on Metal2 to Metal5, Metal1 for pin access
@@ -105,7 +107,7 @@ MEMC_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIAN
 $(MEMC_RESULTS)/clock_period.txt: $(MEMC_ROOT)/constraints/memc_common.tcl
 $(MEMC_RESULTS)/2_1_floorplan.odb: $(MAKE_TRACKS) $(FASTROUTE_TCL) $(POST_FLOORPLAN_TCL)
 $(MEMC_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(MEMC_FLOW)/fences.tcl $(MEMC_FLOW)/scan_stitch.tcl
-$(MEMC_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
+$(MEMC_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(MEMC_FLOW)/clock_slew.tcl
 $(MEMC_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
 
 # Hold in shift after the tree, written over the tree stage's database
@@ -120,10 +122,8 @@ $(MEMC_RESULTS)/4_2_shift_hold.odb: $(MEMC_RESULTS)/4_1_cts.odb $(MEMC_FLOW)/shi
 # Repair on the routed database of another variant, as the fill stage's database of this variant
 MEMC_ECO_SOURCE ?= $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 MEMC_ECO_SCRIPT ?= $(MEMC_FLOW)/eco.tcl
-# The ECO repairs at every corner that sign-off times, with sign-off's extraction; clock pins are held to this slew
-# at the typical corner, 15 ps under sign-off's 150 ps
+# The ECO repairs at every corner that sign-off times, with sign-off's extraction
 MEMC_ECO_CORNERS = slow typ fast
-export MEMC_CLOCK_SLEW_TARGET = 0.135
 .PHONY: memc-eco
 memc-eco:
 	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR)

@@ -42,12 +42,12 @@ foreach net [$block getNets] {
 
 remove_fillers
 global_route -start_incremental
+memc_repair_clock_slew typ $::env(MEMC_CLOCK_SLEW_TARGET)
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 # Hold cells drive memory inputs with slow edges: those nets are repaired again
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-memc_repair_clock_slew typ $::env(MEMC_CLOCK_SLEW_TARGET)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement

@@ -367,6 +367,11 @@ global_connect
 set ::clock_tree_built 1
 source $::env(MEMC_FLOW_SDC)
 estimate_parasitics -placement
+# Clock pins hung on long upper nets of the tree: the slow corner's slew stands in for the typical corner's, which
+# sign-off limits and which lies below it
+source [file join [file dirname [info script]] clock_slew.tcl]
+memc_repair_clock_slew slow $::env(MEMC_CLOCK_SLEW_TARGET)
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
