@@ -4,7 +4,7 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 NUM_CORES ?= 4
 
-.PHONY: all test ci model-test cases bench xcheck crosskit lock signoff
+.PHONY: all test ci model-test cases bench bench-720p xcheck crosskit lock signoff
 
 all: test
 
@@ -22,6 +22,13 @@ cases:
 # Testbench on the RTL, outside sign-off
 bench:
 	scripts/sim_bench.sh
+
+# Full 720p workload on the RTL, outside test and ci: three frames of 160 x 90 blocks from reset, the first on
+# the reset configuration, written from the model into BENCH_720P_OUT and compared beat for beat
+BENCH_720P_OUT ?= build/bench-720p
+BENCH_720P_SEED ?= 720
+bench-720p:
+	PYTHON=$(PYTHON) scripts/bench_720p.sh --out $(BENCH_720P_OUT) --seed $(BENCH_720P_SEED)
 
 # Four-state reset check in Icarus
 xcheck:

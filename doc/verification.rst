@@ -106,3 +106,86 @@ netlist and on the sky130 reference netlist, both in Verilator with the memory m
 ``scripts/crosskit_compare.py`` compares the two logs line by line. The sky130 flop primitives pass a value through
 a chain of flops on one edge under Verilator, so the script models the sequential sky130 cells from their Liberty
 functions; the combinational cells are the kit's models.
+
+Full 720p workload
+------------------
+
+``make bench-720p`` (``scripts/bench_720p.sh``) runs the bench on full 720p frames, outside ``make test``, CI and
+sign-off. Such a stream is too large to commit (about 140 MB of case files for three frames), so
+``model/gen_720p.py`` writes it from the reference model at run time into the build folder ``BENCH_720P_OUT``
+(default ``build/bench-720p``), together with the expected outputs; the files are never committed. The pictures
+are seeded (``BENCH_720P_SEED``, default 720), and the same seed writes the same files. The stream holds:
+
+- three frames of 160 x 90 blocks from reset, from four pictures: a textured background that pans 4 pixels right
+  and 1 pixel down a picture, three textured objects of 256 x 160, 128 x 96 and 96 x 64 pixels that move by
+  (-13, 5), (21, -7) and (-30, 10) pixels a picture, and a static logo;
+- frame 0 on the reset configuration: no configuration packet comes before its first current block, so it takes
+  160 x 90 blocks with ``first`` set and every other field zero;
+- frame 1 without a packet as well, so it keeps that set with ``first`` clear; it is the first frame that takes a
+  previous field on ``vin_``, so its backward and forward fields use the temporal candidates;
+- frame 2 with a packet right before its first block: penalties 6 and 12, ``class_sad`` 48, ``class_vector`` 3.
+
+The script builds the bench with Verilator from the sources and options of ``make bench``, with two differences:
+the bench's case capacities are set to fit the case, and the build adds ``--x-initial-edge`` (see below). It runs
+the bench with sources and sinks always ready, one simulation thread and a limit of one hour, with
+``+casedir=`` for the case folder and ``+frametimes=1``. With that option the bench prints, for each frame, the clk
+cycle of its first tile beat (the header of its first luma column), of its first and last ``vout_`` words and of
+its last ``pix_`` beat; the committed runs do not set it. The bench compares every ``vout_`` word and ``pix_``
+beat with the model, as in the committed runs. The cycles of an input frame run from the last output beat of the
+frame before (from the reset release for frame 0) to the frame's last ``vout_`` or ``pix_`` beat, and the budget is
+2.0 M ``clk`` cycles, one 60 Hz input frame at 120 MHz. The script exits non-zero on a bench failure, a missing
+case file, a build failure, a time-out, a missing or inconsistent figure, or a frame over the budget, and ends with
+one summary line.
+
+Results of ``make bench-720p BENCH_720P_OUT=/var/cache/memc/h720/bench-720p`` at commit 3a74e88 with uncommitted
+changes, among them the generator, the script, the bench options and the make target of this subsection; seed 720:
+PASS. It sent 1,944,001 tile beats and 28,800 ``vin_`` words, and compared 43,200 ``vout_`` words and 1,382,400
+``pix_`` beats, all equal to the model. This is a bench run of the reset configuration, which section Results lists
+as not covered by the committed runs; those runs still do not cover it.
+
+=====  ================  ================  ===============  ===========  ===========
+frame  first ``vout_``   last ``vout_``    last ``pix_``    input frame  budget used
+=====  ================  ================  ===============  ===========  ===========
+0      273               1,180,991         1,181,120        1,181,120    59.1%
+1      1,181,200         2,361,918         2,362,047        1,180,927    59.0%
+2      2,362,127         3,542,845         3,542,974        1,180,927    59.0%
+=====  ================  ================  ===============  ===========  ===========
+
+Cycles are counted from the reset release. In every frame the field pair takes 1,180,718 cycles from its first to
+its last ``vout_`` word, 82 cycles for each of the 14,399 blocks after the first, with no gap at row or frame
+starts, against the up to 1.27 M (88 cycles a block) that the Integration notes give, section Panel output. The run
+took 4 min 12 s of wall time on this machine, shared with other work: 216 s for the model and the case files, 9 s
+for the build and 26 s for the simulation. Two earlier runs with the same seed, at commit d42404e with the same RTL
+and model and before later changes to the script and to the layout of the bench's new lines, gave the same files
+(equal SHA-256 digests) and the same figures in 5 min 10 s and 4 min 50 s.
+
+In the expected fields, the background's vector is the best vector of about 90% of the blocks of each field
+(backward (-4, -1), forward (4, 1)), except the backward field of frame 0, which matches the current picture
+against itself (a first frame sends its current picture as the previous one) and is (0, 0) throughout. The first
+object's forward vector (-13, 5) is found in 83 blocks of frames 1 and 2 each; the two faster objects' vectors
+are not found within three frames, since the update candidates move a vector by at most 4 pixels, and no best
+vector lies at a range end. The classifier marks 2,152 blocks covering and 875 uncovering.
+
+The check was seen to fail on bad input, each time with a non-zero exit and a ``bench-720p: FAIL`` line: on a copy
+of the case with one bit of one expected ``pix_`` beat of frame 1 changed (the bench stops at that beat, frame 1
+block (18, 24)); on a copy with one bit of one current-block pixel of frame 1 changed in the tile stream (the bench
+stops at that block's ``vout_`` word, SAD 1 where the model gives 0); with a limit of 20 s (time-out); on a case
+folder without ``pix.hex``; and, for the summary step alone, on run logs with one frame's figures removed or
+negative and with a budget below the measured cycles. None of these inputs is kept.
+
+Reset start in Verilator. Without ``--x-initial-edge`` (``scripts/bench_720p.sh --no-x-initial-edge``) the run
+fails: the bench's watchdog stops it after 271 tile beats, with no ``vout_`` word sent. The pending configuration
+set in ``memc_cfg`` resets asynchronously and is clocked through a clock gate that opens only on a configuration
+header or a frame start. Verilator starts every variable at zero without an event, and the synchronized reset is low
+from time zero, so during the first reset these flops see neither a reset edge nor a clock edge, and the pending set
+reads 0 x 0 blocks with ``first`` clear instead of its reset value. The same stream with a configuration packet of
+the reset values ahead of frame 0 passes without the option (run once outside the script). ``--x-initial-edge``
+gives the X-to-0 edge at time zero that a four-state simulator sees, so the flops take their reset values, as the
+asynchronous reset sets them in the hardware. Built with the option, the twelve committed runs give the same output
+as without it (logs compared once with diff, outside any script). ``make bench`` builds without it; every committed
+case sends a configuration packet before frame 0, so its runs are not affected, but a case without one would stop
+there in the same way.
+
+Not covered by this run: stalls, holds, a reset in mid-traffic, other clock periods and test mode at 720p (the
+sources and sinks are always ready); other seeds and contents, a second sequence or a change of frame size at
+720p; motion at the ends of the vector range; the netlists; and any run in CI or sign-off, which do not run it.

@@ -333,3 +333,76 @@ def test_run_rejects_size_change_without_first():
               model.FrameInput(configs[1], video[2], video[2], video[3])]
     with pytest.raises(ValueError):
         model.run(frames)
+
+
+# Full 720p workload (model/gen_720p.py)
+
+def test_720p_configuration_packets_before_first_block():
+    import gen_720p
+
+    video = [ramp_picture(2, 2)] * 3
+    frames = model.sequence_frames(video, [model.Config(2, 2, True), model.Config(2, 2, False)])
+    # announced: the configuration header is the stream's first beat
+    assert gen_720p.packets_before_first_block(model.build_stream(frames)) == 1
+    frames[0].announced = False
+    frames[1].announced = False
+    stream = model.build_stream(frames)
+    assert stream[0] == (0, model.PACKET_LUMA_COLUMN)
+    assert gen_720p.packets_before_first_block(stream) == 0
+    # a payload beat that reads as a header is not a packet; a header ahead of block 0 is
+    assert gen_720p.packets_before_first_block([(0, model.PACKET_LUMA_COLUMN), (1, model.PACKET_CONFIG)]
+                                               + block_stream([None])) == 0
+    early = {0: [[model.encode_config(model.Config(2, 2, True))]]}
+    assert gen_720p.packets_before_first_block(model.build_stream(frames, early)) == 1
+
+
+def test_720p_frames_take_the_reset_configuration():
+    import gen_720p
+
+    frames = gen_720p.frames(720, 3)
+    assert [frame.config for frame in frames] == [
+        model.Config(160, 90, True),
+        model.Config(160, 90, False),
+        gen_720p.LATER_CONFIG,
+    ]
+    assert [frame.announced for frame in frames] == [False, False, True]
+    for frame in frames:
+        model.check_picture(frame.current, 160, 90)
+    # a first frame has no previous picture; each later frame's previous picture is the current one of the frame before
+    assert frames[0].previous is frames[0].current
+    assert frames[1].previous is frames[0].current and frames[2].previous is frames[1].current
+    assert frames[0].next is frames[1].current and frames[1].next is frames[2].current
+
+
+def test_720p_video_moves_and_repeats():
+    import gen_720p
+
+    first = gen_720p.video(720, 3)
+    again = gen_720p.video(720, 2)
+    other = gen_720p.video(721, 2)
+    for a, b in zip(first, again):
+        assert np.array_equal(a.luma, b.luma) and np.array_equal(a.cb, b.cb) and np.array_equal(a.cr, b.cr)
+    assert not np.array_equal(first[0].luma, other[0].luma)
+    # top left corner, away from the objects and the logo: the background moves 4 pixels right and 1 down a picture
+    for t in (1, 2):
+        assert np.array_equal(first[t].luma[t:100, 4 * t:200], first[0].luma[0:100 - t, 0:200 - 4 * t])
+        assert not np.array_equal(first[t].luma[0:100, 0:200], first[0].luma[0:100, 0:200])
+    # the first object (256 x 160 pixels from (220, 300)) moves 13 pixels left and 5 down
+    assert np.array_equal(first[1].luma[305:465, 207:463], first[0].luma[300:460, 220:476])
+    # the logo stays
+    assert np.array_equal(first[2].luma[40:88, 1080:1240], first[0].luma[40:88, 1080:1240])
+
+
+def test_720p_case_files(tmp_path):
+    import gen_720p
+
+    result = model.Result(tile=[(0, 2), (1, (1 << 255) | 5)], vin=[], vout=[0x3F, 0x12], pix=list(range(64)),
+                          block_counts=[2], statistics=model.Statistics())
+    gen_720p.write_case(tmp_path / "case", result, "// test\n")
+    lines = {name: (tmp_path / "case" / name).read_text().splitlines() for name in gen_720p.FILES}
+    assert lines["meta.hex"] == ["// test", "00000002", "00000000", "00000002", "00000040", "00000001", "00000002"]
+    assert lines["tile.hex"] == ["// test", "0" * 64 + "2", "18" + "0" * 62 + "5"]
+    assert lines["vin.hex"] == ["// test"]
+    assert lines["vout.hex"] == ["// test", "000000000000003f", "0000000000000012"]
+    assert lines["pix.hex"][1:3] == ["00000000", "00000001"] and len(lines["pix.hex"]) == 65
+    assert not (tmp_path / "case.partial").exists()

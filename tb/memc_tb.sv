@@ -4,12 +4,14 @@
 // in order, with the case's expected streams. Plusargs choose the case (+case=NAME) and the traffic (+stall=1,
 // +pixhold=1, +tilehold=1, +vinhold=1, +reset=1, +seed=N, +pclk_ps=N); +period_ns=X sets the clk period.
 // +log=1 prints a line for every beat that moves at a port, with its cycle counted from the last reset release.
+// +casedir=PATH reads the case from PATH instead of tests/cases/NAME. +frametimes=1 prints, for each frame, the clk
+// cycles (from the last reset release) of its first tile beat, its first and last vout_ words and its last pix_ beat.
 module memc_tb;
 
-  // case file capacities
-  localparam int TILE_DEPTH = 1 << 17;
-  localparam int VECTOR_DEPTH = 1 << 13;
-  localparam int PIX_DEPTH = 1 << 18;
+  // case file capacities; a build for larger cases sets them with verilator -G
+  parameter int TILE_DEPTH = 1 << 17;
+  parameter int VECTOR_DEPTH = 1 << 13;
+  parameter int PIX_DEPTH = 1 << 18;
   localparam int META_DEPTH = 1 << 10;
   localparam logic [63:0] VECTOR_MASK = 64'h0000_003f_fc00_0fff;
 
@@ -97,9 +99,17 @@ module memc_tb;
   int frame_first_block [META_DEPTH];
   int frame_width [META_DEPTH];
   bit frame_first [META_DEPTH];
+  // tile beat of each frame's first luma column header, and the clk cycles of the frame's first and last beats
+  int frame_first_tile [META_DEPTH];
+  longint frame_tile_cycle [META_DEPTH];
+  longint frame_vout_first_cycle [META_DEPTH];
+  longint frame_vout_last_cycle [META_DEPTH];
+  longint frame_pix_last_cycle [META_DEPTH];
 
   // run options
   string case_name;
+  string case_folder;
+  int frametimes_mode;
   int stall_mode;
   int pixhold_mode;
   int tilehold_mode;
@@ -165,6 +175,7 @@ module memc_tb;
   int tile_stop_run;
   int tile_stop_longest;
   int pix_holds_judged;
+  int tile_frame;
 
   // pclk side state
   longint pclk_cycle;
@@ -178,6 +189,7 @@ module memc_tb;
   int pix_holds_started;
   bit pix_hold_active;
   bit pix_quiet;
+  int pix_frame;
 
   function automatic real ps_to_ns(int ps);
     return real'(ps) / 1000.0;
@@ -263,8 +275,9 @@ module memc_tb;
     bit pending_first;
     int remaining;
     int word;
+    int luma_columns;
     logic [63:0] previous;
-    folder = {"tests/cases/", case_name, "/"};
+    folder = {case_folder, "/"};
     for (int i = 0; i < TILE_DEPTH; i++) tile_memory[i] = {1'b1, 259'd0};
     for (int i = 0; i < VECTOR_DEPTH; i++) vin_memory[i] = {1'b1, 67'd0};
     for (int i = 0; i < VECTOR_DEPTH; i++) vout_memory[i] = {1'b1, 67'd0};
@@ -319,7 +332,15 @@ module memc_tb;
     pending_height = 90;
     pending_first = 1'b1;
     remaining = 0;
+    luma_columns = 0;
+    for (int f = 0; f < frame_count; f++) frame_first_tile[f] = -1;
     for (int i = 0; i < tile_count; i++) begin
+      if (packet_start && tile_memory[i][3:0] == 4'd2) begin
+        for (int f = 0; f < frame_count; f++) begin
+          if (frame_first_block[f] == luma_columns) frame_first_tile[f] = i;
+        end
+        luma_columns = luma_columns + 1;
+      end
       if (packet_start && tile_memory[i][3:0] == 4'd1) begin
         width = int'(tile_memory[i][15:8]);
         height = int'(tile_memory[i][23:16]);
@@ -430,6 +451,7 @@ module memc_tb;
       vout_frame = 0;
       vout_last_cycle = -1;
       idle_cycles = 0;
+      tile_frame = 0;
       return;
     end
     moved = 1'b0;
@@ -437,6 +459,13 @@ module memc_tb;
     tile_moved = s_tile_tvalid && s_tile_tready;
     if (tile_moved) begin
       if (log_mode != 0) $display("LOG s_tile %0d %0d %064h", clk_cycle - release_cycle, s_tile_tlast, s_tile_tdata);
+      while (tile_frame < frame_count && frame_first_tile[tile_frame] < tile_index) begin
+        tile_frame = tile_frame + 1;
+      end
+      if (tile_frame < frame_count && frame_first_tile[tile_frame] == tile_index) begin
+        frame_tile_cycle[tile_frame] = clk_cycle - release_cycle;
+        tile_frame = tile_frame + 1;
+      end
       tile_index = tile_index + 1;
       tile_offer = 1'b0;
       moved = 1'b1;
@@ -479,6 +508,10 @@ module memc_tb;
         vout_frame = vout_frame + 1;
         vout_last_cycle = -1;
       end
+      if (vout_index == frame_first_block[vout_frame]) begin
+        frame_vout_first_cycle[vout_frame] = clk_cycle - release_cycle;
+      end
+      frame_vout_last_cycle[vout_frame] = clk_cycle - release_cycle;
       if (vout_last_cycle >= 0) begin
         gap = clk_cycle - vout_last_cycle;
         if (gap > block_cycles_max) block_cycles_max = gap;
@@ -580,6 +613,7 @@ module memc_tb;
       pix_index = 0;
       pix_previous_valid = 1'b0;
       pix_previous_moved = 1'b0;
+      pix_frame = 0;
       return;
     end
     // pix_ stream rule
@@ -602,6 +636,10 @@ module memc_tb;
         fail($sformatf("pix beat %0d (%s, row %0d, pair %0d): expected %08h, got %08h", pix_index,
                        block_place(block), beat / 4, beat % 4, expected, pix_data));
       end
+      while (pix_frame + 1 < frame_count && pix_index >= 32 * frame_first_block[pix_frame + 1]) begin
+        pix_frame = pix_frame + 1;
+      end
+      frame_pix_last_cycle[pix_frame] = clk_cycle - release_cycle;
       pix_index = pix_index + 1;
       pix_moves = pix_moves + 1;
       // long holds from fixed points of the stream
@@ -650,6 +688,12 @@ module memc_tb;
     $display("memc_tb: %0d vout_ready holds, %0d vin_ holds", vout_holds, vin_holds);
     $display("memc_tb: longest gap between vout words of a frame %0d cycles, %0d past the first two words after reset",
              block_cycles_max, block_cycles_later);
+    if (frametimes_mode != 0) begin
+      for (int f = 0; f < frame_count; f++) begin
+        $display("FRAME %0d blocks %0d first_tile %0d vout_first %0d vout_last %0d pix_last %0d", f, frame_blocks[f],
+                 frame_tile_cycle[f], frame_vout_first_cycle[f], frame_vout_last_cycle[f], frame_pix_last_cycle[f]);
+      end
+    end
     if (stall_mode == 0 && pixhold_mode == 0 && tilehold_mode == 0 && vinhold_mode == 0 && reset_mode == 0
         && case_name == "workload") begin
       $display("FIGURE block_cycles %0d", block_cycles_max);
@@ -709,6 +753,7 @@ module memc_tb;
     tile_stop_run = 0;
     tile_stop_longest = 0;
     pix_holds_judged = 0;
+    tile_frame = 0;
     pclk_cycle = 0;
     pclk_release_cycle = 0;
     pix_index = 0;
@@ -720,8 +765,17 @@ module memc_tb;
     pix_holds_started = 0;
     pix_hold_active = 1'b0;
     pix_quiet = 1'b0;
+    pix_frame = 0;
+    for (int f = 0; f < META_DEPTH; f++) begin
+      frame_tile_cycle[f] = -1;
+      frame_vout_first_cycle[f] = -1;
+      frame_vout_last_cycle[f] = -1;
+      frame_pix_last_cycle[f] = -1;
+    end
     // options
     if (!$value$plusargs("case=%s", case_name)) case_name = "workload";
+    if (!$value$plusargs("casedir=%s", case_folder)) case_folder = {"tests/cases/", case_name};
+    if (!$value$plusargs("frametimes=%d", frametimes_mode)) frametimes_mode = 0;
     if (!$value$plusargs("stall=%d", stall_mode)) stall_mode = 0;
     if (!$value$plusargs("pixhold=%d", pixhold_mode)) pixhold_mode = 0;
     if (!$value$plusargs("tilehold=%d", tilehold_mode)) tilehold_mode = 0;
