@@ -5,6 +5,7 @@ The plan was reviewed against the statement of work before any RTL was written. 
 that failed, its severity, the fix now in the plan and the test or run that shows it handled. A row stays open
 until that test has passed on the current design. Rows R12 to R14 come from a second reading of the plan, made
 after the first layout had been routed; each was tested on the design as it stood before anything was changed.
+Rows R15 and R16 are findings of the layout runs that changed the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +168,23 @@ after the first layout had been routed; each was tested on the design as it stoo
      - bench run ``tall`` (a new sequence at full width right after a frame that took a field); ``sizes`` with
        ``vin_`` held back
      - closed: both passed on the design as it stood and pass after R12
+   * - R15
+     - On the 52% outline, the mouth of the channel between ``b6`` and ``b7``, where the next 4:2:2 window's
+       write data come in and its aligned output goes out, needed more horizontal tracks than its 120 um give
+       (407 global-route guides against 374 tracks after the router's reserve): global routing overflowed
+       there, 25 to 73 (runs g1 and g2a). The other window channels stood near their supply as well.
+     - serious
+     - Window channels of 150 um: 94 more tracks at each mouth, taken from the band between the north and south
+       pairs, which the 52% core makes 61 um taller.
+     - global routing of the 52% core with no overflow, then detailed routing with no violation
+     - closed at global routing (run g2b, overflow 0); detailed routing in the full run
+   * - R16
+     - The luma windows' ``read_data`` flops were placed below the lower bank while their aligner sat in the
+       channel, so the aligner's nets ran round the memory: setup missed by 0.387 ns at the slow corner on 31
+       such paths (run s2). The fences that keep the flops at the channel's inner end failed detailed
+       placement's region check (runs g1, g2b).
+     - serious
+     - Fences on. The optimizer after legalization swaps cells without regard to regions and moved fenced flops
+       out of them; it is off (``ENABLE_DPO = 0``), at 2.4% of wirelength.
+     - detailed placement with every fenced flop inside its region; setup at the slow corner in sign-off
+     - open: placement passes (run g2b); sign-off in the full run
