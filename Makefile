@@ -59,4 +59,5 @@ signoff:
 	$(SIGNOFF) run signoff/memc_sky130.toml --only design,bench,size,goals --out build/signoff-sky130
 	$(MAKE) xcheck crosskit
 	$(MAKE) measure scan-flush MEASURE_ODB=$(MEMC_WORK)/results/ihp-sg13g2/memc/eco/6_final.odb \
+		AREA_SECOND_ODB=$(MEMC_WORK)/results/ihp-sg13g2/memc/base/6_final.odb \
 		SCAN_NETLIST=$(MEMC_WORK)/results/ihp-sg13g2/memc/eco/6_final.v
