@@ -11,6 +11,7 @@ all: test
 include flow/flow.mk
 include flow/sky130.mk
 include flow/measure.mk
+include flow/handoff.mk
 
 # Reference model and its cases
 model-test:
@@ -61,3 +62,4 @@ signoff:
 	$(MAKE) measure scan-flush MEASURE_ODB=$(MEMC_WORK)/results/ihp-sg13g2/memc/eco/6_final.odb \
 		AREA_SECOND_ODB=$(MEMC_WORK)/results/ihp-sg13g2/memc/base/6_final.odb \
 		SCAN_NETLIST=$(MEMC_WORK)/results/ihp-sg13g2/memc/eco/6_final.v
+	$(MAKE) handoff
