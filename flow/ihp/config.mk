@@ -127,6 +127,9 @@ MEMC_ECO_CORNERS = slow typ fast
 .PHONY: memc-eco
 memc-eco:
 	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR)
+	CORNERS="$(MEMC_ECO_CORNERS)" MEMC_EXTRACT_ODB=$(MEMC_ECO_SOURCE)/6_final.odb \
+		MEMC_EXTRACT_DIR=$(RESULTS_DIR)/parasitics_before $(OPENROAD_CMD) -no_splash $(MEMC_FLOW)/extract_spef.tcl \
+		2>&1 | tee $(LOG_DIR)/6_0_extract.log
 	CORNERS="$(MEMC_ECO_CORNERS)" MEMC_ECO_SOURCE=$(MEMC_ECO_SOURCE) $(OPENROAD_CMD) -no_splash $(MEMC_ECO_SCRIPT) \
 		2>&1 | tee $(LOG_DIR)/6_0_eco.log
 

@@ -1,8 +1,9 @@
 # Timing repair on a routed database with the parasitics that sign-off reads: the fill comes out, repair buffers
 # and sizes go in, the nets whose pins changed or moved are routed again, and the fill goes back. The result is the
 # fill stage's database of another flow variant, from which the flow writes the final views. The repair sees the
-# slow, typical and fast corners, each with sign-off's extraction, and the committed flow constraints; the slack
-# before and after, extracted the same way, is printed for each corner.
+# slow, typical and fast corners, each with sign-off's extraction (written beforehand by flow/ihp/extract_spef.tcl
+# in a session of its own), and the committed flow constraints; the slack before and after, extracted the same
+# way, is printed for each corner.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(MEMC_ECO_SOURCE)/6_final.odb
@@ -11,7 +12,8 @@ source $::env(MEMC_FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] extract.tcl]
 source [file join [file dirname [info script]] clock_slew.tcl]
-memc_extract [file join $::env(RESULTS_DIR) parasitics_before]
+source [file join [file dirname [info script]] long_nets.tcl]
+memc_read_spef [file join $::env(RESULTS_DIR) parasitics_before]
 memc_report_corners before
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -43,6 +45,7 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 memc_repair_clock_slew typ $::env(MEMC_CLOCK_SLEW_TARGET)
+memc_repair_long_nets
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

@@ -19,8 +19,10 @@ proc memc_capacitance_scale {corner} {
     error "memc extraction: no capacitance scale for corner $corner"
 }
 
-# Extracts the loaded database into folder and reads the result into every corner of ::env(CORNERS)
-proc memc_extract {folder} {
+# Extracts the loaded database into folder, one SPEF for each corner of ::env(CORNERS). Extraction changes the
+# database's wires (it drops the router's patches), so a session that routes afterwards must not extract: it reads
+# the files that a session of their own wrote.
+proc memc_write_spef {folder} {
     file mkdir $folder
     set raw [file join $folder nominal.spef]
     define_process_corner -ext_model_index 0 X
@@ -37,17 +39,33 @@ proc memc_extract {folder} {
     }
     foreach corner $::env(CORNERS) {
         set scale [memc_capacitance_scale $corner]
-        set spef [file join $folder $corner.spef]
         set edits [list -e "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $scale PF/"]
         if {$divider ne "/"} {
             lappend edits -e "0,/^\\*DIVIDER \\/\$/s//*DIVIDER $divider/"
         }
-        exec sed {*}$edits $raw > $spef
+        exec sed {*}$edits $raw > [file join $folder $corner.spef]
+    }
+    set stream [open [file join $folder divider] w]
+    puts $stream $divider
+    close $stream
+    file delete $raw
+}
+
+# Reads the SPEF of each corner of ::env(CORNERS) from folder
+proc memc_read_spef {folder} {
+    set stream [open [file join $folder divider]]
+    set divider [string trim [read $stream]]
+    close $stream
+    foreach corner $::env(CORNERS) {
         sta::set_path_divider $divider
-        read_spef -corner $corner $spef
+        read_spef -corner $corner [file join $folder $corner.spef]
         sta::set_path_divider /
     }
-    file delete $raw
+}
+
+proc memc_extract {folder} {
+    memc_write_spef $folder
+    memc_read_spef $folder
 }
 
 # Worst setup and hold slack at each corner, one line each, for the run record

@@ -1,0 +1,135 @@
+# Long nets over their slew or capacitance limit, as sign-off's parasitics show them on the routed block. The
+# resizer sizes against the wires it estimates, and its buffers get no wire at all here (EST-0027), so it left
+# weak drivers on nets of 400 um and more: a nand2_1 drove 0.375 pF with a 3.5 ns edge into a window bank's write
+# data. Each such net gets buffers placed by the geometry instead:
+#   - a memory input on the net, away from the driver, gets a buffer of its own beside the pin, so that the
+#     memory sees a short wire at every corner (its limits are 0.595 ns slow and 0.38 ns fast);
+#   - a driver that is not a strong buffer gets one beside it that takes over all its loads and drives the wire.
+# The buffers are placed at those points; the ECO's detailed placement legalizes them.
+
+set ::memc_long_net_count 0
+set ::memc_pin_buffer_master sg13g2_buf_4
+set ::memc_wire_buffer_master sg13g2_buf_8
+# A memory pin farther than this from its driver gets its own buffer
+set ::memc_pin_buffer_reach 40.0
+# A wire longer than this (half-perimeter of the net) gets a strong buffer at its driver
+set ::memc_wire_buffer_reach 150.0
+
+# Pins of report_check_types -violators for slew and capacitance, each once
+proc memc_limit_pins {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line -> name]} {
+            dict set pins $name 1
+        }
+    }
+    return [dict keys $pins]
+}
+
+# A pin by its reported name: a bus bit of a memory matches as written, a flop whose name holds brackets only
+# with them escaped
+proc memc_find_pin {name} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+        set pin [get_pins -quiet [regsub -all {([][])} $name {\\\1}]]
+    }
+    return $pin
+}
+
+# A new buffer at x y (dbu) between net and the given load iterms
+proc memc_insert_buffer {net loads master x y} {
+    set block [ord::get_db_block]
+    incr ::memc_long_net_count
+    while {[$block findInst memc_long_net_buffer_$::memc_long_net_count] ne "NULL"} {
+        incr ::memc_long_net_count
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] \
+        memc_long_net_buffer_$::memc_long_net_count]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block memc_long_net_$::memc_long_net_count]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $net
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $branch
+        }
+    }
+    return $buffer
+}
+
+proc memc_repair_long_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach name [memc_limit_pins] {
+        set pin [memc_find_pin $name]
+        if {[llength $pin] != 1} {
+            puts "memc long nets: pin $name not found"
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {[$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        dict set nets [$net getName] $net
+    }
+    set pin_buffers 0
+    set wire_buffers 0
+    dict for {name net} $nets {
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [[[$driver getInst] getMaster] isBlock] || [llength [$net getBTerms]] > 0} {
+            puts "memc long nets: $name is driven by a memory or a port, or has none; left"
+            continue
+        }
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        # Memory inputs away from the driver: a buffer beside each pin
+        foreach iterm $loads {
+            if {![[[$iterm getInst] getMaster] isBlock]} {
+                continue
+            }
+            set box [$iterm getBBox]
+            set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set distance [ord::dbu_to_microns [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]]
+            if {$distance > $::memc_pin_buffer_reach} {
+                memc_insert_buffer $net [list $iterm] $::memc_pin_buffer_master $pin_x $pin_y
+                incr pin_buffers
+            }
+        }
+        # A weak driver of a long wire: a strong buffer beside it takes its loads
+        set box [$net getTermBBox]
+        set span [ord::dbu_to_microns [expr {[$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]}]]
+        set master [[[$driver getInst] getMaster] getName]
+        if {$span > $::memc_wire_buffer_reach && $master ni {sg13g2_buf_8 sg13g2_buf_16}} {
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+            memc_insert_buffer $net $loads $::memc_wire_buffer_master $driver_x $driver_y
+            incr wire_buffers
+        }
+    }
+    puts "memc long nets: [dict size $nets] nets over a limit, $pin_buffers buffers at memory pins,\
+        $wire_buffers buffers at weak drivers"
+}
