@@ -116,11 +116,16 @@ if {$verdict ne "pass"} {
 # Utilization
 set low [expr {$target_utilization - $utilization_tolerance}]
 set high [expr {$target_utilization + $utilization_tolerance}]
-set verdict [expr {$placed_utilization >= $low && $placed_utilization <= $high ? "pass" : "FAIL"}]
 set label [expr {$tree_count + $hold_count > 0 ? "utilization, placed cells (%)" : "utilization (%)"}]
-row $label [format "%.2f" $placed_utilization] [format "%.0f +-%.0f points" $target_utilization $utilization_tolerance] $verdict
-if {$verdict ne "pass"} {
-    measure_fail [format "utilization %.2f%%, target %.0f%% +-%.0f points" $placed_utilization $target_utilization $utilization_tolerance]
+if {$stage >= 5} {
+    # A routed database: the placed cells alone are shown, all cells are held to the target below
+    row $label [format "%.2f" $placed_utilization] "" ""
+} else {
+    set verdict [expr {$placed_utilization >= $low && $placed_utilization <= $high ? "pass" : "FAIL"}]
+    row $label [format "%.2f" $placed_utilization] [format "%.0f +-%.0f points" $target_utilization $utilization_tolerance] $verdict
+    if {$verdict ne "pass"} {
+        measure_fail [format "utilization %.2f%%, target %.0f%% +-%.0f points" $placed_utilization $target_utilization $utilization_tolerance]
+    }
 }
 if {$stage >= 5} {
     set verdict [expr {$utilization >= $low && $utilization <= $high ? "pass" : "FAIL"}]
