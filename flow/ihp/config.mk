@@ -119,19 +119,22 @@ $(MEMC_RESULTS)/4_2_shift_hold.odb: $(MEMC_RESULTS)/4_1_cts.odb $(MEMC_FLOW)/shi
 		2>&1 | tee $(LOG_DIR)/4_2_shift_hold.log
 	cp $@ $(MEMC_RESULTS)/4_cts.odb
 
-# Repair on the routed database of another variant, as the fill stage's database of this variant
+# Repair on the routed database of another variant (MEMC_ECO_INPUT), as the fill stage's database of this variant;
+# MEMC_ECO_STEPS chooses the round (flow/ihp/eco.tcl)
 MEMC_ECO_SOURCE ?= $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+MEMC_ECO_INPUT ?= $(MEMC_ECO_SOURCE)/6_final.odb
 MEMC_ECO_SCRIPT ?= $(MEMC_FLOW)/eco.tcl
+MEMC_ECO_STEPS ?= timing
 # The ECO repairs at every corner that sign-off times, with sign-off's extraction
 MEMC_ECO_CORNERS = slow typ fast
 .PHONY: memc-eco
 memc-eco:
 	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR)
-	CORNERS="$(MEMC_ECO_CORNERS)" MEMC_EXTRACT_ODB=$(MEMC_ECO_SOURCE)/6_final.odb \
+	CORNERS="$(MEMC_ECO_CORNERS)" MEMC_EXTRACT_ODB=$(MEMC_ECO_INPUT) \
 		MEMC_EXTRACT_DIR=$(RESULTS_DIR)/parasitics_before $(OPENROAD_CMD) -no_splash $(MEMC_FLOW)/extract_spef.tcl \
 		2>&1 | tee $(LOG_DIR)/6_0_extract.log
-	CORNERS="$(MEMC_ECO_CORNERS)" MEMC_ECO_SOURCE=$(MEMC_ECO_SOURCE) $(OPENROAD_CMD) -no_splash $(MEMC_ECO_SCRIPT) \
-		2>&1 | tee $(LOG_DIR)/6_0_eco.log
+	CORNERS="$(MEMC_ECO_CORNERS)" MEMC_ECO_INPUT=$(MEMC_ECO_INPUT) MEMC_ECO_STEPS=$(MEMC_ECO_STEPS) \
+		$(OPENROAD_CMD) -no_splash $(MEMC_ECO_SCRIPT) 2>&1 | tee $(LOG_DIR)/6_0_eco.log
 
 # Scripts on the flow's databases, in the flow's settings; each log goes to the reports
 memc_script = mkdir -p $(REPORTS_DIR) && $(OPENROAD_CMD) -no_splash $(1) > $(REPORTS_DIR)/$(2).txt 2>&1; \

@@ -1,12 +1,15 @@
-# Timing repair on a routed database with the parasitics that sign-off reads: the fill comes out, repair buffers
-# and sizes go in, the nets whose pins changed or moved are routed again, and the fill goes back. The result is the
-# fill stage's database of another flow variant, from which the flow writes the final views. The repair sees the
-# slow, typical and fast corners, each with sign-off's extraction (written beforehand by flow/ihp/extract_spef.tcl
-# in a session of its own), and the committed flow constraints; the slack before and after, extracted the same
-# way, is printed for each corner.
+# Repair on a routed database with the parasitics that sign-off reads: the fill comes out, cells go in, the nets
+# whose pins changed or moved are routed again, and the fill goes back. The result is the fill stage's database of
+# another flow variant. The repair sees the slow, typical and fast corners, each with sign-off's extraction
+# (written beforehand by flow/ihp/extract_spef.tcl in a session of its own), and the committed flow constraints.
+# The parasitics read stay on a net whose pins change, and a new net has none, so the resizer's own sizing of new
+# buffers is blind here (EST-0027); the ECO therefore runs in two rounds, MEMC_ECO_STEPS:
+#   nets    clock-pin slew and long nets over a limit, buffered by geometry (no resizer repair)
+#   timing  the same two on the new extraction, then setup and hold repair
+# The slack before and after, extracted the same way, is printed for each corner.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(MEMC_ECO_SOURCE)/6_final.odb
+read_db $::env(MEMC_ECO_INPUT)
 set ::clock_tree_built 1
 source $::env(MEMC_FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -15,6 +18,10 @@ source [file join [file dirname [info script]] clock_slew.tcl]
 source [file join [file dirname [info script]] long_nets.tcl]
 memc_read_spef [file join $::env(RESULTS_DIR) parasitics_before]
 memc_report_corners before
+set steps $::env(MEMC_ECO_STEPS)
+if {$steps ni {nets timing}} {
+    error "memc eco: MEMC_ECO_STEPS is $steps, not nets or timing"
+}
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
@@ -46,11 +53,10 @@ remove_fillers
 global_route -start_incremental
 memc_repair_clock_slew typ $::env(MEMC_CLOCK_SLEW_TARGET)
 memc_repair_long_nets
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin 0.05 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-# Hold cells drive memory inputs with slow edges: those nets are repaired again
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+if {$steps eq "timing"} {
+    repair_timing -setup -setup_margin 0.05 -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
