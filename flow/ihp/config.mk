@@ -85,6 +85,8 @@ export MEMC_SHIFT_SDC = $(MEMC_ROOT)/constraints/memc_shift.sdc
 export MEMC_MACRO_CLOCK_ADVANCE = 0.35
 # Clock pins are held to this slew after the tree and in the ECO, 15 ps under sign-off's 150 ps at typical
 export MEMC_CLOCK_SLEW_TARGET = 0.135
+# Port registers whose clock arrives this much after the mean get an earlier tap in the ECO; sign-off allows 0.5 ns
+export MEMC_PORT_SKEW_TARGET = 0.3
 export HOLD_SLACK_MARGIN = 0.05
 
 # Routing: signals on Metal2 to Metal5, Metal1 for pin access

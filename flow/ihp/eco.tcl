@@ -4,7 +4,8 @@
 # (written beforehand by flow/ihp/extract_spef.tcl in a session of its own), and the committed flow constraints.
 # The parasitics read stay on a net whose pins change, and a new net has none, so the resizer's own sizing of new
 # buffers is blind here (EST-0027); the ECO therefore runs in two rounds, MEMC_ECO_STEPS:
-#   nets    clock-pin slew and long nets over a limit, buffered by geometry (no resizer repair)
+#   nets    port registers whose clock comes late, clock-pin slew and long nets over a limit, buffered by
+#           geometry (no resizer repair)
 #   timing  the same two on the new extraction, then setup and hold repair
 # The slack before and after, extracted the same way, is printed for each corner.
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -16,6 +17,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] extract.tcl]
 source [file join [file dirname [info script]] clock_slew.tcl]
 source [file join [file dirname [info script]] long_nets.tcl]
+source [file join [file dirname [info script]] port_taps.tcl]
 memc_read_spef [file join $::env(RESULTS_DIR) parasitics_before]
 memc_report_corners before
 set steps $::env(MEMC_ECO_STEPS)
@@ -51,6 +53,7 @@ foreach net [$block getNets] {
 
 remove_fillers
 global_route -start_incremental
+memc_repair_port_taps clk $::env(MEMC_PORT_SKEW_TARGET)
 memc_repair_clock_slew typ $::env(MEMC_CLOCK_SLEW_TARGET)
 memc_repair_long_nets
 if {$steps eq "timing"} {
@@ -84,8 +87,21 @@ puts "memc eco: $touched nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 
-# Antennas on the new routes
-if {[repair_antennas]} {
+# Antennas on the new routes, with the margin of the flow's repair after global routing: in run r3 sign-off found
+# two nets of the ECO over the ratio that an unmargined repair had passed. Diodes that go in are routed.
+proc memc_diode_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+set diodes [memc_diode_count]
+repair_antennas -iterations 5 -ratio_margin 30
+if {[memc_diode_count] > $diodes} {
+    puts "memc eco: [expr {[memc_diode_count] - $diodes}] antenna diodes added"
     detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
