@@ -63,12 +63,14 @@ cts: memc-rtl-files
 grt route finish: memc-rtl-files
 	TMPDIR=/tmp $(MEMC_ORFS) $@
 
-# Repair on the routed base variant in two rounds: long nets and clock pins as the variant eco_nets, then
-# timing as the variant eco, with its final views
+# Repair on the routed base variant in three rounds: long nets and clock pins as the variant eco_nets, timing in
+# the functional mode as eco_func, hold in shift as the variant eco, with its final views
 eco: memc-rtl-files
 	$(MEMC_ORFS) FLOW_VARIANT=eco_nets MEMC_ECO_STEPS=nets memc-eco
-	$(MAKE) --no-print-directory -f $(MEMC_ROOT)/flow/flow.mk eco-views FLOW_VARIANT=eco MEMC_ECO_STEPS=timing \
-		MEMC_ECO_INPUT=$(MEMC_WORK)/results/ihp-sg13g2/memc/eco_nets/6_1_fill.odb
+	$(MEMC_ORFS) FLOW_VARIANT=eco_func MEMC_ECO_STEPS=timing \
+		MEMC_ECO_INPUT=$(MEMC_WORK)/results/ihp-sg13g2/memc/eco_nets/6_1_fill.odb memc-eco
+	$(MAKE) --no-print-directory -f $(MEMC_ROOT)/flow/flow.mk eco-views FLOW_VARIANT=eco MEMC_ECO_STEPS=shift \
+		MEMC_ECO_INPUT=$(MEMC_WORK)/results/ihp-sg13g2/memc/eco_func/6_1_fill.odb
 
 # Shift-mode clock and hold repair on the variant eco, as the variant eco_shift
 eco-shift: memc-rtl-files

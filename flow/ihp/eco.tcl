@@ -6,13 +6,22 @@
 # buffers is blind here (EST-0027); the ECO therefore runs in two rounds, MEMC_ECO_STEPS:
 #   nets    port registers whose clock comes late, clock-pin slew and long nets over a limit, buffered by
 #           geometry (no resizer repair)
-#   timing  the same two on the new extraction, then setup and hold repair
+#   timing  the same on the new extraction, then setup and hold repair in the functional mode
+#   shift   hold repair in the shift mode (constraints of MEMC_SHIFT_SDC), on a new extraction
 # The slack before and after, extracted the same way, is printed for each corner.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(MEMC_ECO_INPUT)
 set ::clock_tree_built 1
-source $::env(MEMC_FLOW_SDC)
+set steps $::env(MEMC_ECO_STEPS)
+if {$steps ni {nets timing shift}} {
+    error "memc eco: MEMC_ECO_STEPS is $steps, not nets, timing or shift"
+}
+if {$steps eq "shift"} {
+    source $::env(MEMC_SHIFT_SDC)
+} else {
+    source $::env(MEMC_FLOW_SDC)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] extract.tcl]
 source [file join [file dirname [info script]] clock_slew.tcl]
@@ -20,10 +29,6 @@ source [file join [file dirname [info script]] long_nets.tcl]
 source [file join [file dirname [info script]] port_taps.tcl]
 memc_read_spef [file join $::env(RESULTS_DIR) parasitics_before]
 memc_report_corners before
-set steps $::env(MEMC_ECO_STEPS)
-if {$steps ni {nets timing}} {
-    error "memc eco: MEMC_ECO_STEPS is $steps, not nets or timing"
-}
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
@@ -53,11 +58,16 @@ foreach net [$block getNets] {
 
 remove_fillers
 global_route -start_incremental
-memc_repair_port_taps clk $::env(MEMC_PORT_SKEW_TARGET)
-memc_repair_clock_slew typ $::env(MEMC_CLOCK_SLEW_TARGET)
-memc_repair_long_nets
+if {$steps in {nets timing}} {
+    memc_repair_port_taps clk $::env(MEMC_PORT_SKEW_TARGET)
+    memc_repair_clock_slew typ $::env(MEMC_CLOCK_SLEW_TARGET)
+    memc_repair_long_nets
+}
 if {$steps eq "timing"} {
     repair_timing -setup -setup_margin 0.05 -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
+if {$steps eq "shift"} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
