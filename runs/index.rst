@@ -159,3 +159,13 @@ constraints and 5% derates; hold at the fast corner. A dash means the stage did 
      - -
      - -
      - ``g2-channels.rst``
+   * - r3, s3
+     - d0bd483, 63d7aa6 (flow); 534943b (ECO)
+     - routed, ECO, full sign-off (SIGNOFF FAIL)
+     - -1.152
+     - -1.217
+     - -0.183 (func slow)
+     - 0
+     - 0 (router); antenna 2 nets
+     - 1,005,600
+     - ``r3-route.rst``, ``s3-verdict.txt``
