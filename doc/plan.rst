@@ -177,26 +177,52 @@ sides and selects every sample through its own multiplexer, for one output pair 
 Floorplan
 ---------
 
-The core is 2,371 x 1,482 um (1.6:1). Each side column holds four window banks and one port memory: the two banks
-of a window face each other across a 120 um channel that holds their read flops, write data and aligner, and
-``vs`` (west) and ``pf`` (east) face the south edge across 90 um channels. Macros sit flush with the core's west
-and east edges with 20 um halos, and soft blockages keep the channel mouths for the channels' own cells. The
-logic of the estimators, the sequencer, the vector store controller and the interpolator fills the centre column
-between the two macro columns. Tile and vector ports are on the north edge (``vin_`` west, ``s_tile_`` centre,
-``vout_`` east), the panel port at the south end of the east edge next to ``pf``, and clocks, reset and scan on
-the south edge. Placement reached 52.6% (856,760 um2 of cells and 991,813 um2 of macros on 3,513,822 um2);
-the clock tree and hold repair took it to 55%.
+The core is 2,468.64 x 1,543.08 um (1.6:1, die 2,488.80 x 1,565.82 um). Each side column holds four window banks
+and one port memory: the two banks of a window face each other across a 150 um channel that holds their read
+flops, write data and aligner, and ``vs`` (west) and ``pf`` (east) face the south edge across 90 um channels.
+Macros sit flush with the core's west and east edges with 20 um halos, and soft blockages keep the channel mouths
+for the channels' own cells. The logic of the estimators, the sequencer, the vector store controller and the
+interpolator fills the centre column between the two macro columns and the band between the north and south
+window pairs. Tile and vector ports are on the north edge (``vin_`` west, ``s_tile_`` centre, ``vout_`` east), the
+panel port at the south end of the east edge next to ``pf``, and clocks, reset and scan on the south edge.
 
-After global placement, ``flow/ihp/fences.tcl`` can fence each luma window's ``read_data`` flops just outside
-the inner end of its channel, next to the aligner that drives them; ``MEMC_READ_FENCE_FILL`` sets the fill and 0
-leaves the fences out. They are out for now, because no fenced run has routed yet (run g1).
+Every net between a channel and the rest of the block crosses the channel's inner end (its mouth) on a
+horizontal layer, Metal3 or Metal5. ``scripts/measure_channels.tcl`` counts, for each channel, the tracks across
+the mouth less the global router's reserve (the supply) and the global-route guides that cross it (the demand).
+On the global-route databases of run g2 (record ``runs/g2-channels.rst``):
+
+=======  ===========  ===========================  ===========================
+channel  use          supply / demand, 120 um      supply / demand, 150 um
+=======  ===========  ===========================  ===========================
+b0/b1    previous     375 / 361                    469 / 450
+b2/b3    next luma    375 / 372                    469 / 483
+b4/b5    current 422  374 / 374                    468 / 443
+b6/b7    next 422     374 / 407                    468 / 345
+vs       vectors      281 / 55 (90 um)             281 / 58 (90 um)
+pf       panel        288 / 76 (90 um)             288 / 80 (90 um)
+=======  ===========  ===========================  ===========================
+
+At 120 um every window channel stood at or near its supply, and the mouth of b6/b7, where the next 4:2:2
+window's write data come in and its aligned output goes out, was over it: global routing of the 52% core
+overflowed there (runs g1 and g2a). At 150 um it routed with no overflow (run g2b). The count is not the
+router's own capacity, which is kept per gcell: at the mouth of b2/b3 the guides exceed it by 14 at 150 um
+without overflow. The port channels carry few nets.
+
+After global placement, ``flow/ihp/fences.tcl`` fences each luma window's 64 ``read_data`` flops just outside the
+inner end of its channel, next to the aligner that drives them, at a fill of 0.4 (``MEMC_READ_FENCE_FILL``; 0
+leaves them out). Placed freely they landed below or above a bank, and the aligner's nets ran round the memory.
+The placement optimizer that follows legalization swaps cells without regard to fences and moved fenced flops out
+of them, so it is off (``ENABLE_DPO = 0``).
 
 After the clock tree, ``flow/ihp/post_cts.tcl`` moves the clock inputs of the memories to an earlier point of the
 tree, and two more things. In shift the ``pclk`` domain takes ``clk`` through the test clock multiplexer, which the
 tree builder balanced as a sink of its own, so its flops came 2.4 ns after the core flops: the multiplexer's
 ``clk`` input moves to the tree net that brings them to the core flops' mean arrival. The head of each scan chain
 is a port register of ``scan_in``, whose clock arrival must lie near the mean: of the first 16 flops of each chain,
-the one whose clock arrives nearest the mean moves to the head.
+the one whose clock arrives nearest the mean moves to the head. Last, clock pins over 135 ps of slew at the slow
+corner get a stronger driver, or, where a flop hangs on a long upper net of the tree and its driver is the
+strongest buffer already, a buffer beside it (``flow/ihp/clock_slew.tcl``); sign-off allows 150 ps at the typical
+corner. The ECO repeats this at the typical corner.
 
 The power grid has Metal1 rails, Metal5 straps running east-west over the macros, which connect the macros'
 Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and TopMetal1 straps running north-south, which are the
@@ -208,11 +234,10 @@ Outline
 Run r1 ended at 1,980,839 um2 of cells and memories: 989,026 um2 of standard cells after the clock tree, the
 repairs and the ECO, and 991,813 um2 of memories, which is 56.4% of the first core of 2,371 x 1,482 um. The core
 that gives 52% at 1.6:1 is 1,980,839 / 0.52 = 3,809,306 um2, that is 2,469 x 1,543 um, or 2,468.64 x 1,543.08 um
-on the site grid (die 2,488.80 x 1,565.82 um). Run p2 placed the design on this outline with the same floorplan
-scripts at 48.8% before the tree, every floorplan check passing. Global routing on it failed in run g1, with and
-without the read-data fences, with an overflow of 25 to 28 at the inner end of the channel between ``b6`` and
-``b7``, while the first core routed with no overflow. The flow therefore stays on the first core, and the
-utilization target stays open until the cause is found.
+on the site grid (die 2,488.80 x 1,565.82 um, 3,897,010 um2). Global routing on it failed with 120 um window
+channels (runs g1 and g2a, see Floorplan) and passed with 150 um (run g2b); the flow is on this outline from
+commit d0bd483. The routed base of run r3 holds 999,243 um2 of standard cells, 52.30% of the core with the
+memories (``scripts/measure_utilization.tcl``).
 
 RTL freeze
 ----------
