@@ -51,15 +51,22 @@ test: model-test
 ci: test
 
 # Full sign-off from a clean build: the flow, its ECO on the routed database, the sky130 reference, the
-# sign-off command and the project's own checks
+# sign-off command and the project's own checks, then the hand-off views. Each step after the ECO runs whatever
+# the ones before gave, and the target fails if any failed. SIGNOFF_ARGS goes to the sign-off run (--record to
+# renew runs/signoff.csv).
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) finish
 	$(MAKE) eco
 	$(MAKE) sky130
-	$(SIGNOFF) run signoff/memc.toml
-	$(SIGNOFF) run signoff/memc_sky130.toml --only design,bench,size,goals --out build/signoff-sky130
-	$(MAKE) xcheck crosskit
+	@failed=""; \
+	$(SIGNOFF) run signoff/memc.toml $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
+	$(SIGNOFF) run signoff/memc_sky130.toml --only design,bench,size,goals --out build/signoff-sky130 \
+		|| failed="$$failed sky130-sign-off"; \
+	$(MAKE) xcheck crosskit || failed="$$failed xcheck-crosskit"; \
 	$(MAKE) measure scan-flush MEASURE_ODB=$(MEMC_WORK)/results/ihp-sg13g2/memc/eco/6_final.odb \
 		AREA_SECOND_ODB=$(MEMC_WORK)/results/ihp-sg13g2/memc/base/6_final.odb \
-		SCAN_NETLIST=$(MEMC_WORK)/results/ihp-sg13g2/memc/eco/6_final.v
-	$(MAKE) handoff
+		SCAN_NETLIST=$(MEMC_WORK)/results/ihp-sg13g2/memc/eco/6_final.v || failed="$$failed measure"; \
+	$(MAKE) handoff || failed="$$failed handoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"

@@ -63,14 +63,25 @@ cts: memc-rtl-files
 grt route finish: memc-rtl-files
 	TMPDIR=/tmp $(MEMC_ORFS) $@
 
-# Repair on the routed base variant in three rounds: long nets and clock pins as the variant eco_nets, timing in
-# the functional mode as eco_func, hold in shift as the variant eco, with its final views
-eco: memc-rtl-files
-	$(MEMC_ORFS) FLOW_VARIANT=eco_nets MEMC_ECO_STEPS=nets memc-eco
-	$(MEMC_ORFS) FLOW_VARIANT=eco_func MEMC_ECO_STEPS=timing \
-		MEMC_ECO_INPUT=$(MEMC_WORK)/results/ihp-sg13g2/memc/eco_nets/6_1_fill.odb memc-eco
+# Repair on the routed base variant in rounds, each on the extraction of the one before: long nets and clock pins
+# as the variant eco_nets, timing in the functional mode twice (eco_func, eco_func2; a second round took setup on
+# run g2b's layout from -0.323 to -0.012 ns), hold in shift as the variant eco, with its final views. Each round
+# is a file; a round is made again when the one before is newer.
+MEMC_ECO_DIR = $(MEMC_WORK)/results/ihp-sg13g2/memc
+eco: memc-rtl-files $(MEMC_ECO_DIR)/eco/6_final.odb
+
+$(MEMC_ECO_DIR)/eco_nets/6_1_fill.odb: $(MEMC_ECO_DIR)/base/6_final.odb
+	$(MEMC_ORFS) FLOW_VARIANT=eco_nets MEMC_ECO_STEPS=nets MEMC_ECO_INPUT=$< memc-eco
+
+$(MEMC_ECO_DIR)/eco_func/6_1_fill.odb: $(MEMC_ECO_DIR)/eco_nets/6_1_fill.odb
+	$(MEMC_ORFS) FLOW_VARIANT=eco_func MEMC_ECO_STEPS=timing MEMC_ECO_INPUT=$< memc-eco
+
+$(MEMC_ECO_DIR)/eco_func2/6_1_fill.odb: $(MEMC_ECO_DIR)/eco_func/6_1_fill.odb
+	$(MEMC_ORFS) FLOW_VARIANT=eco_func2 MEMC_ECO_STEPS=timing MEMC_ECO_INPUT=$< memc-eco
+
+$(MEMC_ECO_DIR)/eco/6_final.odb: $(MEMC_ECO_DIR)/eco_func2/6_1_fill.odb
 	$(MAKE) --no-print-directory -f $(MEMC_ROOT)/flow/flow.mk eco-views FLOW_VARIANT=eco MEMC_ECO_STEPS=shift \
-		MEMC_ECO_INPUT=$(MEMC_WORK)/results/ihp-sg13g2/memc/eco_func/6_1_fill.odb
+		MEMC_ECO_INPUT=$<
 
 # Shift-mode clock and hold repair on the variant eco, as the variant eco_shift
 eco-shift: memc-rtl-files
