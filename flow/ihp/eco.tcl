@@ -7,7 +7,8 @@
 #   nets    port registers whose clock comes late, clock-pin slew and long nets over a limit, buffered by
 #           geometry (no resizer repair)
 #   timing  the same on the new extraction, then setup and hold repair in the functional mode
-#   shift   hold repair in the shift mode (constraints of MEMC_SHIFT_SDC), on a new extraction
+#   shift   long nets again, and hold repair in the shift mode (constraints of MEMC_SHIFT_SDC), on a new
+#           extraction
 # The slack before and after, extracted the same way, is printed for each corner.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -68,6 +69,8 @@ if {$steps eq "timing"} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
 if {$steps eq "shift"} {
+    # Nets over a limit that the rounds before left, by geometry; the limits are the same in both modes
+    memc_repair_long_nets
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -4,7 +4,10 @@
 # data. Each such net gets buffers placed by the geometry instead:
 #   - a memory input on the net, away from the driver, gets a buffer of its own beside the pin, so that the
 #     memory sees a short wire at every corner (its limits are 0.595 ns slow and 0.38 ns fast);
-#   - a driver that is not a strong buffer gets one beside it that takes over all its loads and drives the wire.
+#   - a driver that is not a strong buffer gets one beside it that takes over all its loads and drives the wire,
+#     or several, eight loads each, where there are more than eight;
+#   - a memory output gets a strong buffer beside its pin (its limit is 0.064 pF);
+#   - an output port's buffer gets the next stronger size.
 # The buffers are placed at those points; the ECO's detailed placement legalizes them.
 
 set ::memc_long_net_count 0
@@ -14,6 +17,8 @@ set ::memc_wire_buffer_master sg13g2_buf_8
 set ::memc_pin_buffer_reach 40.0
 # A wire longer than this (half-perimeter of the net) gets a strong buffer at its driver
 set ::memc_wire_buffer_reach 150.0
+# Port buffers, weakest first
+set ::memc_port_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 # Pins of report_check_types -violators for slew and capacitance, each once
 proc memc_limit_pins {} {
@@ -22,7 +27,7 @@ proc memc_limit_pins {} {
     set text [sta::redirect_string_end]
     set pins {}
     foreach line [split $text "\n"] {
-        if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line -> name]} {
+        if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-?[0-9.e]*\s*\(VIOLATED\)} $line -> name]} {
             dict set pins $name 1
         }
     }
@@ -86,6 +91,8 @@ proc memc_repair_long_nets {} {
     }
     set pin_buffers 0
     set wire_buffers 0
+    set output_buffers 0
+    set port_buffers 0
     dict for {name net} $nets {
         set driver ""
         set loads {}
@@ -96,11 +103,33 @@ proc memc_repair_long_nets {} {
                 lappend loads $iterm
             }
         }
-        if {$driver eq "" || [[[$driver getInst] getMaster] isBlock] || [llength [$net getBTerms]] > 0} {
-            puts "memc long nets: $name is driven by a memory or a port, or has none; left"
+        if {$driver eq ""} {
+            puts "memc long nets: $name has no driving cell; left"
             continue
         }
         lassign [[$driver getInst] getLocation] driver_x driver_y
+        set master [[[$driver getInst] getMaster] getName]
+        # An output port's buffer: the next stronger buffer, whose limit holds the wire to the pin
+        if {[llength [$net getBTerms]] > 0} {
+            set index [lsearch -exact $::memc_port_buffers $master]
+            if {$index >= 0 && $index < [llength $::memc_port_buffers] - 1} {
+                set stronger [lindex $::memc_port_buffers [expr {$index + 1}]]
+                replace_cell [get_cells [memc_sta_name [[$driver getInst] getName]]] $stronger
+                puts "memc long nets: port net $name, [[$driver getInst] getName] $master -> $stronger"
+                incr port_buffers
+            } else {
+                puts "memc long nets: port net $name is driven by $master; left"
+            }
+            continue
+        }
+        # A memory output: a strong buffer beside the pin takes the loads
+        if {[[[$driver getInst] getMaster] isBlock]} {
+            set box [$driver getBBox]
+            memc_insert_buffer $net $loads $::memc_wire_buffer_master \
+                [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+            incr output_buffers
+            continue
+        }
         # Memory inputs away from the driver: a buffer beside each pin
         foreach iterm $loads {
             if {![[[$iterm getInst] getMaster] isBlock]} {
@@ -115,21 +144,43 @@ proc memc_repair_long_nets {} {
                 incr pin_buffers
             }
         }
-        # A weak driver of a long wire: a strong buffer beside it takes its loads
+        # A weak driver of a long wire: strong buffers beside it take its loads, eight at most each (the kit's
+        # fanout limit); antenna diodes stay on the driver's net
         set box [$net getTermBBox]
         set span [ord::dbu_to_microns [expr {[$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]}]]
-        set master [[[$driver getInst] getMaster] getName]
-        if {$span > $::memc_wire_buffer_reach && $master ni {sg13g2_buf_8 sg13g2_buf_16}} {
-            set loads {}
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal]} {
-                    lappend loads $iterm
-                }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+                lappend loads $iterm
             }
-            memc_insert_buffer $net $loads $::memc_wire_buffer_master $driver_x $driver_y
-            incr wire_buffers
+        }
+        if {($span > $::memc_wire_buffer_reach && $master ni {sg13g2_buf_8 sg13g2_buf_16}) || [llength $loads] > 8} {
+            foreach group [memc_load_groups $loads 8] {
+                memc_insert_buffer $net $group $::memc_wire_buffer_master $driver_x $driver_y
+                incr wire_buffers
+            }
         }
     }
     puts "memc long nets: [dict size $nets] nets over a limit, $pin_buffers buffers at memory pins,\
-        $wire_buffers buffers at weak drivers"
+        $wire_buffers buffers at weak drivers or for fanout, $output_buffers at memory outputs, $port_buffers port\
+        buffers made stronger"
+}
+
+# Loads in groups of at most size, in the order of their places
+proc memc_load_groups {iterms size} {
+    set sorted [lsort -command {apply {{a b} {
+        lassign [[$a getInst] getLocation] ax ay
+        lassign [[$b getInst] getLocation] bx by
+        expr {$ax + $ay < $bx + $by ? -1 : ($ax + $ay > $bx + $by ? 1 : 0)}
+    }}} $iterms]
+    set groups {}
+    for {set i 0} {$i < [llength $sorted]} {incr i $size} {
+        lappend groups [lrange $sorted $i [expr {$i + $size - 1}]]
+    }
+    return $groups
+}
+
+# The timer's name of a database instance: without the escapes of its brackets
+proc memc_sta_name {name} {
+    return [string map {\\ {}} $name]
 }
