@@ -177,7 +177,8 @@ Rows R15 and R16 are findings of the layout runs that changed the floorplan.
      - Window channels of 150 um: 94 more tracks at each mouth, taken from the band between the north and south
        pairs, which the 52% core makes 61 um taller.
      - global routing of the 52% core with no overflow, then detailed routing with no violation
-     - closed at global routing (run g2b, overflow 0); detailed routing in the full run
+     - closed: global routing with no overflow (runs g2b, r3), detailed routing with 0 violations and DRC clean
+       at sign-off (run r3, sign-off s4)
    * - R16
      - The luma windows' ``read_data`` flops were placed below the lower bank while their aligner sat in the
        channel, so the aligner's nets ran round the memory: setup missed by 0.387 ns at the slow corner on 31
@@ -187,4 +188,5 @@ Rows R15 and R16 are findings of the layout runs that changed the floorplan.
      - Fences on. The optimizer after legalization swaps cells without regard to regions and moved fenced flops
        out of them; it is off (``ENABLE_DPO = 0``), at 2.4% of wirelength.
      - detailed placement with every fenced flop inside its region; setup at the slow corner in sign-off
-     - open: placement passes (run g2b); sign-off in the full run
+     - closed: every fenced flop in its region (runs g2b, r3); setup +0.053 ns at the slow corner at sign-off
+       (run r3, sign-off s4), the worst path now a window bank's write data

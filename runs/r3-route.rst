@@ -71,3 +71,45 @@ geometry, then setup and hold on a new extraction, then hold in shift) without t
 (commits 84af826 and 3f457db); late port registers get an earlier clock tap, and antenna repair uses the flow's
 30% margin (commit 7948097); the utilization check holds a routed database's cells as its rule says (commit
 51b5e24).
+
+The ECO that is signed off
+--------------------------
+
+The same routed base, repaired by the ECO of commit 436be9e (``make eco``, variants ``eco_nets``, ``eco_func``,
+``eco_func2`` and ``eco``, each round on the extraction of the one before), then signed off as run s4
+(``s4-signoff.rst``). Each round's own extraction, before and after, worst slack at slow / typical / fast (ns):
+
+===============  ========================  =============================  ====================================
+round            setup before -> after     hold before -> after           what it did
+===============  ========================  =============================  ====================================
+eco_nets         -0.572 -> -0.337          +0.060 -> -0.134 (slow)        5 clock taps for 24 late port
+                 (slow)                    -0.041 -> -0.043 (fast)        registers, 1 clock-slew buffer, 91
+                                                                          long nets buffered (131 buffers),
+                                                                          75 antenna diodes; 718 nets routed
+eco_func         -0.337 -> -0.626          -0.134 -> +0.118 (slow)        setup on 6 endpoints, hold on 183
+                                           -0.043 -> +0.045 (fast)        (functional mode); 928 nets routed
+eco_func2        -0.626 -> +0.053          +0.118 -> +0.118 (slow)        setup on 1 endpoint by 3 resizes, 1
+                                           +0.045 -> +0.051 (fast)        hold buffer; 21 nets routed
+eco (shift)      shift mode                -0.101 -> +0.118 (slow)        hold in shift; 3 vout_ port buffers
+                                           -0.105 -> +0.051 (fast)        a size up, 1 buffer at a memory
+                                                                          output; 38 nets routed
+===============  ========================  =============================  ====================================
+
+The first timing round made setup worse on the slow corner (-0.626 ns, into ``u_tile_rx.skid0_data_q[123]``): the
+resizer's moves in that round sized against parasitics that no longer fitted the nets they changed. The second
+round, on a new extraction, needed three resizes. Sign-off s4 read setup +0.0529 ns and hold +0.1181, +0.0966 and
++0.0506 ns at slow, typical and fast in the functional mode, against the last round's +0.053, +0.118, +0.096 and
++0.051: the flow's last slack and sign-off's agree within 1 ps.
+
+Correlation of the flow's last figure with sign-off's (slow corner, functional mode):
+
+========  =====================================  ============================  ============  ==========
+run       extraction in the ECO                  ECO's last setup / hold (ns)  sign-off      difference
+========  =====================================  ============================  ============  ==========
+r2 / s2   flow's nominal, one set for all        +0.05 / +0.05                 -0.387 /      0.44 ns
+          corners                                                              +0.096        (setup)
+r3 / s3   sign-off's rules and scaling           -1.153 / -0.183               -1.1524 /     under 1 ps
+                                                                               -0.1832
+r3 / s4   sign-off's rules and scaling           +0.053 / +0.118               +0.0529 /     under 1 ps
+                                                                               +0.1181
+========  =====================================  ============================  ============  ==========
