@@ -46,6 +46,8 @@ set classes {
 #   clkbuf_*, clkbuf_leaf_*, clkload<N>, delaybuf_<N>                      clock tree synthesis
 #   memc_macro_clock_buffer_*                        memory clock buffers after the tree (memc_macro_clock_* before)
 #   memc_clock_slew_buffer_<N>                       the flow's clock slew repair
+#   memc_port_tap_buffer_<N>                         the ECO's earlier clock taps for late port registers
+#   memc_long_net_buffer_<N>                         the ECO's buffers on long nets over a slew or capacitance limit
 #   hold<N>                                          hold repair; delay cells count as hold cells whatever their name
 #   input<N>, output<N>                              port buffers before global placement
 #   place<N>                                         repair_design inside timing-driven global placement
@@ -74,6 +76,7 @@ set rules {
     clock    name delaybuf_*
     clock    name memc_macro_clock_*
     clock    name memc_clock_slew_buffer_*
+    clock    name memc_port_tap_buffer_*
     clock    master sg13g2_slgcp*
     hold     name hold*
     hold     master sg13g2_dlygate*
@@ -85,6 +88,7 @@ set rules {
     design   name max_length*
     design   name fanout*
     design   name load_slew*
+    design   name memc_long_net_buffer_*
     timing   name split*
     timing   name rebuffer*
     timing   name clone*
