@@ -236,8 +236,37 @@ repairs and the ECO, and 991,813 um2 of memories, which is 56.4% of the first co
 that gives 52% at 1.6:1 is 1,980,839 / 0.52 = 3,809,306 um2, that is 2,469 x 1,543 um, or 2,468.64 x 1,543.08 um
 on the site grid (die 2,488.80 x 1,565.82 um, 3,897,010 um2). Global routing on it failed with 120 um window
 channels (runs g1 and g2a, see Floorplan) and passed with 150 um (run g2b); the flow is on this outline from
-commit d0bd483. The routed base of run r3 holds 999,243 um2 of standard cells, 52.30% of the core with the
-memories (``scripts/measure_utilization.tcl``).
+commit d0bd483. The signed-off block (run r3, variant ``eco``) holds 1,005,843 um2 of standard cells, 52.47% of
+the core with the memories (``scripts/measure_utilization.tcl``; sign-off s4's ``cell_area_um2`` 1,005,840).
+
+Growth of the standard-cell area from synthesis, by cause (``scripts/measure_area.tcl``, ``make measure`` of run
+r3, with the ECO's buffers classed as in commit 93a4731): 707,211 um2 after synthesis to 1,005,843 um2 routed, +298,632 um2 (+42.2%):
+
+==========================================  ======  ===========  ======
+cause                                       cells   um2          share
+==========================================  ======  ===========  ======
+scan flops in place of plain flops, chain   8,019   116,390      39.0%
+ports and lockup latch
+clock tree (1,173 leaf and 669 other        2,459   94,068       31.5%
+buffers, all ``sg13g2_buf_16``; loads,
+delay, memory-clock, slew and tap buffers)
+tie cells, one for each tied pin (7,891     9,432   68,454       22.9%
+high, 1,541 low)
+slew, capacitance and fanout repair, the     6,624   58,736       19.7%
+ECO's long-net buffers included (38,331 um2
+inside global placement, 2,653 in the ECO)
+hold cells                                  1,634   26,675       8.9%
+port buffers                                351     2,553        0.9%
+antenna diodes                              246     1,339        0.4%
+resizing and timing repair                  15      67           0.0%
+synthesis buffers removed at the floorplan  -9,415  -69,649      -23.3%
+==========================================  ======  ===========  ======
+
+The ECO's four rounds added 6,601 um2 (3,333 of hold cells, 2,771 of long-net and tap buffers, 446 of diodes).
+Of the hold cells, 273 drive memory data inputs and 4 address inputs; 1,355 lie on flop-to-flop paths. Two
+causes are larger than their function needs and were not reduced: the tie cells, one for every tied pin where a
+shared tie cell could serve up to eight (about 60,000 um2, 1.5 points of utilization), and the clock tree, whose
+leaf buffers are all of the strongest size.
 
 RTL freeze
 ----------

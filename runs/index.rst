@@ -3,8 +3,8 @@ Runs
 
 Every run that decided something, newest last. Slack is at the slow corner (1.08 V, 125 C) with the functional
 constraints and 5% derates; hold at the fast corner. A dash means the stage did not produce the figure. Pictures:
-``p1-placed.png`` (run p1, commit 42b8b56), ``r1-routed.png`` (run r1, variant ``eco``, commit f38e952) and
-``r2-routed.png`` (run r2, variant ``eco``, commit 0f0cf49).
+``p1-placed.png`` (run p1, commit 42b8b56), ``r1-routed.png`` (run r1, variant ``eco``, commit f38e952),
+``r2-routed.png`` (run r2, variant ``eco``, commit 0f0cf49) and ``r3-routed.png`` (run r3, variant ``eco``, ECO of commit 436be9e).
 
 .. list-table::
    :header-rows: 1
@@ -169,3 +169,13 @@ constraints and 5% derates; hold at the fast corner. A dash means the stage did 
      - 0 (router); antenna 2 nets
      - 1,005,600
      - ``r3-route.rst``, ``s3-verdict.txt``
+   * - r3 (eco), s4
+     - 436be9e (ECO), 94a7833 (pending rows)
+     - routed, ECO in four rounds, full sign-off (SIGNOFF FAIL, 26 passed)
+     - +0.053
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0 (DRC deck, LVS clean, antennas clean)
+     - 1,005,840
+     - ``r3-route.rst``, ``s4-signoff.rst``, ``s4-verdict.txt``, ``s4-slack.txt``
