@@ -61,7 +61,9 @@ Results
 
 Figures from ``signoff run signoff/memc.toml --only lock,design,bench,coverage,mutants`` at commit e3cd6d9:
 design 14 of 14, bench 16 of 16, ``bench_block_cycles`` 82 (limit 88), coverage 99.8% of lines and 99.8% of
-branches, mutants 26 of 30 over all modules and 18 of 20 in control logic.
+branches, mutants 26 of 30 over all modules and 18 of 20 in control logic. The full sign-off s4 of run r3 gave the
+same (coverage 99.827% of lines and 99.812% of branches; sign-off proved two further mutants equivalent by
+itself), and its gate-level runs on the final netlist passed 24 of 24.
 
 Six mutants survive, the same six as before commit e3cd6d9 under new numbers. Each was analysed, and five of them
 were shown by reasoning and by simulation assertions (in copies of the RTL before commit e3cd6d9, which held in its

@@ -36,7 +36,9 @@ The two misses:
   which made it late. The ECO's earlier clock taps serve the data ports and leave ``scan_in`` out. Clock slew
   passes at 133 ps.
 
-Both are listed in ``signoff/pending`` (commit 8c28bde). Against s3: setup from -1.152 to +0.053 ns, hold from
+Both are listed in ``signoff/pending`` (commit 8c28bde); ``signoff run signoff/memc.toml --only electrical,clocks
+--out build/signoff-pending`` on the same database with those rows gave ``SIGNOFF PARTIAL ... open: clocks,
+electrical``, each miss under its row. Against s3: setup from -1.152 to +0.053 ns, hold from
 -0.183 to +0.051 ns, hold in shift from -0.103 and removal in shift from -0.031 to positive, antennas from two
 nets to none, port skew from twelve registers (0.652 ns) to one (0.552 ns), slew from three pins to none and
 capacitance from four pins to one.
