@@ -179,3 +179,13 @@ constraints and 5% derates; hold at the fast corner. A dash means the stage did 
      - 0 (DRC deck, LVS clean, antennas clean)
      - 1,005,840
      - ``r3-route.rst``, ``s4-signoff.rst``, ``s4-verdict.txt``, ``s4-slack.txt``
+   * - s5
+     - 8c28bde
+     - ``signoff run --release`` on r3 (eco): SIGNOFF FAIL, 27 passed, failed clocks and electrical
+     - +0.053
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0
+     - 1,005,840
+     - ``s5-release.txt``
