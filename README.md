@@ -76,7 +76,7 @@ Tools the project needs: the machine's `signoff` command (the sign-off, which th
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section. Its figures come from run r3: `make signoff NUM_CORES=8` in a
+Release 1.0 is commit 3f34a8c (the commit after it only names it here). Its figures come from run r3: `make signoff NUM_CORES=8` in a
 fresh clone with an empty `build/`, begun at commit d0bd483 and brought forward while it ran (63d7aa6 before the
 clock tree; the ECO rounds on the commits up to 436be9e; the sign-off at 94a7833), as `runs/r3-route.rst` lists.
 The commits after 436be9e change no flow step that builds the layout; the ECO's rules of commit 436be9e ran only
