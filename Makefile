@@ -42,6 +42,10 @@ crosskit: sky130
 lock:
 	$(SIGNOFF) lock
 
+# Formal proofs that surviving mutants change no output (tests/formal), outside sign-off
+prove-mutants:
+	scripts/prove_mutants.sh
+
 # What CI runs on every landing
 test: model-test
 	$(SIGNOFF) run signoff/memc.toml --only lock,design,bench,coverage,mutants

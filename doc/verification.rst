@@ -65,34 +65,181 @@ branches, mutants 26 of 30 over all modules and 18 of 20 in control logic. The f
 same (coverage 99.827% of lines and 99.812% of branches; sign-off proved two further mutants equivalent by
 itself), and its gate-level runs on the final netlist passed 24 of 24.
 
-Six mutants survive, the same six as before commit e3cd6d9 under new numbers. Each was analysed, and five of them
-were shown by reasoning and by simulation assertions (in copies of the RTL before commit e3cd6d9, which held in its
-twelve runs and failed when perturbed, and were not run again on the present cases) to change no output; none of
-this is a formal proof:
+Six mutants survive, the same six as before commit e3cd6d9 under new numbers; ``signoff run signoff/memc.toml
+--only mutants`` at commit f72290f (26 of 30 over all modules and 18 of 20 in control logic) drew the same six
+again under the same numbers. Four of them are now proved formally to change no output of memc, with the proofs of
+``make prove-mutants`` (section Formal proofs of surviving mutants). The other two are not proved and stay listed:
+111 with its argument, which is reasoning and simulation assertions in copies of the RTL before commit e3cd6d9
+(they held in its twelve runs and failed when perturbed, and were not run again on the present cases), and 30,
+which neither a proof nor a bench run can settle:
 
-=====  ===========================================================  ===================================================
-id     mutant                                                       why no test catches it
-=====  ===========================================================  ===================================================
-6      ``read_index_q == 7`` becomes ``== 5`` for ``evaluate_q``    the candidate's vector is unchanged between its rows
-                                                                    5 and 7, and reads never stop in between
-9      ``next_right_near_q`` inverted                               columns ``c-1, c`` at offset 8 give the same bytes
-                                                                    as ``c, c+1`` at offset 0
-24     read-pointer synchronizer bit 0 stuck at 1                   the interpolator tests the free count only when the
-                                                                    write pointer is a multiple of 32, where the error
-                                                                    never changes the decision
-30     select index beyond the operand in ``memc_interp``           Yosys gives x, Verilator drops the index bits above
-                                                                    those it needs, so the mutant simulates as the
-                                                                    original
-90     classifier input register enable inverted                    the configuration it loads is stable for two cycles
-                                                                    around every valid input
-111    ``cycle_q <= LAST_READ`` stuck at 0                          under the specified stream order the two bounds
-                                                                    differ only at values the counter cannot reach
-=====  ===========================================================  ===================================================
+=====  =====================================================  ==========================================================
+id     mutant                                                 status
+=====  =====================================================  ==========================================================
+6      ``memc_cand``: ``read_index_q == 7`` becomes ``== 5``  proved equivalent: parts ``cand`` and ``est`` of
+       for ``evaluate_q`` (bit 1 of the constant inverted)    ``tests/formal/mutant_6``; the candidate's vector is
+                                                              unchanged between its rows 5 and 7, and reads never stop
+                                                              in between
+9      ``memc_seq``: ``next_right_near_q`` inverted where it  proved equivalent: parts ``seq``, ``cand``, ``sad``,
+       is read                                                ``window`` and ``est`` of ``tests/formal/mutant_9``;
+                                                              columns ``c-1, c`` at offset 8 give the same bytes as
+                                                              ``c, c+1`` at offset 0
+24     ``kit_sync``: in the first read-pointer synchronizer   proved equivalent: parts ``fifo``, ``pairs`` and
+       of ``memc_pfifo``, the D pin of the second stage       ``interp`` of ``tests/formal/mutant_24``; the interpolator
+       stuck at 1                                             tests the free count only when the write pointer is a
+                                                              multiple of 32, where an error in the low five bits of
+                                                              the read pointer never changes the decision
+30     ``memc_interp``: bit 7 of the select index of          not provable and not caught: under Yosys's reading the
+       ``raw_cr`` inverted, beyond the operand                select is out of range and gives x, so the mutant is not
+                                                              equivalent; Verilator drops the index bits above those it
+                                                              needs, so it simulates the mutant as the original (no
+                                                              run of the sign-off check fails on it), and the bench may
+                                                              not reach inside ``dut``
+90     ``memc_class``: the enable of ``stage_class_vector``   proved equivalent: ``tests/formal/mutant_90``; the
+       inverted                                               configuration it loads changes only in a cycle without a
+                                                              valid input and then stays while the frame's blocks are
+                                                              classified
+111    ``memc_seq``: ``cycle_q <= LAST_READ`` stuck at 0 in   not proved; argued: under the specified stream order the
+       ``reads_pending``                                      two bounds differ only at values the counter cannot reach
+=====  =====================================================  ==========================================================
 
 A stream whose first frame after reset has no configuration packet, and so takes the reset set of 160 x 90
 blocks, is not among the committed cases (a case of that size is over a million cycles and about 140 MB); it is
-run outside CI by ``make bench-720p`` (section Full 720p workload), which passes. The survivors' assertions above
-were not run again on the cases of commit 1f335ed.
+run outside CI by ``make bench-720p`` (section Full 720p workload), which passes. The assertions behind the argument
+for mutant 111 were not run again on the cases of commit 1f335ed.
+
+Formal proofs of surviving mutants
+----------------------------------
+
+``make prove-mutants`` (``scripts/prove_mutants.sh``, outside ``make test``, CI and sign-off) runs every SymbiYosys
+setup in ``tests/formal/mutant_<id>/``. The mutated RTL is not committed: for each setup,
+``tests/formal/make_gate.sh`` copies the RTL files that the setup names, applies the recorded patch of the mutant
+(``mutant.patch``, which must apply exactly and change the text) and renames every module in the copies to
+``<name>__gate``, so that ``read_slang`` reads the original and the mutated module into one design. A setup counts
+only when sby ends in PASS. The script then runs each setup again on bad inputs, patches of mutants that the bench
+catches (the sign-off draw's numbers in their names) or of other changes that are not equivalent, and each of
+these must end in FAIL with a counterexample, so every setup is seen to fail on a bad input. Any other outcome, a
+time-out (30 minutes a run), an undecided or crashed run or a missing tool, makes the script exit non-zero.
+``FORMAL_OUT`` sets the build folder (default ``build/formal``) and ``FORMAL_JOBS`` the processes of one run
+(default 2).
+
+How the setups prove:
+
+- Every proof is unbounded: sby mode ``prove`` with two engines in parallel, ABC's property-directed reachability
+  (``abc pdr``) on the model as it is and after ABC's sequential signal correspondence (``&scorr``); the first to
+  finish decides. No bounded check is used.
+- A setup holds the mutated module and the RTL that drives it in memc, with every other input free, so that the
+  result holds in any environment of that scope. The check is either a miter (the scope twice, original and
+  mutated, on the same inputs, outputs compared at every step) or a second copy of the mutated module beside the
+  original inside the scope, on exactly the original's inputs, with its outputs compared to the original's.
+  Where a mutant changes an output that memc reads only in some steps, a proof has parts: one part shows the
+  outputs equal in those steps, another, with that result as an assumption, shows the scope's outputs equal, and
+  also asserts the inputs that the first part takes as equal. Each part's assumption at a step rests on the other
+  part's assertions at earlier steps and at that step's inputs, so the parts together prove the mutated memc
+  equal to the original for every input sequence.
+- Scopes with an estimator hold one of the two: both are the same module on the same sequencer outputs, and the
+  inputs that differ between them (window data, neighbour vectors, window reads) are free in the proofs, so one
+  stands for both. A mutated module is mutated in every instance of it.
+- Every flop starts at zero, as in sign-off's own mutant proofs, and the resets are free in every step; an equal
+  but arbitrary start is not covered. The RTL's own assertions are left out (``chformal -remove``).
+- Single-clock setups take one step per ``clk`` cycle: ``formalff -declockgate`` turns every flop behind a
+  ``kit_icg`` into a flop with an enable, and the assumption ``clock_low`` keeps the clock-gate latches open in every
+  step, so that the enable is the gate's input of that cycle. Part ``fifo`` of mutant 24 has both clocks: sby
+  ``multiclock on``, with ``clk`` and the panel clock free in every step.
+- Assumption on the environment, in every setup: ``scan_en`` is 0 (MEMC interface and function, section Ports: 0 in
+  functional operation). Further assumptions are named under the mutant.
+
+Mutant 6 (``tests/formal/mutant_6``), scope: ``memc_seq`` and one ``memc_est`` (``tests/formal/common/seq_est.sv``),
+every other input free. Part ``cand``: a mutated ``memc_cand`` beside the estimator's own, on its inputs, gives the
+same outputs at every step but ``evaluate_vector``, and that one in every step of a compare (E6 of a candidate's last
+row), the only steps in which ``memc_best`` loads it. Part ``est``: a miter of the scope, with part ``cand``'s result
+as an assumption, gives the same outputs at every step, and the same inputs to both candidate units. Bad inputs:
+mutant 26 of the sign-off draw (``prepare2_next_q`` stuck at 1) for both parts, and ``evaluate_q`` loaded at read
+index 3 (bit 2 of the constant inverted) for part ``cand``.
+
+Mutant 24 (``tests/formal/mutant_24``). Part ``fifo``: the original ``memc_pfifo`` and a mutated one on the same
+free inputs, both clocks and both resets free, the FIFO memory outside (its read data free; the memory ports are
+among the outputs compared), give the same outputs at every step but ``fifo_free``; and in every step where the
+number of pairs written up to the cycle before is a multiple of 32, the test ``fifo_free >= 32`` comes out the same
+for both (an error in the low five bits of the read pointer cannot move ``256 + read - write`` across a multiple of
+32 when ``write`` is one). Part ``pairs``: the interpolator, from free inputs, looks at ``fifo_free`` only
+(``~running | block_end``) when the pairs it has sent up to the cycle before are a multiple of 32, since a block's
+32 pairs leave in its cycles 12 to 43 and it ends in cycle 45. Part ``interp``: two interpolators on the same
+inputs, whose free counts differ only as the other two parts allow (the second count is free, and in the steps
+where the test is made it is free only among values that the test judges alike), give the same outputs at every
+step; these include the FIFO's inputs. Bad inputs: mutant 108 (``drop`` stuck at 0) for part ``fifo``, 33 pairs a
+block (``LastPair`` 42) for part ``pairs`` and mutant 109 (``active_covering`` never loaded) for part ``interp``.
+
+Mutant 90 (``tests/formal/mutant_90``), scope ``memc_cfg``, ``memc_interp`` and ``memc_class``, every other input
+free: a mutated classifier beside the original, on its inputs, gives the same outputs at every step. The
+classifier's outputs then drive the interpolator alike, so nothing else changes. Bad input: mutant 91
+(``stage_bwd_margin`` never loaded).
+
+Mutant 9 (``tests/formal/mutant_9``). The mutant only changes which pair of columns a candidate whose step reaches
+the right limit reads (``c-1, c`` at offset 8 or ``c, c+1`` at offset 0), so the read column and offset, the bank
+addresses and the window's read data in the cycles that the estimator does not use differ. Five parts:
+
+- ``seq``: the original and the mutated ``memc_seq`` on the same free inputs give the same outputs but the two
+  right-edge flags, the next block's inverted and the running block's inverted once a block has begun (that flag
+  has no reset, so before the first begin both hold their common start value).
+- ``cand``, scope ``memc_cfg``, ``memc_seq`` and one ``memc_est`` (``tests/formal/mutant_9/scope.sv``): a candidate
+  unit with the flags of the mutant beside the original gives the same outputs but the read column and offset,
+  and those give the same byte position ``8 x column + offset`` (modulo the ring of 128 bytes) with offsets of at
+  most 8; the original never reads in a luma write cycle, and every block end falls in a step with a valid E6
+  stage. With the frame size free instead of from ``memc_cfg`` this part fails: a width that changes while a
+  candidate is prepared makes the clamp and the edge test disagree, which ``memc_cfg`` rules out.
+- ``sad``, same scope: SAD lanes whose window data is free in every cycle but three cycles after a valid read give
+  the same cost and SAD as the original's in every step with a valid E6 stage.
+- ``window``: two luma windows that read the same byte positions give the same read data three cycles after a
+  read, and the same bank writes and buffer outputs. The memories are modelled in the setup, an assumption:
+  ``kit_sram_256x64`` holds in ``rdata`` the word of the latest read from two cycles after it (its header comment
+  and its assertion), and both windows' banks take the same writes at the same times (asserted), so a bank's data
+  is free and the second window's is the first one's whenever the latest reads of both were of the same address.
+- ``est``: two estimators on the same free inputs, schedule included, the second with the flags of the mutant and
+  window data free but three cycles after a valid read, give the same outputs but the read column and offset, the
+  same SAD inputs and the same state in every register but the SAD lanes' and the read column's and offset's,
+  with the results of ``sad`` and ``cand`` (cost and SAD equal in steps with a valid E6 stage and at block ends) as
+  the assumption.
+
+Bad inputs: mutant 103 (``block_slot`` loaded outside a begin) for ``seq``, mutant 26 for ``cand``, mutant 1
+(``row_sum_q`` bit 9 at 1) for ``sad``, mutant 29 (``in_pointer_q`` inverted in an entry clock enable) and a window
+whose right neighbour column is ``c-1`` for ``window``, and mutant 13 (``penalty`` bit 4 at 1) for ``est``.
+``mutant.patch`` records the mutant; part ``seq`` reads it, and the other parts take its effect from ``seq``.
+
+Mutant 111 is not proved. The equivalence holds only for tile streams in the order that the interface specification
+requires: the mutant lets a luma column be written while a block still reads with 11 columns ahead instead of 10,
+and only the stream order keeps the luma columns that far ahead of the blocks out of reach. Three setups were run
+and are not committed: a second ``memc_seq`` beside the original, fed by the tile port, unpacker, both luma windows
+and the current-block buffer from a stream that keeps the packet lengths and the order of luma columns and current
+blocks (assumptions from MEMC interface and function, sections Tile stream and Order of the stream); the same scope
+with the original alone and the assertion that the counter never reaches 11 while a block reads; and that scope
+without the tile port, the order assumed at the unpacker's input. ABC PDR left them undecided after 30, 25 and 15
+minutes; the invariant needed ties counters across five modules and was not found. Mutant 30 cannot be proved or
+caught, as the table says.
+
+Results of ``make prove-mutants`` on the tree of commit a19be68 with these setups added: every proof PASS and every
+bad input FAIL, 3 min 57 s in all (wall-clock time of each run below, two ABC processes at a time, on a machine
+shared with other jobs):
+
+=====  ======  ============  ==========================================================
+id     part    proof         bad inputs (each must fail)
+=====  ======  ============  ==========================================================
+6      cand    PASS 7 s      killed_26 FAIL 4 s, index3 FAIL 4 s
+6      est     PASS 121 s    killed_26 FAIL 4 s
+9      cand    PASS 13 s     killed_26 FAIL 4 s
+9      est     PASS 4 s      killed_13 FAIL 3 s
+9      sad     PASS 18 s     killed_1 FAIL 3 s
+9      seq     PASS 2 s      killed_103 FAIL 2 s
+9      window  PASS 2 s      killed_29 FAIL 3 s, neighbour FAIL 1 s
+24     fifo    PASS 1 s      killed_108 FAIL 3 s
+24     interp  PASS 11 s     killed_109 FAIL 16 s
+24     pairs   PASS 2 s      pairs33 FAIL 2 s
+90     check   PASS 1 s      killed_91 FAIL 2 s
+=====  ======  ============  ==========================================================
+
+An earlier form of part ``fifo`` of mutant 24, with the interpolator in its scope, passed in 50 to 80 s in three
+runs and timed out after 30 minutes in a fourth on the same model, since ABC's PDR schedules its work by time; the
+committed form splits out part ``pairs`` and takes seconds.
 
 Own checks
 ----------
