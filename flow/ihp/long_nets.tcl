@@ -6,7 +6,9 @@
 #     memory sees a short wire at every corner (its limits are 0.595 ns slow and 0.38 ns fast);
 #   - a driver that is not a strong buffer gets one beside it that takes over all its loads and drives the wire,
 #     or several, eight loads each, where there are more than eight;
-#   - a memory output gets a strong buffer beside its pin (its limit is 0.064 pF);
+#   - a memory output gets a strong buffer beside its pin (its limit is 0.064 pF), where it is over a limit and
+#     wherever its wire is long: the extraction after the last round read 64.2 fF on a read-data net of 246 um
+#     that the rounds before had read just under the limit (run r3), and nets of 150 um read 35 to 45 fF;
 #   - an output port's buffer gets the next stronger size.
 # The buffers are placed at those points; the ECO's detailed placement legalizes them.
 
@@ -17,6 +19,8 @@ set ::memc_wire_buffer_master sg13g2_buf_8
 set ::memc_pin_buffer_reach 40.0
 # A wire longer than this (half-perimeter of the net) gets a strong buffer at its driver
 set ::memc_wire_buffer_reach 150.0
+# A memory output whose net spans more than this gets a strong buffer beside its pin, over a limit or not
+set ::memc_output_buffer_reach 150.0
 # Port buffers, weakest first
 set ::memc_port_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
@@ -70,6 +74,45 @@ proc memc_insert_buffer {net loads master x y} {
     return $buffer
 }
 
+# Memory outputs on long wires: a strong buffer beside the pin takes the loads, antenna diodes aside; returns the
+# names of the nets buffered
+proc memc_buffer_memory_outputs {} {
+    set block [ord::get_db_block]
+    set buffered {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            set box [$net getTermBBox]
+            set span [ord::dbu_to_microns [expr {[$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]}]]
+            if {$span <= $::memc_output_buffer_reach} {
+                continue
+            }
+            set loads {}
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && ![string match sg13g2_antenna* [[[$load getInst] getMaster] getName]]} {
+                    lappend loads $load
+                }
+            }
+            if {[llength $loads] == 0} {
+                continue
+            }
+            set pin_box [$iterm getBBox]
+            memc_insert_buffer $net $loads $::memc_wire_buffer_master \
+                [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+            lappend buffered [$net getName]
+        }
+    }
+    puts [format "memc long nets: %d memory outputs on nets over %.0f um buffered at the pin" [llength $buffered] \
+        $::memc_output_buffer_reach]
+    return $buffered
+}
+
 proc memc_repair_long_nets {} {
     set block [ord::get_db_block]
     set nets {}
@@ -88,6 +131,10 @@ proc memc_repair_long_nets {} {
             continue
         }
         dict set nets [$net getName] $net
+    }
+    # The timer still reads a buffered net's old parasitics, so those nets leave the list
+    foreach name [memc_buffer_memory_outputs] {
+        dict unset nets $name
     }
     set pin_buffers 0
     set wire_buffers 0

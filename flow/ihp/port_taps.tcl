@@ -99,11 +99,12 @@ proc memc_tap_reach {net forward depth} {
     return [dict values $found]
 }
 
-# Clock pins of the registers on port paths of one clock; clocks, reset and scan ports are left out
+# Clock pins of the registers on port paths of one clock; clocks, reset, scan_mode and scan_en are left out. The
+# scan_in and scan_out registers count: sign-off measured a chain head 0.552 ns after the mean (run r3, s4).
 proc memc_port_registers {clock} {
     set pins {}
     foreach bterm [[ord::get_db_block] getBTerms] {
-        if {[regexp {^(clk|pclk|rst_n|scan_.*)$} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+        if {[regexp {^(clk|pclk|rst_n|scan_en|scan_mode)$} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
             continue
         }
         set forward [expr {[$bterm getIoType] eq "INPUT"}]

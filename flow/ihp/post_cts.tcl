@@ -256,10 +256,26 @@ while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
     set net $upstream
 }
 
+global_connect
+
+# Port budgets follow the built tree: read the constraints again, so that they count from the mean clock arrival,
+# then repair timing at both corners and legalize
+set ::clock_tree_built 1
+source $::env(MEMC_FLOW_SDC)
+estimate_parasitics -placement
+# Clock pins hung on long upper nets of the tree: the slow corner's slew stands in for the typical corner's, which
+# sign-off limits and which lies below it
+source [file join [file dirname [info script]] clock_slew.tcl]
+memc_repair_clock_slew slow $::env(MEMC_CLOCK_SLEW_TARGET)
+estimate_parasitics -placement
+
 # Chain heads: the first flop of each scan chain takes scan_in, so it counts among the port registers, whose clock
 # arrivals are held near the mean. Of the first head_reach flops of each chain, the one nearest the mean arrival of
-# the clk flops moves to the head; the others keep their order, and the chain report follows.
+# the clk flops moves to the head; the others keep their order, and the chain report follows. The heads are chosen
+# after the clock-slew step, which gives some flops a buffer of their own: chosen before it, the head of chain 0
+# came 0.552 ns after the mean at sign-off (run r3, s4).
 set head_reach 16
+lassign [memc_tree $clock_net] core_nets core_sinks
 set core_mean [memc_mean $core_sinks]
 proc memc_scan_next {inst} {
     set net [[$inst findITerm Q] getNet]
@@ -359,19 +375,10 @@ if {[dict size $moved_heads] > 0 && [file exists $chain_report]} {
     }
     close $stream
 }
-
-global_connect
-
-# Port budgets follow the built tree: read the constraints again, so that they count from the mean clock arrival,
-# then repair timing at both corners and legalize
-set ::clock_tree_built 1
-source $::env(MEMC_FLOW_SDC)
+# The chain heads' nets changed in the database: estimate again, or the repair finds the parasitics inconsistent
+# (EST-0104)
 estimate_parasitics -placement
-# Clock pins hung on long upper nets of the tree: the slow corner's slew stands in for the typical corner's, which
-# sign-off limits and which lies below it
-source [file join [file dirname [info script]] clock_slew.tcl]
-memc_repair_clock_slew slow $::env(MEMC_CLOCK_SLEW_TARGET)
-estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
