@@ -67,10 +67,9 @@ itself), and its gate-level runs on the final netlist passed 24 of 24.
 
 Six mutants survive, the same six as before commit e3cd6d9 under new numbers; ``signoff run signoff/memc.toml
 --only mutants`` at commit f72290f (26 of 30 over all modules and 18 of 20 in control logic) drew the same six
-again under the same numbers. Four of them are now proved formally to change no output of memc, with the proofs of
-``make prove-mutants`` (section Formal proofs of surviving mutants). The other two are not proved and stay listed:
-111 with its argument, which is reasoning and simulation assertions in copies of the RTL before commit e3cd6d9
-(they held in its twelve runs and failed when perturbed, and were not run again on the present cases), and 30,
+again under the same numbers. Five of them are now proved formally to change no output of memc, with the proofs of
+``make prove-mutants`` (section Formal proofs of surviving mutants); 111 among them rests on the stream order of
+the interface specification, as its proof assumes at the tile port. The sixth is not proved and stays listed: 30,
 which neither a proof nor a bench run can settle:
 
 =====  =====================================================  ==========================================================
@@ -99,14 +98,15 @@ id     mutant                                                 status
        inverted                                               configuration it loads changes only in a cycle without a
                                                               valid input and then stays while the frame's blocks are
                                                               classified
-111    ``memc_seq``: ``cycle_q <= LAST_READ`` stuck at 0 in   not proved; argued: under the specified stream order the
-       ``reads_pending``                                      two bounds differ only at values the counter cannot reach
+111    ``memc_seq``: ``cycle_q <= LAST_READ`` stuck at 0 in   proved equivalent under the stream order of the interface
+       ``reads_pending``                                      specification: parts ``stream``, ``window`` and ``seq`` of
+                                                              ``tests/formal/mutant_111``; the two bounds differ only
+                                                              with 11 columns ahead, which that order never allows
 =====  =====================================================  ==========================================================
 
 A stream whose first frame after reset has no configuration packet, and so takes the reset set of 160 x 90
 blocks, is not among the committed cases (a case of that size is over a million cycles and about 140 MB); it is
-run outside CI by ``make bench-720p`` (section Full 720p workload), which passes. The assertions behind the argument
-for mutant 111 were not run again on the cases of commit 1f335ed.
+run outside CI by ``make bench-720p`` (section Full 720p workload), which passes.
 
 Formal proofs of surviving mutants
 ----------------------------------
@@ -206,20 +206,39 @@ Bad inputs: mutant 103 (``block_slot`` loaded outside a begin) for ``seq``, muta
 whose right neighbour column is ``c-1`` for ``window``, and mutant 13 (``penalty`` bit 4 at 1) for ``est``.
 ``mutant.patch`` records the mutant; part ``seq`` reads it, and the other parts take its effect from ``seq``.
 
-Mutant 111 is not proved. The equivalence holds only for tile streams in the order that the interface specification
-requires: the mutant lets a luma column be written while a block still reads with 11 columns ahead instead of 10,
-and only the stream order keeps the luma columns that far ahead of the blocks out of reach. Three setups were run
-and are not committed: a second ``memc_seq`` beside the original, fed by the tile port, unpacker, both luma windows
-and the current-block buffer from a stream that keeps the packet lengths and the order of luma columns and current
-blocks (assumptions from MEMC interface and function, sections Tile stream and Order of the stream); the same scope
-with the original alone and the assertion that the counter never reaches 11 while a block reads; and that scope
-without the tile port, the order assumed at the unpacker's input. ABC PDR left them undecided after 30, 25 and 15
-minutes; the invariant needed ties counters across five modules and was not found. Mutant 30 cannot be proved or
+Mutant 111 (``tests/formal/mutant_111``). The mutant lets the sequencer write a luma column while a block still
+reads with 11 columns ahead of the blocks begun instead of 10; the two differ only there, and only the stream order
+keeps the luma columns that far ahead out of reach. The proof is split in three parts whose assumptions chain back
+to the specification:
+
+- ``stream``, scope the tile port and the unpacker, the ready inputs behind them free. Assumed, each a rule of MEMC
+  interface and function, section Tile stream (the packet table and Order of the stream), on the beats the port
+  takes: the packet lengths of types 1 to 4; a luma column header is taken only while at most 5 more luma columns
+  than current blocks have been taken (columns up to ``n + 5`` before block ``n``); a current-block header only
+  while more luma columns than blocks have been (column ``n`` before block ``n``). Asserted at the unpacker's
+  outputs: the first beat of luma column ``m`` goes to the previous-frame window only once the last beat of block
+  ``m - 6`` has gone to the current-block buffer.
+- ``window``, scope the previous-frame luma window, the current-block buffer and the sequencer, the next window's
+  beat flag free, ``scan_en`` at 0. Assumed: the assertion of part ``stream``. Asserted: both windows hold a beat
+  only of a column at most 10 ahead of the blocks begun (the buffer holds at most two blocks not begun, so the
+  head column is at most 7 ahead).
+- ``seq``: the original and the mutated sequencer on the same inputs, free but for the assertion of part
+  ``window`` as an assumption, give the same outputs at every step.
+
+Parts ``stream`` and ``window`` carry auxiliary invariants (the beats held in the port's buffer replayed against the
+unpacker's framing state; the window's beat count, the buffer's full flags and the sequencer's count tied to the
+monitors' counts) so that their properties are inductive; without them ABC PDR left both undecided after 15
+minutes, and earlier single-scope setups over all five modules were undecided after 15 to 30 minutes. Bad inputs:
+mutant 94 (``block_end_q`` inverted) and a limit of 9 columns while a block reads for ``seq``, mutant 3 (a push
+without ``luma_valid``) for ``window``, mutant 98 (the unpacker's current-block header match stuck at 0) for
+``stream``. A probe run with part ``stream``'s bound tightened from 5 to 4, and one with part ``window``'s from 10
+to 6, failed (steps 118 and 122), so the assumptions do not make the bounds empty. Mutant 30 cannot be proved or
 caught, as the table says.
 
-Results of ``make prove-mutants`` on the tree of commit a19be68 with these setups added: every proof PASS and every
-bad input FAIL, 3 min 57 s in all (wall-clock time of each run below, two ABC processes at a time, on a machine
-shared with other jobs):
+Results of ``make prove-mutants`` on the tree of commit a19be68 with these setups added (mutants 6 to 90), and of
+``scripts/prove_mutants.sh 111`` on the tree that added mutant 111's setups: every proof PASS and every bad input
+FAIL, 3 min 57 s and 2 min 30 s (wall-clock time of each run below, two ABC processes at a time, on a machine
+shared with other jobs; the seq part of 111 took 93 to 145 s in four runs):
 
 =====  ======  ============  ==========================================================
 id     part    proof         bad inputs (each must fail)
@@ -235,6 +254,9 @@ id     part    proof         bad inputs (each must fail)
 24     interp  PASS 11 s     killed_109 FAIL 16 s
 24     pairs   PASS 2 s      pairs33 FAIL 2 s
 90     check   PASS 1 s      killed_91 FAIL 2 s
+111    seq     PASS 113 s    killed_94 FAIL 2 s, room9 FAIL 7 s
+111    stream  PASS 19 s     killed_98 FAIL 5 s
+111    window  PASS 2 s      killed_3 FAIL 1 s
 =====  ======  ============  ==========================================================
 
 An earlier form of part ``fifo`` of mutant 24, with the interpolator in its scope, passed in 50 to 80 s in three
