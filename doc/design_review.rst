@@ -5,7 +5,8 @@ The plan was reviewed against the statement of work before any RTL was written. 
 that failed, its severity, the fix now in the plan and the test or run that shows it handled. A row stays open
 until that test has passed on the current design. Rows R12 to R14 come from a second reading of the plan, made
 after the first layout had been routed; each was tested on the design as it stood before anything was changed.
-Rows R15 and R16 are findings of the layout runs that changed the floorplan.
+Rows R15 and R16 are findings of the layout runs that changed the floorplan. Row R17 is a finding of the formal
+work on the surviving mutants, after the RTL was frozen.
 
 .. list-table::
    :header-rows: 1
@@ -190,3 +191,24 @@ Rows R15 and R16 are findings of the layout runs that changed the floorplan.
      - detailed placement with every fenced flop inside its region; setup at the slow corner in sign-off
      - closed: every fenced flop in its region (runs g2b, r3); setup +0.053 ns at the slow corner at sign-off
        (run r3, sign-off s4), the worst path now a window bank's write data
+   * - R17
+     - After reset the current-block buffer (``memc_curblk``) takes two blocks before the sequencer's first take,
+       since its reset state marks neither buffer full while the buffer in use is buffer 1; the first take then
+       clears buffer 1 while it holds block 1. Block 1 is lost and the block hangs (no further begin, the tile
+       port held not ready). A stream that keeps the specification cannot get there: its first frame after reset
+       has ``first`` set, the first take comes 4 cycles after block 0 is in (at most 12 in a proof), and the order
+       of the stream puts 4:2:2 column 3 between blocks 0 and 1, so block 1 is in 28 cycles or more after block 0.
+       A first frame with ``first`` clear (against MEMC interface and function, section Tile stream) reaches it:
+       a 160 x 2 frame took 272 tile beats and gave one vector word, then stopped.
+     - minor (outside the specification)
+     - Not changed (RTL frozen at the layout's sign-off). The fix would reset ``full_q`` to ``2'b10``, the state
+       between blocks, so that block 1 waits for the first take; on a copy that passed the out-of-specification
+       frame bit for bit and the committed cases with unchanged cycle counts.
+     - Run outside the repository, not committed: bench runs of the committed cases and of small legal cases
+       (one and three 2 x 2 frames, a 160 x 2 frame, with output and tile stalls) with a monitor for the loss,
+       none reached it; three SymbiYosys parts over the unpacker, configuration, sequencer, luma windows,
+       current-block buffer and vector store under the stream order (first take within 12 cycles of block 0,
+       block 1 at least 28 cycles after block 0, no loss at any later take), each passed, the second failing
+       when its bound was raised to 29; the third assumes a take only when the next buffer is full, which the
+       RTL's own assertion checks in every bench run and which is not proved.
+     - open: the block relies on the source keeping the specification; the fix waits for a change of the RTL
