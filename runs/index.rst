@@ -4,7 +4,8 @@ Runs
 Every run that decided something, newest last. Slack is at the slow corner (1.08 V, 125 C) with the functional
 constraints and 5% derates; hold at the fast corner. A dash means the stage did not produce the figure. Pictures:
 ``p1-placed.png`` (run p1, commit 42b8b56), ``r1-routed.png`` (run r1, variant ``eco``, commit f38e952),
-``r2-routed.png`` (run r2, variant ``eco``, commit 0f0cf49) and ``r3-routed.png`` (run r3, variant ``eco``, ECO of commit 436be9e).
+``r2-routed.png`` (run r2, variant ``eco``, commit 0f0cf49) ``r3-routed.png`` (run r3, variant ``eco``, ECO of commit 436be9e) and ``r4-routed.png`` (run r4, variant ``eco``,
+commit 044e9ae).
 
 .. list-table::
    :header-rows: 1
@@ -189,3 +190,13 @@ constraints and 5% derates; hold at the fast corner. A dash means the stage did 
      - 0
      - 1,005,840
      - ``s5-release.txt``
+   * - r4 (eco), s6
+     - 044e9ae
+     - ``make signoff`` from a clean clone: routed, ECO in four rounds, full sign-off (SIGNOFF PASS, 28 passed)
+     - +0.056
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0 (DRC deck, LVS clean, antennas clean)
+     - 1,009,075
+     - ``r4-route.rst``, ``s6-verdict.txt``, ``s6-slack.txt``, ``r4-area.txt``, ``r4-handoff.txt``

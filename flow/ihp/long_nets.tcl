@@ -8,7 +8,7 @@
 #     or several, eight loads each, where there are more than eight;
 #   - a memory output gets a strong buffer beside its pin (its limit is 0.064 pF), where it is over a limit and
 #     wherever its wire is long: the extraction after the last round read 64.2 fF on a read-data net of 246 um
-#     that the rounds before had read just under the limit (run r3), and nets of 150 um read 35 to 45 fF;
+#     that the rounds before had read just under the limit (run r3), and nets of about 150 um read 24 to 41 fF;
 #   - an output port's buffer gets the next stronger size.
 # The buffers are placed at those points; the ECO's detailed placement legalizes them.
 
