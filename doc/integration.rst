@@ -35,7 +35,8 @@ Outline and pins
 The block is 2,488.80 x 1,565.82 um (die), with its core 10.08 um inside the west and east edges and 11.34 um
 inside the south and north edges. Its signal pins lie on three edges, each group held to a stretch that follows
 the memory columns inside (``flow/ihp/pins.tcl``); within its stretch the pin placer puts each pin near the
-logic it serves. On the signed-off database (run r3, variant ``eco``), pin centres:
+logic it serves. On the signed-off database (run r4, variant ``eco``; its pins are those of run r3, the same
+floorplan), pin centres:
 
 =====  ======  =======================================  ===================  ======================  ====  ==========
 edge   layer   ports                                    stretch (um)         pins placed (um)        pins  pitch (um)
@@ -48,7 +49,7 @@ south  Metal2  ``clk``, ``pclk``, ``rst_n``, ``scan_*`` 814.6 to 1,674.2     814
 =====  ======  =======================================  ===================  ======================  ====  ==========
 
 Positions along the north and south edges are x, along the east edge y. The abstract (``lef/memc.lef`` of the
-hand-off) carries every pin's shape; read back into a fresh OpenROAD session (``make handoff-check``, run r3) it
+hand-off) carries every pin's shape; read back into a fresh OpenROAD session (``make handoff-check``, run r4) it
 shows 446 signal pins, 391 on Metal2 at the north edge, 34 on Metal3 at the east edge and 21 on Metal2 at the
 south edge, and 99 TopMetal1 straps as the supply pins, the same ports as the netlists.
 
@@ -61,9 +62,9 @@ have Metal1 rails, and Metal5 straps run east-west over every memory, joined to 
 and up to TopMetal1. TopMetal2 is free for the chip. Sign-off computes the static drop with the supply fed where
 the chip's TopMetal2 straps are expected to cross the block's straps: east-west straps every 150 um from
 y = 50 um, that is 470 feed points on VDD and 480 on VSS (``[power]`` in ``signoff/memc.toml``). With those feed
-points the block's own static drop is 0.091% on VDD and 0.087% on VSS at 101.8 mW, the power of the workload
-bench run at the typical corner (sign-off s4 of run r3). The statement of work allows 2.5%; the drops of the
-two grids add, so the chip's grid may take up to 2.40% of the supply to the feed points if the sum is to stay
+points the block's own static drop is 0.088% on VDD and 0.075% on VSS at 102.06 mW, the power of the workload
+bench run at the typical corner (sign-off s6 of run r4). The statement of work allows 2.5%; the drops of the
+two grids add, so the chip's grid may take up to 2.41% of the supply to the feed points if the sum is to stay
 within 2.5%. A feed point that the chip leaves out raises the block's share; the figure holds for the points
 listed.
 
@@ -75,25 +76,26 @@ pointers cross in Gray code through two-flop synchronizers; the chip must not as
 relation between them, and ``pclk`` may stop (the ``pclk`` domain then stops, and the block with it once its
 buffers are full). Each clock has its own tree inside the block, built from the clock pin. The insertion delay
 (the mean clock arrival at the registers, which the port budgets count from) and the spread of the arrivals at
-the registers, on the signed-off database (run r3, variant ``eco``), are below. The mean is sign-off s4's, with
+the registers, on the signed-off database (run r4, variant ``eco``), are below. The mean is sign-off s6's, with
 its extraction at each corner; minimum, maximum and spread at the flops are from ``scripts/measure_clocks.tcl``
 (``make measure``), which reads the flow's one nominal extraction at both corners, so its slow-corner arrivals
-are a little early against sign-off's (mean 2.267 against 2.324 ns for ``clk``).
+are a little early against sign-off's (mean 2.273 against 2.330 ns for ``clk``).
 
 ======  ======  ===============  ====================================  =============
 clock   corner  mean, sign-off   flops: min / mean / max (measured)    flop spread
 ======  ======  ===============  ====================================  =============
-clk     slow    2.324 ns         1.939 / 2.267 / 2.831 ns (7,846)      0.892 ns
-clk     typ     1.481 ns         not measured                          -
-clk     fast    1.021 ns         0.914 / 1.047 / 1.396 ns              0.482 ns
-pclk    slow    0.951 ns         0.920 / 0.935 / 0.948 ns (156)        0.029 ns
-pclk    typ     0.604 ns         not measured                          -
-pclk    fast    0.406 ns         0.401 / 0.414 / 0.423 ns              0.022 ns
+clk     slow    2.330 ns         1.835 / 2.273 / 2.824 ns (7,846)      0.989 ns
+clk     typ     1.486 ns         not measured                          -
+clk     fast    1.025 ns         0.923 / 1.051 / 1.446 ns              0.523 ns
+pclk    slow    0.952 ns         0.921 / 0.936 / 0.952 ns (156)        0.031 ns
+pclk    typ     0.605 ns         not measured                          -
+pclk    fast    0.406 ns         0.401 / 0.415 / 0.426 ns              0.025 ns
 ======  ======  ===============  ====================================  =============
 
-The memories are clocked ahead of the flops on purpose (``clk`` memories 0.29 ns earlier than the flops' mean at
+The memories are clocked ahead of the flops on purpose (``clk`` memories 0.27 ns earlier than the flops' mean at
 slow, ``pclk``'s FIFO read port 0.38 ns), which gives their read paths time. The port registers of ``clk`` lie
-within 0.5 ns of the mean except one, the head of scan chain 0, at 0.552 ns (an open item of sign-off s4).
+within 0.5 ns of the mean at every corner, the scan chains' first and last flops among them; the farthest,
+``u_vstore.vin_vectors_q[1]``, 0.411 ns before it at slow (sign-off s6).
 
 The chip balances its clock tree to the mean insertion delay; a port's budget holds between the chip's register
 and the block's mean arrival.
@@ -117,7 +119,7 @@ Hold ``scan_en`` and ``scan_mode`` low in functional operation. For test, ``scan
 synchronizers (the resets follow ``rst_n``) and switches the ``pclk`` domain to ``clk`` through the block's test
 clock multiplexer (``u_clkmux``), so that one clock, ``clk`` at 25 MHz, shifts everything; ``scan_en`` high
 selects the scan inputs of the flops. Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, 1,000
-flops each and 1,001 in chain 7 (chain report of run r3), stitched by place after global placement. The last chain passes from the ``clk`` domain into the
+flops each and 1,001 in chain 7 (chain report of run r4), stitched by place after global placement. The last chain passes from the ``clk`` domain into the
 ``pclk`` domain's flops through a lockup latch (``scan_lockup``, transparent while ``clk`` is low), which holds the
 shifted bit for half a cycle, since in shift the ``pclk`` domain's flops are clocked behind the mux. The shift
 mode's constraints (``constraints/memc_shift.sdc``; ``sdc/memc_shift.sdc`` of the hand-off) give the tester 10 ns,
@@ -215,8 +217,8 @@ What the figures rest on:
 - Every memory has slow, typical and fast views in the kit, so no figure rests on a typical-only memory model.
   The kit's fast memory views are characterised at -55 C, its cells' at -40 C.
 
-Figures of the views, from ``make handoff`` on the signed-off database (run r3, variant ``eco``; excerpt in
-``runs/r3-handoff.txt``):
+Figures of the views, from ``make handoff`` on the signed-off database (run r4, variant ``eco``; excerpt in
+``runs/r4-handoff.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -227,20 +229,20 @@ Figures of the views, from ``make handoff`` on the signed-off database (run r3, 
      - 2,488.800 x 1,565.820 um; 446 signal pins (north 391 on Metal2, east 34 on Metal3, south 21 on Metal2);
        supply pins ``VDD`` and ``VSS`` on 99 TopMetal1 straps; obstructions on Metal1 to Metal5 and TopMetal1
    * - clock insertion delay in the timing models, least to greatest (ns)
-     - ``clk`` 1.557 to 2.742 slow, 1.030 to 1.835 typical, 0.738 to 1.304 fast; ``pclk`` 0.471 to 0.926 slow,
-       0.302 to 0.603 typical, 0.204 to 0.410 fast
+     - ``clk`` 1.534 to 2.751 slow, 1.014 to 1.876 typical, 0.726 to 1.355 fast; ``pclk`` 0.474 to 0.931 slow,
+       0.305 to 0.607 typical, 0.205 to 0.414 fast
    * - slow corner: setup / hold at inputs, clock-to-output at outputs (ns), against the budget
-     - tile inputs -0.901 / 1.405 (budget 5.4); ``s_tile_tready`` 2.961 to 3.015 (5.4); ``vin_`` inputs 0.508 /
-       1.534 (3.75); ``vin_ready`` 3.262 to 3.343 (3.75); ``vout_ready`` 1.524 / 0.317 (3.75); ``vout_`` outputs
-       3.080 to 4.839 (3.75); ``pix_ready`` 2.155 / 0.042 (5.4); ``pix_`` outputs 1.362 to 1.591 (5.4)
+     - tile inputs -0.896 / 1.391 (budget 5.4); ``s_tile_tready`` 2.956 to 3.012 (5.4); ``vin_`` inputs 0.578 /
+       1.267 (3.75); ``vin_ready`` 3.935 to 4.153 (3.75); ``vout_ready`` 1.797 / 0.246 (3.75); ``vout_`` outputs
+       3.070 to 4.709 (3.75); ``pix_ready`` 2.074 / 0.053 (5.4); ``pix_`` outputs 1.452 to 2.111 (5.4)
    * - typical and fast corners
      - written (``liberty/memc_typ_1p20V_25C.lib``, ``memc_fast_1p32V_m40C.lib``), not read back by the check
 
 The clock-to-output figures count from the block's clock pin, so they hold the clock's insertion delay: the
-``vout_`` outputs' 4.839 ns at slow is 2.52 ns after the mean arrival of 2.324 ns, inside the 4.33 ns that the
-3.75 ns budget and the 0.25 ns uncertainty leave of the period. The sizes of the views: GDS 85.3 MB, abstract 107 kB, three timing models of
-272 kB, netlists of 7.0 MB (``memc.v``) and 32.6 MB (``memc_pg.v``), three SPEF of 61.1 MB, and SDC of 140 and
-138 kB.
+``vout_`` outputs' 4.709 ns at slow is 2.38 ns after the mean arrival of 2.330 ns, inside the 4.33 ns that the
+3.75 ns budget and the 0.25 ns uncertainty leave of the period. The sizes of the views: GDS 85.4 MB, abstract 107
+kB, three timing models of 272 kB, netlists of 7.0 MB (``memc.v``) and 32.6 MB (``memc_pg.v``), three SPEF of
+61.3 MB, and SDC of 140 and 138 kB.
 
-The target ran end to end on the signed-off database of run r3 as the last step of its ``make signoff``, and its
-check passed.
+The target ran end to end on the signed-off database of run r4 as the last step of its ``make signoff`` from a
+clean clone, and its check passed.

@@ -236,37 +236,38 @@ repairs and the ECO, and 991,813 um2 of memories, which is 56.4% of the first co
 that gives 52% at 1.6:1 is 1,980,839 / 0.52 = 3,809,306 um2, that is 2,469 x 1,543 um, or 2,468.64 x 1,543.08 um
 on the site grid (die 2,488.80 x 1,565.82 um, 3,897,010 um2). Global routing on it failed with 120 um window
 channels (runs g1 and g2a, see Floorplan) and passed with 150 um (run g2b); the flow is on this outline from
-commit d0bd483. The signed-off block (run r3, variant ``eco``) holds 1,005,843 um2 of standard cells, 52.47% of
-the core with the memories (``scripts/measure_utilization.tcl``; sign-off s4's ``cell_area_um2`` 1,005,840).
+commit d0bd483. The signed-off block (run r4, variant ``eco``) holds 1,009,075 um2 of standard cells, 52.55% of
+the core with the memories (``scripts/measure_utilization.tcl``; sign-off s6's ``cell_area_um2`` 1,009,070).
 
-Growth of the standard-cell area from synthesis, by cause (``scripts/measure_area.tcl``, ``make measure`` of run
-r3, with the ECO's buffers classed as in commit 93a4731): 707,211 um2 after synthesis to 1,005,843 um2 routed, +298,632 um2 (+42.2%):
+Growth of the standard-cell area from synthesis, by cause (``scripts/measure_area.tcl``, ``make measure`` within
+``make signoff`` of run r4; ``runs/r4-area.txt``): 707,211 um2 after synthesis to 1,009,075 um2 routed, +301,864
+um2 (+42.7%):
 
 ==========================================  ======  ===========  ======
 cause                                       cells   um2          share
 ==========================================  ======  ===========  ======
-scan flops in place of plain flops, chain   8,019   116,390      39.0%
+scan flops in place of plain flops, chain   8,019   116,390      38.6%
 ports and lockup latch
-clock tree (1,173 leaf and 669 other        2,459   94,068       31.5%
+clock tree (1,173 leaf and 669 other        2,465   94,209       31.2%
 buffers, all ``sg13g2_buf_16``; loads,
 delay, memory-clock, slew and tap buffers)
-tie cells, one for each tied pin (7,891     9,432   68,454       22.9%
+tie cells, one for each tied pin (7,891     9,432   68,454       22.7%
 high, 1,541 low)
-slew, capacitance and fanout repair, the     6,624   58,736       19.7%
-ECO's long-net buffers included (38,331 um2
-inside global placement, 2,653 in the ECO)
-hold cells                                  1,634   26,675       8.9%
-port buffers                                351     2,553        0.9%
-antenna diodes                              246     1,339        0.4%
-resizing and timing repair                  15      67           0.0%
-synthesis buffers removed at the floorplan  -9,415  -69,649      -23.3%
+slew, capacitance and fanout repair, the     6,701   60,601       20.1%
+ECO's long-net buffers included (38,317 um2
+inside global placement, 4,249 in the ECO)
+hold cells                                  1,713   27,964       9.3%
+port buffers                                351     2,556        0.8%
+antenna diodes                              237     1,290        0.4%
+resizing and timing repair                  10      49           0.0%
+synthesis buffers removed at the floorplan  -9,415  -69,649      -23.1%
 ==========================================  ======  ===========  ======
 
-The ECO's four rounds added 6,601 um2 (3,333 of hold cells, 2,771 of long-net and tap buffers, 446 of diodes).
-Of the hold cells, 273 drive memory data inputs and 4 address inputs; 1,355 lie on flop-to-flop paths. Two
-causes are larger than their function needs and were not reduced: the tie cells, one for every tied pin where a
-shared tie cell could serve up to eight (about 60,000 um2, 1.5 points of utilization), and the clock tree, whose
-leaf buffers are all of the strongest size.
+The ECO's four rounds added 9,246 um2 (4,066 of hold cells, 4,532 of long-net, tap and clock-slew buffers, 631 of
+diodes); of the long-net buffers, 71 at memory outputs with nets over 150 um (``runs/r4-route.rst``). Two causes are
+larger than their function needs and were not reduced: the tie cells, one for every tied pin where a shared tie
+cell could serve up to eight (about 60,000 um2, 1.5 points of utilization), and the clock tree, whose leaf
+buffers are all of the strongest size. Run r3, before the memory-output buffers, stood at 1,005,843 um2.
 
 RTL freeze
 ----------

@@ -13,7 +13,7 @@ item                                sky130 (sky130_fd_sc_hd, 85 MHz)       IHP S
 standard cells after synthesis      33,861                                 45,631 (36,214 logic cells, 8,001 flops)
 standard-cell area after synthesis  325,410.8 um2                          707,161.7 um2
 memory area                         3,526,651.8 um2                        991,813.3 um2
-standard cells routed               not laid out                           1,005,840 um2 (run r3, sign-off s4)
+standard cells routed               not laid out                           1,009,070 um2 (run r4, sign-off s6)
 flip-flops                          8,022                                  8,001, all scan flops
 clock gates                         19                                     19
 window banks (8)                    two 1RW+1R 256x32 each, RW port        one 1P 256x64 each
@@ -27,12 +27,12 @@ The vector store keeps only the 24 vector bits of each word, because no candidat
 sky130 the upper 512x32 half of the vector store therefore holds no used bit, and synthesis removes it; on IHP the
 unused 40 bits of the 64-bit memory are written as zero.
 
-All figures are of the RTL of commit e3cd6d9, from run r3 (``make signoff`` in a clean clone, flow of commits
-d0bd483 and 63d7aa6, ECO of 436be9e). The sky130 figures come from ``make sky130`` (``build/memc_sky130/area.txt``:
+All figures are of the RTL of commit e3cd6d9, from run r4 (``make signoff`` in a clean clone of commit
+044e9ae). The sky130 figures come from ``make sky130`` (``build/memc_sky130/area.txt``:
 the sum of the Liberty areas of the cells that Yosys mapped). The IHP synthesis area is Yosys's ``Chip area`` of
 the flow's synthesis report, 1,698,975.02 um2, less the ten memories at their outlines (991,813.28 um2); the cell
-counts are sign-off's (``synth_cells``, ``logic_cells``, ``registers``). The routed area is sign-off s4's
-``cell_area_um2``, standard cells only. The growth from 707,162 to 1,005,840 um2 is broken down by cause in the
+counts are sign-off's (``synth_cells``, ``logic_cells``, ``registers``). The routed area is sign-off s6's
+``cell_area_um2``, standard cells only. The growth from 707,162 to 1,009,070 um2 is broken down by cause in the
 plan (section Outline).
 
 Constraints that changed

@@ -63,7 +63,8 @@ Figures from ``signoff run signoff/memc.toml --only lock,design,bench,coverage,m
 design 14 of 14, bench 16 of 16, ``bench_block_cycles`` 82 (limit 88), coverage 99.8% of lines and 99.8% of
 branches, mutants 26 of 30 over all modules and 18 of 20 in control logic. The full sign-off s4 of run r3 gave the
 same (coverage 99.827% of lines and 99.812% of branches; sign-off proved two further mutants equivalent by
-itself), and its gate-level runs on the final netlist passed 24 of 24.
+itself), and its gate-level runs on the final netlist passed 24 of 24; sign-off s6 of run r4, on the released
+layout, gave the same figures and again 24 of 24.
 
 Six mutants survive, the same six as before commit e3cd6d9 under new numbers; ``signoff run signoff/memc.toml
 --only mutants`` at commit f72290f (26 of 30 over all modules and 18 of 20 in control logic) drew the same six

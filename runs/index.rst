@@ -200,3 +200,13 @@ commit 044e9ae).
      - 0 (DRC deck, LVS clean, antennas clean)
      - 1,009,075
      - ``r4-route.rst``, ``s6-verdict.txt``, ``s6-slack.txt``, ``r4-area.txt``, ``r4-handoff.txt``
+   * - s7
+     - 30e592a
+     - ``signoff run --release`` on r4 (eco), beside the locked limits: SIGNOFF PASS, 30 passed
+     - +0.056
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0
+     - 1,009,070
+     - ``s7-release.txt``

@@ -126,3 +126,15 @@ hand-off                        12 views, check PASS (``r4-handoff.txt``)
 Standard-cell area: 1,009,075 um2 against 707,211 after synthesis (+42.7%; ``r4-area.txt``). Against run r3:
 +3,231 um2, of which 65 more long-net buffers (+1,597 um2, the memory outputs) and 79 more hold cells (+1,288
 um2).
+
+Flow against sign-off
+---------------------
+
+The ECO's last functional round read setup +0.119 ns at slow; sign-off read +0.056 on an input path, from
+``vout_ready`` to ``u_vstore.out_data_q[34]``. Both take the input delay from a reference register at the mean
+clock arrival (``at_mean_arrival``), whose path is derated late by 5%: sign-off's reference arrives at 2.447 ns
+(2.330 x 1.05), the ECO's at 2.384 ns. The ECO sources its constraints before reading the parasitics, so it picks
+the reference register on unextracted timing. A timing session on the final database with the ECO's extraction
+that sources the constraints again after the parasitics reads +0.053 / +1.756 / +2.088 ns at slow / typical /
+fast against sign-off's +0.056 / +1.757 / +2.086. The ECO has not been changed; paths between registers agreed
+within 1 ps in run r3.

@@ -8,38 +8,38 @@ exchanges vector fields with DRAM on two 64-bit streams, and sends two 4:2:2 pix
 clock. This repository holds the SystemVerilog RTL with wrapper layers for IHP SG13G2 and sky130, the reference
 model, the testbench, the constraints and the OpenROAD flow for IHP SG13G2 at 120 MHz.
 
-![routed block](runs/r3-routed.png)
+![routed block](runs/r4-routed.png)
 
-The routed block (run r3, variant `eco`, flow and ECO of commit 436be9e, RTL of commit e3cd6d9), 2,488.80 x
-1,565.82 um: eight window banks and the vector store (west, south) and panel FIFO (east, south) along the core
-edges with 150 um channels between the banks of each window, the logic in the centre column and the band between
-the window pairs, and the luma windows' read-data registers fenced at their channels' inner ends (outlined boxes).
+The routed block (run r4, variant `eco`: `make signoff` in a clean clone of commit 044e9ae, RTL of commit
+e3cd6d9), 2,488.80 x 1,565.82 um: eight window banks and the vector store (west, south) and panel FIFO (east,
+south) along the core edges with 150 um channels between the banks of each window, the logic in the centre column
+and the band between the window pairs, and the luma windows' read-data registers fenced at their channels' inner
+ends (outlined boxes).
 
-**The design is not signed off.** The full sign-off of run r3 (s4) ends SIGNOFF FAIL on two items, each now in
-`signoff/pending`: one memory output at 64.35 fF against its 64 fF limit at the slow corner, and the port skew
-of one register (the head of scan chain 0) at 0.552 ns against 0.5 at the slow corner. Everything else passes:
-setup, hold, recovery and removal in both modes at every corner, slew and fanout, clock slew, the 52% outline,
-antennas, DRC, LVS, IR drop, equivalence, gate-level runs, coverage and mutants.
+**The design is signed off.** `make signoff` from a clean checkout of commit 044e9ae, with `build/` empty, ran
+the flow, the ECO, the sign-off and the project's own checks and ended with every step passed; its sign-off (s6)
+is `SIGNOFF PASS memc: 28 passed`, with `signoff/pending` empty (`runs/r4-route.rst`). In that clone the lock
+check had no locked limits beside it and was not applicable; in the repository it passes, and the release run
+below judged it. What is open is listed under Open items.
 
 ## Targets and results
 
-Figures from sign-off s4 (`signoff run signoff/memc.toml --record -v` on the routed variant `eco` of run r3,
-flow and ECO of commit 436be9e, pending rows of commit 94a7833, RTL of commit e3cd6d9; `runs/s4-signoff.rst`)
-unless another run is named.
+Figures from sign-off s6 (`signoff run signoff/memc.toml --record -v` within `make signoff` of run r4, commit
+044e9ae, RTL of commit e3cd6d9; `runs/r4-route.rst`, `runs/s6-slack.txt`) unless another run is named.
 
 | target | requirement | result | state |
 |---|---|---|---|
 | block time (`FIGURE block_cycles`) | at most 88 cycles | 82 | met |
-| core clock `clk`, setup | 8.333 ns at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | +0.053 ns at slow, +1.768 typical, +2.093 fast | met |
-| hold, `func` and `shift` | every corner, 0.05 ns uncertainty | +0.118 / +0.097 / +0.051 ns at slow / typical / fast, both modes | met |
-| recovery and removal | every corner | removal +0.199 ns or more, recovery +2.85 ns or more | met |
+| core clock `clk`, setup | 8.333 ns at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | +0.056 ns at slow, +1.757 typical, +2.086 fast | met |
+| hold, `func` and `shift` | every corner, 0.05 ns uncertainty | +0.127 / +0.081 / +0.051 ns at slow / typical / fast, both modes | met |
+| recovery and removal | every corner | removal +0.198 ns or more, recovery +2.86 ns or more | met |
 | panel clock `pclk` | 13.468 ns, 0.40 ns uncertainty | met at every corner (within the setup and hold items above) | met |
 | port budgets | tile 5.4 ns, vectors 3.75 ns, panel 5.4 ns | met in both modes | met |
-| port skew | 0.5 ns (`func`), 1.2 ns (`shift`) | 0.552 ns at slow on one register, `vs.rdata[2]` (head of scan chain 0); 0.385 typical, 0.302 fast; `pclk` 0.015; shift 0.558 | open |
-| slew, capacitance, fanout | Liberty limits, fanout 8 | slew and fanout met at every corner; one pin over capacitance at slow, `b1.u_macro/A_DOUT[4]` 64.35 fF against 64 | open |
-| clock slew | 150 ps at the typical corner | 133 ps | met |
-| outline | 1.6:1 at 52% | 52.47% with every cell on 2,488.80 x 1,565.82 um (die 3,897,010 um2, goal 3.76 to 3.98 M) | met |
-| static IR drop | 2.5% per rail | 0.091% VDD, 0.087% VSS at 101.8 mW | met |
+| port skew | 0.5 ns (`func`), 1.2 ns (`shift`) | `clk` 0.411 ns at slow, 0.200 typical, 0.125 fast; `pclk` 0.017; shift 0.405 | met |
+| slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over at any corner; closest: `u_tile_rx.beat_data[244]` Q at 300 fF against 300, `vs.u_macro/A_DIN[18]` slew 0.589 ns against 0.595 (slow) | met |
+| clock slew | 150 ps at the typical corner | 87 ps | met |
+| outline | 1.6:1 at 52% | 52.55% with every cell on 2,488.80 x 1,565.82 um (die 3,897,010 um2, goal 3.76 to 3.98 M); aspect 1.6007 | met |
+| static IR drop | 2.5% per rail | 0.088% VDD, 0.075% VSS at 102.06 mW | met |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | met |
 | DRC, LVS, antennas | no marker, no mismatch | 0 markers (kit's main rules; density and extra rules not run); LVS clean; antennas clean | met |
 | scan | eight chains balanced within one flop | 1,000 flops in chains 0 to 6, 1,001 in chain 7; flush passes through every chain of the final netlist (`make scan-flush`) | met |
@@ -48,9 +48,33 @@ unless another run is named.
 | 720p workload | 2.0 M `clk` cycles per input frame | 1.18 M cycles per input frame on three full 720p frames from reset (`make bench-720p`, commit c1a898e) | met |
 | cells | about 31,000 | 32,270 cells on the routed block without buffers, inverters, ties, fill, diodes and hold cells (`make measure`); 45,631 after synthesis | recorded |
 
-The flow's last slack agrees with sign-off's within 1 ps at every corner (`runs/r3-route.rst`). The RTL was
-frozen at commit 2f789fa; commit e3cd6d9 changed the configuration registers (design review R12), and every
+Standard-cell area: 1,009,075 um2 routed against 707,211 after synthesis, broken down by cause in the plan
+(section Outline). On paths between registers the flow's last slack agrees with sign-off's within 1 ps (run r3,
+`runs/r3-route.rst`); on the port paths it does not: the ECO reads +0.119 ns at slow where sign-off reads +0.056
+on the `vout_ready` input path, because the ECO sources its constraints before it reads the parasitics, so their
+reference register for the mean clock arrival is chosen on unextracted timing. A session on the final database
+with the ECO's extraction that sources them again afterwards reads +0.053 / +1.756 / +2.088 ns against
+sign-off's +0.056 / +1.757 / +2.086 (listed under Open items). The RTL
+was frozen at commit 2f789fa; commit e3cd6d9 changed the configuration registers (design review R12), and every
 figure above is of that RTL.
+
+## Open items
+
+- Design review R17: after reset the current-block buffer can lose a block and stop if the first frame's
+  configuration lacks `first`, which the specification forbids; a stream that keeps the specification cannot
+  reach it (bench runs and proofs outside the repository). The fix is known and not applied: the RTL stays as
+  signed off.
+- Mutant 30 is neither proved nor caught (`doc/verification.rst`); the other five survivors are proved
+  equivalent (`make prove-mutants`, outside CI and sign-off).
+- The DRC ran the kit's main rules only: the extra rules and density were not run, and the memories are black
+  boxes in it (sign-off's notes).
+- Margins: setup at slow +0.056 ns; one flop output at its 300 fF limit at slow; slew at `vs` input 0.589 ns
+  against 0.595.
+- Flow against sign-off on port paths: the ECO chooses the constraints' reference register for the mean clock
+  arrival before reading the parasitics, and so reads the input path from `vout_ready` 63 ps better than
+  sign-off (+0.119 against +0.056 ns, run r4). Sourcing the constraints again after the parasitics removes the
+  difference in a timing session (within 3 ps); the ECO does not do it yet, so its setup repair left port paths
+  with less margin than it read.
 
 ## Using it
 
@@ -76,24 +100,22 @@ Tools the project needs: the machine's `signoff` command (the sign-off, which th
 
 ## Release 1.0
 
-Release 1.0 is commit 3f34a8c (the commit after it only names it here). Its figures come from run r3: `make signoff NUM_CORES=8` in a
-fresh clone with an empty `build/`, begun at commit d0bd483 and brought forward while it ran (63d7aa6 before the
-clock tree; the ECO rounds on the commits up to 436be9e; the sign-off at 94a7833), as `runs/r3-route.rst` lists.
-The commits after 436be9e change no flow step that builds the layout; the ECO's rules of commit 436be9e ran only
-in its last round, so a clean `make signoff` of this commit, which has not been run end to end, would apply them
-from the first round and may give a slightly different layout.
+Release 1.0 is commit 044e9ae. `make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -v"` in a fresh clone of that
+commit, with an empty `build/` and nothing changed while it ran, built the flow, the ECO and the sky130 reference,
+and ran the sign-off (s6: SIGNOFF PASS, 28 passed), the project's own checks and the hand-off views; it ended with
+every step passed (run r4, `runs/r4-route.rst`). Every figure above comes from that run. The commits after it add
+the run's records and figures, the documents, the formal proofs of mutant 111 and design review R17, and correct a
+comment in `flow/ihp/long_nets.tcl`; none changes a step that builds the layout. An earlier form of this section
+named commit 3f34a8c, whose figures came from a run that spanned several commits and ended SIGNOFF FAIL; this
+one replaces it.
 
-Sign-off s4: SIGNOFF FAIL, 26 checks passed. With the two rows of `signoff/pending` (commit 8c28bde), a run of the
-two failing checks gives them as open (`signoff run ... --only electrical,clocks`: SIGNOFF PARTIAL, open: clocks,
-electrical). `signoff run signoff/memc.toml --release` on the same database (run s5, `runs/s5-release.txt`): SIGNOFF FAIL,
-27 checks passed (the record check among them), failed: clocks and electrical, the two items below, since a release
-allows nothing open.
+`signoff run signoff/memc.toml --release` on run r4's build, in a clone of commit 30e592a (the release commit
+with the run's record) beside the locked limits (run s7, `runs/s7-release.txt`):
 
-Still in `signoff/pending`:
+    SIGNOFF PASS memc: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-- `memc:electrical:capacitance/*`: `b1.u_macro/A_DOUT[4]` drives 64.35 fF against 64 fF at the slow corner.
-- `memc:clocks:port_skew/*`: `vs.rdata[2]`, the head of scan chain 0, at 0.552 ns against 0.5 ns from the mean
-  clock arrival at the slow corner.
+The lock and record checks passed in it. `signoff/pending` is empty. What is not signed off or not checked is
+under Open items.
 
 ## Documents
 
