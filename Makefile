@@ -55,15 +55,16 @@ test: model-test
 ci: test
 
 # Full sign-off from a clean build: the flow, its ECO on the routed database, the sky130 reference, the
-# sign-off command and the project's own checks, then the hand-off views. Each step after the ECO runs whatever
-# the ones before gave, and the target fails if any failed. SIGNOFF_ARGS goes to the sign-off run (--record to
-# renew runs/signoff.csv).
+# placement and floorplan checks on the placed database, the sign-off command and the project's own checks, then
+# the hand-off views. Each step after the ECO runs whatever the ones before gave, and the target fails if any
+# failed. SIGNOFF_ARGS goes to the sign-off run (--record to renew runs/signoff.csv).
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) finish
 	$(MAKE) eco
 	$(MAKE) sky130
 	@failed=""; \
+	$(MAKE) flow-check floorplan-check || failed="$$failed placement-checks"; \
 	$(SIGNOFF) run signoff/memc.toml $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	$(SIGNOFF) run signoff/memc_sky130.toml --only design,bench,size,goals --out build/signoff-sky130 \
 		|| failed="$$failed sky130-sign-off"; \

@@ -92,7 +92,7 @@ Tools the project needs: the machine's `signoff` command (the sign-off, which th
 | `make eco` | repair of the routed database in four rounds, each on sign-off's extraction of the round before: long nets, clock pins and late port registers, then setup and hold twice, then hold in shift; the last is the variant that is signed off |
 | `make measure`, `make scan-flush` | utilization, clocks, hold cells per channel, cells by unit, standard-cell area growth by cause; the scan chain flush |
 | `make sky130`, `make crosskit` | the sky130 reference synthesis and area summary; the cross-kit comparison |
-| `make signoff` | the whole flow to GDS, the full sign-off (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the sky130 reference, the own checks and the hand-off views; every step after the ECO runs, and the target fails if one failed |
+| `make signoff` | the whole flow to GDS, the full sign-off (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the sky130 reference, the placement and floorplan checks, the own checks and the hand-off views; every step after the ECO runs, and the target fails if one failed |
 | `make handoff` | the views for chip integration into `build/handoff/` (GDS, abstract, Liberty per corner, netlists, SPEF per corner, SDC per mode) and their check |
 | `make bench-720p` | three full 720p frames from reset through the RTL bench, outside CI (about 5 minutes) |
 
@@ -104,8 +104,10 @@ Release 1.0 is commit 044e9ae. `make signoff NUM_CORES=8 SIGNOFF_ARGS="--record 
 commit, with an empty `build/` and nothing changed while it ran, built the flow, the ECO and the sky130 reference,
 and ran the sign-off (s6: SIGNOFF PASS, 28 passed), the project's own checks and the hand-off views; it ended with
 every step passed (run r4, `runs/r4-route.rst`). Every figure above comes from that run. The commits after it add
-the run's records and figures, the documents, the formal proofs of mutant 111 and design review R17, and correct a
-comment in `flow/ihp/long_nets.tcl`; none changes a step that builds the layout. An earlier form of this section
+the run's records and figures, the documents, the formal proofs of mutant 111 and design review R17, correct a
+comment in `flow/ihp/long_nets.tcl`, and add the placement and floorplan checks (`make flow-check
+floorplan-check`) to `make signoff`, which release 1.0's run did not include; run afterwards on its placed
+database they pass (`runs/r4-checks.txt`). None changes a step that builds the layout. An earlier form of this section
 named commit 3f34a8c, whose figures came from a run that spanned several commits and ended SIGNOFF FAIL; this
 one replaces it.
 
