@@ -210,3 +210,14 @@ commit 044e9ae).
      - 0
      - 1,009,070
      - ``s7-release.txt``
+   * - t3
+     - bfaae1b with a change to ``flow/ihp/eco.tcl`` (not committed)
+     - ECO on r4's base with the constraints read after the parasitics; sign-off of slack, clocks, electrical:
+       FAIL on port skew (a tap made a register 0.551 ns early)
+     - +0.036
+     - 0
+     - +0.040 (fast)
+     - -
+     - -
+     - -
+     - ``t3-eco.rst``

@@ -72,9 +72,10 @@ figure above is of that RTL.
   against 0.595.
 - Flow against sign-off on port paths: the ECO chooses the constraints' reference register for the mean clock
   arrival before reading the parasitics, and so reads the input path from `vout_ready` 63 ps better than
-  sign-off (+0.119 against +0.056 ns, run r4). Sourcing the constraints again after the parasitics removes the
-  difference in a timing session (within 3 ps); the ECO does not do it yet, so its setup repair left port paths
-  with less margin than it read.
+  sign-off (+0.119 against +0.056 ns, run r4). An ECO that reads the constraints after the parasitics matched
+  sign-off within 1 ps (trial t3, `runs/t3-eco.rst`), but its result failed port skew: a clock tap from an upper
+  net of the tree made one register 0.551 ns early, which the taps' delay model does not foresee. Neither change
+  is in the flow yet.
 
 ## Using it
 
