@@ -12,6 +12,8 @@ include flow/flow.mk
 include flow/sky130.mk
 include flow/measure.mk
 include flow/handoff.mk
+include flow/eco1.mk
+include flow/eco1_checks.mk
 
 # Reference model and its cases
 model-test:
@@ -49,15 +51,19 @@ prove-mutants:
 # What CI runs on every landing
 test: model-test
 	$(SIGNOFF) run signoff/memc.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) eco1-src
+	$(SIGNOFF) run signoff/memc_eco1.toml --only design,bench,coverage,mutants --out build/signoff-eco1-function
 	$(MAKE) place
 	$(SIGNOFF) run signoff/memc.toml --early $(MEMC_RESULTS)/3_place.odb
 
 ci: test
 
-# Full sign-off from a clean build: the flow, its ECO on the routed database, the sky130 reference, the
-# placement and floorplan checks on the placed database, the sign-off command and the project's own checks, then
-# the hand-off views. Each step after the ECO runs whatever the ones before gave, and the target fails if any
-# failed. SIGNOFF_ARGS goes to the sign-off run (--record to renew runs/signoff.csv).
+# Full sign-off from a clean build. Release 1.0: the flow, its ECO on the routed database, the sky130 reference,
+# the placement and floorplan checks on the placed database, the sign-off command and the project's own checks,
+# then the hand-off views. Release 1.1: the functional ECO on release 1.0's routed database (flow/eco1.mk), its
+# sign-off configuration (signoff/memc_eco1.toml), its slack by kind of check, its own checks and its hand-off
+# views (flow/eco1_checks.mk). Each step after the ECO runs whatever the ones before gave, and the target fails if
+# any failed. SIGNOFF_ARGS goes to both sign-off runs (--record to renew runs/signoff.csv).
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) finish
@@ -73,5 +79,10 @@ signoff:
 		AREA_SECOND_ODB=$(MEMC_WORK)/results/ihp-sg13g2/memc/base/6_final.odb \
 		SCAN_NETLIST=$(MEMC_WORK)/results/ihp-sg13g2/memc/eco/6_final.v || failed="$$failed measure"; \
 	$(MAKE) handoff || failed="$$failed handoff"; \
+	$(MAKE) eco1 || failed="$$failed eco1"; \
+	$(SIGNOFF) run signoff/memc_eco1.toml $(SIGNOFF_ARGS) || failed="$$failed sign-off-eco1"; \
+	$(MAKE) eco1-slack || failed="$$failed eco1-slack"; \
+	$(MAKE) eco1-checks || failed="$$failed eco1-checks"; \
+	$(MAKE) eco1-handoff || failed="$$failed eco1-handoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"

@@ -246,3 +246,40 @@ kB, three timing models of 272 kB, netlists of 7.0 MB (``memc.v``) and 32.6 MB (
 
 The target ran end to end on the signed-off database of run r4 as the last step of its ``make signoff`` from a
 clean clone, and its check passed.
+
+Fill
+----
+
+The block is delivered with filler cells and without metal fill. Every free placement site holds a filler cell,
+``sg13g2_fill_1`` or ``sg13g2_fill_2`` (17,388 and 391,060 of them on the signed-off database, run r4, variant
+``eco``); there are no decap cells, since the kit's decap cells break its rule M1.b. The GDS holds no shapes on the
+kit's filler, no-fill or slit layers of any level, and nothing on TopMetal2. The block's DRC ran the kit's main
+rules only: metal and active density were not checked on the block.
+
+The chip's fill is therefore the block's fill too. It must:
+
+- fill inside the block's outline as well as around it, on Activ, GatPoly, Metal1 to Metal5, TopMetal1 and
+  TopMetal2, treating the block's layout as drawn shapes: each filler shape keeps the kit's spacing to the block's
+  wires, pins, straps and devices (rules AFil.c, AFil.c1, AFil.d and AFil.e for Activ, GFil.d and GFil.e for
+  GatPoly, M1Fil.c to M5Fil.c for Metal1 to Metal5, TM1Fil.c and TM2Fil.c for the top metals). The block carries
+  no no-fill marker, so any area that the chip wants left unfilled inside the outline it must mark itself;
+- then pass the kit's density rules on the whole chip with the block in place: the global minimum and maximum of
+  Activ (AFil.g, AFil.g1), the global minimum of GatPoly (GFil.g), the global minimum and maximum of each metal
+  (M1.j and M1.k, M2.j to M5.j and M2.k to M5.k, TM1.c and TM1.d, TM2.c and TM2.d), and the coverage in every
+  800 x 800 um window, of which many lie wholly inside the block, for Activ (AFil.g2, AFil.g3) and for Metal1 to
+  Metal5 with their fill (M1Fil.h to M5Fil.h, M1Fil.k to M5Fil.k). Fill can raise a window that is too sparse; a
+  window of the block over a maximum cannot be cured by fill and would need a change to the block. Whether any
+  such window exists is not known, since density was not run;
+- be counted in the chip's timing: fill inside the outline adds capacitance to the block's nets that neither its
+  sign-off nor the hand-off SPEF holds, so the block's paths are to be timed with an extraction made with the
+  fill in place.
+
+Spare cells
+-----------
+
+The block has no spare cells: every cell serves the function, the clock tree, the scan chains or the repair of
+timing and wires, and the free sites hold filler cells only. A logic change after the masks are made therefore
+cannot be made in the metal layers alone. A new cell, or a cell of another type, changes the base layers, so the
+only change possible is an ECO on all layers, as release 1.1's was (a flop of another type and a tie cell in place
+of filler cells). This is a known limit of releases 1.0 and 1.1. The next full rebuild of the block, from synthesis
+on, can add spare cells spread over the core, so that a later fix can be made in the metal layers.

@@ -106,8 +106,10 @@ Configuration (type 1)
   ===========  ======================  =============================================================
 
   A width below 2 is taken as 2 and one above 160 as 160; the height likewise within 2 to 90. Other bits are
-  reserved and ignored. A change of frame size must come with ``first`` set, since the previous field then no
-  longer fits the frame.
+  reserved and ignored. A change of frame size from one frame to the next must come with ``first`` set, since the
+  previous field then no longer fits the frame. The first frame after reset has no frame before it: its size may
+  differ from the one that reset leaves pending whether ``first`` is set or not, and without ``first`` the field
+  that the source supplies has the frame's own size (First frame after reset without first).
 
 Order of the stream
 ~~~~~~~~~~~~~~~~~~~
@@ -131,13 +133,40 @@ before, and it may be left out for a frame that keeps the configuration of the f
 source that keeps this order wait on a later packet for want of buffer space, so the source can hold this order
 without looking at ``s_tile_tready`` beyond the rules of the stream.
 
+First frame after reset without first
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The set that reset leaves pending has ``first`` set, and a stream normally keeps it for its first frame. A
+configuration packet ahead of block 0 may clear it. From release 1.1 the block takes such a frame as any frame
+without ``first``: its estimators wait for the frame's previous field on ``vin_`` and read it, so the source has to
+supply that field, which no frame of the stream gave: one word a block of the frame's size, in block order, as
+``vout_`` would have given it. ``vin_`` accepts rows 0 and 1 of the field once the unpacker has taken the frame's
+first current block, and later rows as for any frame (Flow control and ordering). The frame's words and midway
+frame follow from that field as for any frame without ``first``, and no block is lost however late the field
+comes.
+
+Block 0 begins once the words of the field that it reads are in: row 0, which is discarded, and words 0 and 1 of
+row 1. Until then the block waits, without a time limit: it takes the tile stream up to the current block of
+block 1 and at most the header of the packet after it, then holds ``s_tile_tready`` low; ``vin_ready`` stays high,
+and no beat leaves on ``vout_`` or ``pix_``. When the words arrive, the frame goes on with nothing lost. If they
+never come, the block stays so until the next reset.
+
+Release 1.0 has a known fault here (Design review, row R17). Its current-block buffer takes block 1 while block 0
+waits for the field, and the start of block 0 then drops block 1: block 1 is lost, block 0's word is the only one
+to leave on ``vout_``, and the block stops until the next reset, with ``s_tile_tready``, ``vin_ready``,
+``vout_valid`` and ``pix_valid`` low. This happens whenever block 1's current block comes in before the words that
+block 0 reads, as in the bench's case ``nofirst`` (a 160 x 2 frame whose field is sent without gaps). A frame
+narrow enough for those words to come first goes through, but that depends on the timing of both sources, so a
+source for release 1.0 keeps ``first`` set in the first frame after reset.
+
 Vector streams
 --------------
 
 One 64-bit vector word belongs to each block. ``vout_`` carries the word of every block of every frame, in block
 order. ``vin_`` carries the previous frame's field, that is the words that ``vout_`` gave for the frame before,
 in the same order. A frame with ``first`` set takes no ``vin_`` words, and the frame after it takes the field of
-that first frame.
+that first frame. A first frame after reset without ``first`` takes a field that the source supplies (Tile stream,
+First frame after reset without first).
 
 =========  ==============  ==========================================================
 bits       field           meaning
@@ -308,9 +337,12 @@ the pending set as above and clears the sides' sets, the window rings, the block
 vector store schedule and both sides of the panel FIFO; stored pixels and vectors are not cleared and are never read
 before they are written again. While a domain is in reset, no port in it accepts or offers a beat:
 ``s_tile_tready``, ``vin_ready``, ``vout_valid`` and ``pix_valid`` are low. After reset the stream begins again,
-normally with a configuration packet, and block 0 is the first block of a frame. Every reset of ``clk`` also resets
-the ``pclk`` domain, because both come from ``rst_n``; with ``pclk`` stopped, its domain stays in reset until
-``pclk`` runs. A reset is needed after scan.
+normally with a configuration packet, and block 0 is the first block of a frame. The pending set that reset leaves
+has ``first`` set; a first frame whose configuration packet clears it waits for its previous field on ``vin_``
+(Tile stream, First frame after reset without first), and release 1.0 can lose block 1 of such a frame and then
+stops until the next reset (Design review, row R17). Every reset of ``clk`` also resets the ``pclk`` domain,
+because both come from ``rst_n``; with ``pclk`` stopped, its domain stays in reset until ``pclk`` runs. A reset is
+needed after scan.
 
 Scan
 ----

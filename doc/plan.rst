@@ -274,4 +274,8 @@ RTL freeze
 
 The RTL was frozen at commit 2f789fa. From there an RTL change needs a reason from a report, a review or a failing
 test, named in its commit message. The bench, the model and the flow may change without one. One change has been
-made since: commit e3cd6d9 passes the configuration sets from side to side (design review R12).
+made since: commit e3cd6d9 passes the configuration sets from side to side (design review R12). That RTL is
+release 1.0's and stays as committed. Release 1.1 changes one reset value (design review R17: ``memc_curblk``
+resets ``full_q`` to ``2'b10``) as a patch, ``eco/rtl.patch``, applied to a copy with the bench patch
+``eco/bench.patch`` (``scripts/eco1_source.sh``); the routed block takes it as a functional ECO on release 1.0's
+database (``flow/eco1.mk``, ``flow/ihp/eco1.tcl``), not by a new layout.

@@ -250,6 +250,40 @@ def wide_frames():
     return frames, {}, {}
 
 
+def segments_video(rng, width, height, motions, count, segment):
+    """Pictures of side-by-side layers segment pixels wide, each moving (dx, dy) pixels a picture."""
+    margin = 40
+    layers = [world(rng, 8 * height + 2 * margin, segment + 2 * margin, ((2, 1.0), (6, 1.0))) for _ in motions]
+    video = []
+    for t in range(count):
+        planes = np.zeros((3, 8 * height, 8 * width))
+        for index, ((speed_x, speed_y), layer) in enumerate(zip(motions, layers)):
+            top = margin - speed_y * t
+            left = margin - speed_x * t
+            planes[:, :, index * segment:(index + 1) * segment] = layer[:, top:top + 8 * height, left:left + segment]
+        video.append(to_picture(planes))
+    return video
+
+
+def nofirst_case():
+    # The first frame after reset has a configuration packet that clears first, so it takes a previous field on
+    # vin_ as any frame without first. The field is the one that the model gives for the picture before, as a
+    # first frame; a second frame without first, with no packet, follows. The pictures are 32 side-by-side
+    # segments of 5 blocks, each moving its own way, so that the temporal candidates carry the motion of a new
+    # segment from the field: with a zero field instead, 147 of the first frame's 320 words would differ.
+    rng = np.random.default_rng(8117)
+    width, height, segment = 160, 2, 40
+    motions = [(int(rng.integers(-12, 13)), int(rng.integers(-1, 2))) for _ in range(8 * width // segment)]
+    config = model.Config(width, height, False, penalty_temporal=2, penalty_update=9, class_sad=40, class_vector=2)
+    video = segments_video(rng, width, height, motions, 4, segment)
+    earlier = model.FrameInput(dataclasses.replace(config, first=True), video[0], video[0], video[1])
+    field, _, _ = model.estimate_frame(earlier, None, model.UPDATE_RESET)
+    frames = model.sequence_frames(video[1:], [config, config])
+    frames[0].previous = video[0]
+    frames[1].announced = False
+    return frames, {}, {}, field
+
+
 def joined(*parts):
     """Frames and extra packets of several parts sent one after the other, block numbers moved on."""
     frames, early, late = [], {}, {}
@@ -278,6 +312,7 @@ CASES = {
     "edges": edges_case,
     "noise": noise_case,
     "tall": tall_case,
+    "nofirst": nofirst_case,
 }
 
 
@@ -327,8 +362,8 @@ def summary(name, result):
 def main(names):
     total = 0
     for name in names or CASES:
-        frames, early, late = CASES[name]()
-        result = model.run(frames, early, late)
+        # a case gives its frames, its extra packets and, for a first frame without first, its previous field
+        result = model.run(*CASES[name]())
         write_case(name, result)
         text, cycles = summary(name, result)
         total += cycles

@@ -608,10 +608,26 @@ def sequence_frames(video, configs):
     return frames
 
 
-def run(frames, early_packets=None, late_packets=None):
+def check_field(words, width, height):
+    """A previous field given by the caller must hold one word a block, each a word that vout_ can give."""
+    if len(words) != width * height:
+        raise ValueError(f"the previous field has {len(words)} words, the frame {width * height} blocks")
+    for index, word in enumerate(words):
+        backward, backward_sad, forward, forward_sad = unpack_vector_word(word)
+        if word != pack_vector_word(backward, backward_sad, forward, forward_sad):
+            raise ValueError(f"previous field word {index} has bits 63..52 set")
+        for dx, dy in (backward, forward):
+            if abs(dx) > RANGE_X or abs(dy) > RANGE_Y:
+                raise ValueError(f"previous field word {index} holds a vector out of range")
+
+
+def run(frames, early_packets=None, late_packets=None, first_field=None):
     """Tile beats, vin words, expected vout words and pix beats of a stream of frames from reset.
 
-    Each frame's configuration must be the one that the block takes from the stream.
+    Each frame's configuration must be the one that the block takes from the stream. first_field is the previous
+    field of the first frame, in block order, for a first frame whose configuration packet clears first: it goes
+    on vin_ like the field of any frame without first, and the frame's vectors follow from it. Without it, such a
+    frame is refused, since no frame of the stream gives its field.
     """
     statistics = Statistics()
     state = UPDATE_RESET
@@ -621,6 +637,12 @@ def run(frames, early_packets=None, late_packets=None):
     counts = []
     previous_words = None
     previous_size = None
+    if first_field is not None:
+        if not frames or frames[0].config.first:
+            raise ValueError("a previous field is given for a first frame with first set, which takes none")
+        previous_size = frame_size(frames[0].config)
+        check_field(first_field, *previous_size)
+        previous_words = [int(word) for word in first_field]
     for frame in frames:
         width, height = frame_size(frame.config)
         for picture in (frame.previous, frame.current, frame.next):

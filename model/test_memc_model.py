@@ -406,3 +406,81 @@ def test_720p_case_files(tmp_path):
     assert lines["vout.hex"] == ["// test", "000000000000003f", "0000000000000012"]
     assert lines["pix.hex"][1:3] == ["00000000", "00000001"] and len(lines["pix.hex"]) == 65
     assert not (tmp_path / "case.partial").exists()
+
+
+# First frame after reset without first (its previous field given on vin_)
+
+def nofirst_frames(first_set=False):
+    rng = np.random.default_rng(9)
+    video = [picture(rng.integers(0, 256, (16, 24)), rng.integers(0, 256, (16, 12)), rng.integers(0, 256, (16, 12)))
+             for _ in range(3)]
+    config = model.Config(3, 2, first_set, penalty_temporal=1, penalty_update=2, class_sad=3, class_vector=4)
+    return model.sequence_frames(video, [config, dataclasses.replace(config, first=False)])
+
+
+def test_run_rejects_first_frame_without_first_and_without_field():
+    with pytest.raises(ValueError, match="a frame without first needs the field of a frame of the same size"):
+        model.run(nofirst_frames())
+
+
+def test_run_takes_field_of_first_frame_without_first():
+    field = [model.pack_vector_word((0, 0), 7, (1, 0), 9)] * 3 + [model.pack_vector_word((-2, 1), 0, (3, -1), 0)] * 3
+    frames = nofirst_frames()
+    result = model.run(frames, first_field=field)
+    # the field leaves on vin_ first, then the field of frame 0 for frame 1
+    assert result.vin == field + result.vout[:6]
+    assert result.block_counts == [6, 6]
+    # frame 0 is computed as any frame without first, with the given field as its previous field
+    words, _, state = model.estimate_frame(frames[0], field, model.UPDATE_RESET)
+    assert result.vout[:6] == words
+    assert result.pix[:6 * 32] == model.interpolate_frame(frames[0], words)
+    later, _, _ = model.estimate_frame(frames[1], words, state)
+    assert result.vout[6:] == later
+    # the configuration packet of frame 0 clears first
+    assert model.stream_configs(result.tile)[0].first is False
+    assert result.tile[0] == (1, model.encode_config(frames[0].config))
+
+
+def test_first_frame_vectors_follow_the_given_field():
+    # block (0, 0) reads temporal 1 from field block (0, 1); with free temporal candidates the field's vector wins
+    rng = np.random.default_rng(8)
+    current = picture(rng.integers(0, 256, (16, 16)), np.zeros((16, 8)), np.zeros((16, 8)))
+    following = picture(np.roll(current.luma, (2, 3), axis=(0, 1)), np.zeros((16, 8)), np.zeros((16, 8)))
+    config = model.Config(2, 2, False, penalty_temporal=0, penalty_update=5)
+    frames = [model.FrameInput(config, current, current, following)]
+    moving = [0, 0, model.pack_vector_word((0, 0), 0, (3, 2), 0), 0]
+    still = [0, 0, 0, 0]
+    with_motion = model.run(frames, first_field=moving)
+    without = model.run(frames, first_field=still)
+    _, _, forward, forward_sad = model.unpack_vector_word(with_motion.vout[0])
+    assert forward == (3, 2) and forward_sad == 0
+    assert model.unpack_vector_word(without.vout[0])[2] != (3, 2)
+    assert with_motion.vin == moving and without.vin == still
+
+
+def test_run_checks_the_given_field():
+    frames = nofirst_frames()
+    with pytest.raises(ValueError, match="has 5 words"):
+        model.run(frames, first_field=[0] * 5)
+    with pytest.raises(ValueError, match="bits 63..52"):
+        model.run(frames, first_field=[1 << 52] + [0] * 5)
+    with pytest.raises(ValueError, match="out of range"):
+        model.run(frames, first_field=[model.pack_vector_word((0, 0), 0, (33, 0), 0)] + [0] * 5)
+    with pytest.raises(ValueError, match="first set"):
+        model.run(nofirst_frames(first_set=True), first_field=[0] * 6)
+
+
+def test_nofirst_case_starts_without_first():
+    import gen_cases
+
+    frames, early, late, field = gen_cases.nofirst_case()
+    result = model.run(frames, early, late, field)
+    taken = model.stream_configs(result.tile)
+    assert [config.first for config in taken] == [False, False]
+    assert (taken[0].width, taken[0].height) == (160, 2)
+    # the configuration packet that clears first is the stream's first beat
+    assert result.tile[0] == (1, model.encode_config(frames[0].config))
+    assert result.vin == list(field) + result.vout[:320]
+    # the field decides part of the first frame: a zero field gives other words
+    zero = model.run(frames, early, late, [0] * 320)
+    assert zero.vout[:320] != result.vout[:320]
