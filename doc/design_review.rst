@@ -2,11 +2,14 @@ Design review
 =============
 
 The plan was reviewed against the statement of work before any RTL was written. Each finding below gives the case
-that failed, its severity, the fix now in the plan and the test or run that shows it handled. A row stays open
-until that test has passed on the current design. Rows R12 to R14 come from a second reading of the plan, made
-after the first layout had been routed; each was tested on the design as it stood before anything was changed.
-Rows R15 and R16 are findings of the layout runs that changed the floorplan. Row R17 is a finding of the formal
-work on the surviving mutants, after the RTL was frozen.
+that failed, its severity, the fix now in the plan and the test or run that shows it handled. A row stays open until
+that test has passed on the current design. Rows R12 to R14 come from a second reading of the plan, made after the
+first layout had been routed; each was tested on the design as it stood before anything was changed. Rows R15 and
+R16 are findings of the layout runs that changed the floorplan. Row R17 is a finding of the formal work on the
+surviving mutants, after the RTL was frozen; release 1.1 fixes it. Rows R18 to R21 come from an independent review
+of that fix, made from the specification, the plan and the patch alone; it worked through a reset of each clock
+domain alone in mid-traffic, an access in the first cycle after each reset, scan shift and capture with the changed
+reset state, the four-state reset check and both kits, and found no functional fault in the RTL change.
 
 .. list-table::
    :header-rows: 1
@@ -195,20 +198,58 @@ work on the surviving mutants, after the RTL was frozen.
      - After reset the current-block buffer (``memc_curblk``) takes two blocks before the sequencer's first take,
        since its reset state marks neither buffer full while the buffer in use is buffer 1; the first take then
        clears buffer 1 while it holds block 1. Block 1 is lost and the block hangs (no further begin, the tile
-       port held not ready). A stream that keeps the specification cannot get there: its first frame after reset
-       has ``first`` set, the first take comes 4 cycles after block 0 is in (at most 12 in a proof), and the order
-       of the stream puts 4:2:2 column 3 between blocks 0 and 1, so block 1 is in 28 cycles or more after block 0.
-       A first frame with ``first`` clear (against MEMC interface and function, section Tile stream) reaches it:
-       a 160 x 2 frame took 272 tile beats and gave one vector word, then stopped.
-     - minor (outside the specification)
-     - Not changed (RTL frozen at the layout's sign-off). The fix would reset ``full_q`` to ``2'b10``, the state
-       between blocks, so that block 1 waits for the first take; on a copy that passed the out-of-specification
-       frame bit for bit and the committed cases with unchanged cycle counts.
-     - Run outside the repository, not committed: bench runs of the committed cases and of small legal cases
-       (one and three 2 x 2 frames, a 160 x 2 frame, with output and tile stalls) with a monitor for the loss,
-       none reached it; three SymbiYosys parts over the unpacker, configuration, sequencer, luma windows,
-       current-block buffer and vector store under the stream order (first take within 12 cycles of block 0,
-       block 1 at least 28 cycles after block 0, no loss at any later take), each passed, the second failing
-       when its bound was raised to 29; the third assumes a take only when the next buffer is full, which the
-       RTL's own assertion checks in every bench run and which is not proved.
-     - open: the block relies on the source keeping the specification; the fix waits for a change of the RTL
+       port held not ready). A stream whose first frame after reset has ``first`` set cannot get there: the first
+       take comes 4 cycles after block 0 is in, and the order of the stream puts 4:2:2 column 3 between blocks 0
+       and 1, so block 1 is in 28 cycles or more after block 0. A first frame whose configuration packet clears
+       ``first`` reaches it whenever block 1's current block comes in before the words of the field that block 0
+       reads: case ``nofirst``, a 160 x 2 frame, took 272 tile beats and gave one vector word, then stopped.
+     - minor in release 1.0 (its specification required ``first`` in the first frame); fixed in release 1.1
+     - Release 1.1: ``full_q`` resets to ``2'b10``, the state between blocks, so that block 1 waits at the block
+       port for the first take (``eco/rtl.patch``). The specification now states what the block does with such a
+       frame (MEMC interface and function, section Tile stream, First frame after reset without first) and the
+       model does the same. The routed block takes the change as a functional ECO on release 1.0's database
+       (``flow/ihp/eco1.tcl``, row R18).
+     - ``make eco1-case`` (``scripts/eco1_case.sh``): release 1.1's bench on case ``nofirst``, alone and in the
+       two runs of the patched ``design.json`` that go on with it (with output stalls, tile holds and ``vin_``
+       held back 5,000 cycles), stops on release 1.0's RTL with the bench's stop message and passes on release
+       1.1's; the same runs pass at gate level on the ECO's netlist in sign-off (``bench``, ``gatesim``).
+       Outside the repository, unbounded SymbiYosys proofs over the sequencer and the current-block buffer with
+       every input free showed no block lost on release 1.1's RTL and a lost block on release 1.0's.
+     - closed in release 1.1 (``runs/eco1-route.rst``); release 1.0 keeps the fault, and its specification
+       section says so
+   * - R18
+     - The ECO's first form put the kit's scan flop with set and reset (``sg13g2_sdfbbp_1``) in place of
+       ``full_q[1]``'s reset flop. The kit's Liberty marks that cell ``dont_use`` and ``dont_touch`` at every
+       corner and its release notes call it obsolete; release 1.0 has none, since synthesis builds each register
+       set by the reset as a reset flop that stores the inverse. The renamed flop would also have been paired by
+       equivalence with a register of opposite polarity in the patched RTL's synthesis.
+     - serious (a cell that the kit withdraws, in a layout for masks)
+     - The ECO builds the register as synthesis does: ``full_q[1]``'s ``sg13g2_sdfrbpq_1`` stays in its place
+       and stores the inverse, with an ``sg13g2_inv_1`` ahead of D and one after Q that drives the old output
+       net; the scan chain takes the stored bit from Q directly, so shift passes bits unchanged.
+     - sign-off of the ECO (``signoff/memc_eco1.toml``): equivalence with the patched RTL's synthesis,
+       structure, frozen, and the scan flush through every chain of the ECO's netlist
+     - closed (``runs/eco1-route.rst``)
+   * - R19
+     - The specification said that a change of frame size must come with ``first`` set, while reset leaves a
+       160 x 90 set pending and case ``nofirst`` begins with a 160 x 2 frame that clears ``first``.
+     - minor
+     - The rule covers a change from one frame to the next; the first frame after reset may have any size, and
+       without ``first`` the field that the source supplies has the frame's own size (MEMC interface and
+       function, section Tile stream).
+     - reading of the specification; case ``nofirst`` passes on release 1.1
+     - closed
+   * - R20
+     - The four-state reset check's first run (no traffic) never brings the current-block buffer out of its reset
+       state, so only the run with traffic would show a register of it left out of the reset.
+     - minor
+     - No change: the run with traffic reaches it; a copy with ``full_q`` left out of the reset failed that run.
+     - ``make xcheck`` and, for release 1.1, ``make eco1-checks``
+     - open as a limit of the check
+   * - R21
+     - The flow's scan chain report names the register by its release 1.0 name, which the ECO changes.
+     - minor
+     - The ECO writes its own chain report with the new name (``flow/eco1.mk``); the scan flush of release 1.1
+       reads it.
+     - ``make eco1-checks`` (scan flush on the ECO's netlist)
+     - closed

@@ -47,7 +47,9 @@ $(ECO1_RESULTS)/6_final.odb: $(ECO1_INPUT) $(ECO1_SYNTH) $(MEMC_ROOT)/flow/ihp/e
 	$(MEMC_ORFS) FLOW_VARIANT=eco1 do-6_report do-gds
 
 # Worst slack of each kind of check at each corner and mode, read as sign-off reads it, on release 1.0's database
-# (before, with the ECO's extraction of it) and on the ECO's (after): build/eco1/slack/{before,after}_{func,shift}.txt
+# (before, with the ECO's extraction of it) and on the ECO's (after): build/eco1/slack/{before,after}_{func,shift}.txt;
+# then the table of these against both sign-off runs' slack (scripts/eco1_slack_table.py, build/eco1/slack/table.rst),
+# which fails where the flow and sign-off differ by more than 20 ps: run it after both sign-off runs
 ECO1_SLACK = $(MEMC_ROOT)/build/eco1/slack
 ECO1_SLACK_RUN = $(MEMC_ORFS) FLOW_VARIANT=eco1 CORNERS="slow typ fast" RUN_SCRIPT=$(MEMC_ROOT)/flow/ihp/eco1_slack.tcl run
 .PHONY: eco1-slack
@@ -69,6 +71,8 @@ eco1-slack:
 	done; \
 	if [ -n "$$failed" ]; then echo "eco1-slack: failed:$$failed"; exit 1; fi; \
 	cat $(ECO1_SLACK)/*.txt
+	python3 scripts/eco1_slack_table.py --slack $(ECO1_SLACK) > $(ECO1_SLACK)/table.rst; status=$$?; \
+		cat $(ECO1_SLACK)/table.rst; exit $$status
 
 # The case of design review R17 on release 1.0's RTL (must stop) and on release 1.1's (must pass), with release
 # 1.1's bench (scripts/eco1_case.sh)

@@ -37,8 +37,8 @@ ECO1_CHECK_NETLIST ?= $(ECO1_RESULTS)/6_final.v
 # 1.0's measure already shows the routed base against its own ECO
 ECO1_AREA_SYNTH_ODB ?= $(MEMC_WORK)/results/ihp-sg13g2/memc/base/1_synth.odb
 ECO1_AREA_SECOND_ODB ?= $(MEMC_WORK)/results/ihp-sg13g2/memc/eco/6_final.odb
-# The chain report that release 1.0's scan-flush reads; the ECO swaps one flop in place and keeps its chain
-ECO1_SCAN_CHAINS ?= $(MEMC_WORK)/reports/ihp-sg13g2/memc/base/scan_chains.txt
+# The ECO's chain report (flow/eco1.mk): release 1.0's chains, with the one register under its new name
+ECO1_SCAN_CHAINS ?= $(ECO1_REPORTS)/scan_chains.txt
 
 # Shell commands of each check, for its own target and for eco1-checks; $(1) is the name in the messages.
 # The copy: present, and carrying every patch of eco/ (each patch reverses cleanly on it)
