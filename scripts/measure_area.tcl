@@ -34,6 +34,7 @@ set classes {
     ports     "port buffers"
     ties      "tie cells"
     antenna   "antenna diodes"
+    eco       "functional ECO of release 1.1"
     removed   "buffers removed"
     other     "other cells"
 }
@@ -54,6 +55,9 @@ set classes {
 #   wire<N>, max_cap<N>, fanout<N>, load_slew<N>     repair_design
 #   rebuffer<N>                                      repair_timing
 #   ANTENNA_<N> (sg13g2_antennanp)                   antenna repair after global routing
+#   memc_eco1_*, u_curblk.full_q[1]                  the functional ECO of release 1.1 (flow/ihp/eco1.tcl): its
+#                                                    inverters and fillers, and the register that it renames from
+#                                                    $_DFF_PN0_ to $_DFF_PN1_
 # The resizer's other names, max_length<N> for repair_design and split<N> and clone<N> for repair_timing's load
 # splitting and gate cloning, and the names of fill and taps, are classed too, though these runs showed none.
 # Resizing is a master change of a synthesis cell, by repair_design or repair_timing alike.
@@ -64,6 +68,7 @@ set rules {
     physical name TAP_*
     physical name PHY_EDGE*
     physical name FILLER_*
+    physical name memc_eco1_filler_*
     antenna  master sg13g2_antenna*
     antenna  name ANTENNA_*
     scan     name scan_lockup*
@@ -92,6 +97,9 @@ set rules {
     timing   name split*
     timing   name rebuffer*
     timing   name clone*
+    eco      name memc_eco1_*
+    eco      name u_curblk.full_q*1*_DFF_PN1_
+    eco      name u_curblk.full_q*1*_DFF_PN0_
 }
 # Removed cells that no rule classes: buffers and inverters go to 'buffers removed', the rest to 'other'
 set removable_masters {sg13g2_buf_* sg13g2_inv_*}
