@@ -252,9 +252,10 @@ Fill
 
 The block is delivered with filler cells and without metal fill. Every free placement site holds a filler cell,
 ``sg13g2_fill_1`` or ``sg13g2_fill_2`` (17,388 and 391,060 of them on the signed-off database, run r4, variant
-``eco``); there are no decap cells, since the kit's decap cells break its rule M1.b. The GDS holds no shapes on the
-kit's filler, no-fill or slit layers of any level, and nothing on TopMetal2. The block's DRC ran the kit's main
-rules only: metal and active density were not checked on the block.
+``eco``; release 1.1's database ``eco1`` has three ``sg13g2_fill_2`` fewer, where its ECO placed two inverters);
+there are no decap cells, since the kit's decap cells break its rule M1.b. The GDS of either release holds no
+shapes on the kit's filler, no-fill or slit layers of any level, and nothing on TopMetal2 (its layer list read with
+KLayout). The block's DRC ran the kit's main rules only: metal and active density were not checked on the block.
 
 The chip's fill is therefore the block's fill too. It must:
 
@@ -280,6 +281,7 @@ Spare cells
 The block has no spare cells: every cell serves the function, the clock tree, the scan chains or the repair of
 timing and wires, and the free sites hold filler cells only. A logic change after the masks are made therefore
 cannot be made in the metal layers alone. A new cell, or a cell of another type, changes the base layers, so the
-only change possible is an ECO on all layers, as release 1.1's was (a flop of another type and a tie cell in place
-of filler cells). This is a known limit of releases 1.0 and 1.1. The next full rebuild of the block, from synthesis
-on, can add spare cells spread over the core, so that a later fix can be made in the metal layers.
+only change possible is an ECO on all layers, as release 1.1's was (two inverters in place of filler cells, beside a
+register that stores its inverse). This is a known limit of releases 1.0 and 1.1. The next full rebuild of the
+block, from synthesis on, can add spare cells spread over the core, so that a later fix can be made in the metal
+layers.

@@ -361,3 +361,51 @@ there in the same way.
 Not covered by this run: stalls, holds, a reset in mid-traffic, other clock periods and test mode at 720p (the
 sources and sinks are always ready); other seeds and contents, a second sequence or a change of frame size at
 720p; motion at the ends of the vector range; the netlists; and any run in CI or sign-off, which do not run it.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one reset value changed (design review R17) as a patch, ``eco/rtl.patch``, and the
+bench changed by a second patch, ``eco/bench.patch``; ``scripts/eco1_source.sh`` applies both to a copy of the
+project in ``build/eco1/src``, and ``signoff/memc_eco1.toml`` signs off the copy's RTL and bench with the ECO's
+layout. The committed ``rtl/``, ``tb/`` and ``design.json`` stay release 1.0's.
+
+The new case ``nofirst`` (``model/gen_cases.py``) is written from the reference model: after reset, a 160 x 2
+frame whose configuration packet clears ``first``, its previous field supplied on ``vin_`` (the model's own field
+for an earlier picture, passed to ``run`` as ``first_field``), then a second frame without ``first``. 28,801 tile
+beats, 640 ``vin_`` words, 640 ``vout_`` words and 20,480 pixel beats.
+
+The bench patch:
+
+- takes the field of a first frame without ``first`` from the case's ``vin.hex`` and checks each word, instead of
+  failing with "the first frame of the stream lacks first";
+- names a stop: the watchdog's message becomes ``BENCH FAIL: stop:`` with the current blocks taken at the tile
+  port against the ``vout_`` words and pixel beats that came, frame by frame, and the first block taken whose word
+  has not come, so that a lost block reads as such;
+- adds ``+vindelay=N`` (``vin_`` held back N cycles after each reset release) and ``+then=NAME`` (after the case
+  ends, a reset and the case NAME under the same options, or those given again as ``+thenstall=``,
+  ``+thenpixhold=``, ``+thentilehold=``, ``+thenvinhold=``, ``+thenvindelay=``);
+- makes two of the twelve runs go on with the case, since sign-off allows twelve: ``+case=tall +then=nofirst``
+  (sources always ready) and ``+case=workload +stall=1 +seed=1 +then=nofirst +thentilehold=1
+  +thenvindelay=5000`` (gaps on every stream, ``vout_ready`` held every few blocks, ``vin_`` held back 5,000
+  cycles). The first part of each run is unchanged.
+
+``make eco1-case`` (``scripts/eco1_case.sh``) runs those two runs and the case alone with release 1.1's bench on
+release 1.0's RTL and on release 1.1's. On release 1.0 each ends ``BENCH FAIL: stop: 20001 cycles without a beat
+at any port with outputs owed; current blocks taken at the tile port 3, vout_ words 1, pix_ beats 0 (0 blocks):
+block 1 (frame 0 block (1, 0)) was taken and its word has not come, a lost block or a stop``; on release 1.1 each
+passes. The script fails unless both hold, and was seen to fail with release 1.0's ``memc_curblk`` in the copy.
+The 12 runs of the patched ``design.json`` pass on release 1.1's RTL in 5.4 s together; its runs of release 1.0's
+bench options pass on release 1.0's RTL with the same cycle counts as release 1.0's bench.
+
+Model: ``run`` refuses a first frame without ``first`` unless a field is given, as before; five unit tests cover
+the field (its words on ``vin_``, the vectors that follow from it, a field's vector deciding block (0, 0), a bad
+field refused, and case ``nofirst``), 42 tests in all.
+
+Release 1.1's own checks (``make eco1-checks``, ``flow/eco1_checks.mk``) are release 1.0's, run in the copy and on
+the ECO's database and netlist: the four-state reset check, the cross-kit comparison (the sky130 reference
+synthesized from the copy, where ``full_q[1]`` becomes ``sky130_fd_sc_hd__dfstp_1``; the workload runs and two runs
+of case ``nofirst``, one with ``vin_`` held back 5,000 cycles), the measurements and the scan flush through every
+chain of the ECO's netlist, whose chain report names the renamed register. ``make eco1-720p`` runs the 720p
+workload on the copy: 1,181,120, 1,180,927 and 1,180,927 cycles per input frame, as release 1.0's, since that
+stream's first frame keeps ``first`` set.

@@ -221,3 +221,26 @@ commit 044e9ae).
      - -
      - -
      - ``t3-eco.rst``
+   * - t4 (eco1)
+     - first form of ``flow/ihp/eco1.tcl`` (not committed), on a copy of r4's build
+     - functional ECO of release 1.1 with the kit's set-and-reset scan flop; its sign-off stopped after frozen
+       failed on the renamed register; dropped since the cell is withdrawn (design review R18)
+     - +0.053 (flow)
+     - 0
+     - +0.050 (fast, flow)
+     - -
+     - -
+     - -
+     - ``eco1-route.rst``
+   * - t5 (eco1)
+     - 5a62170, on a copy of r4's build
+     - functional ECO of release 1.1 (register stores its inverse between two inverters); sign-off of
+       ``signoff/memc_eco1.toml``: SIGNOFF FAIL, 29 passed, failed goals (37 nets rerouted against a first bound
+       of 14) and record (no row yet)
+     - +0.056
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0 (DRC deck, LVS clean, antennas clean)
+     - 1,009,086
+     - ``eco1-route.rst``
