@@ -213,8 +213,11 @@ reset state, the four-state reset check and both kits, and found no functional f
        two runs of the patched ``design.json`` that go on with it (with output stalls, tile holds and ``vin_``
        held back 5,000 cycles), stops on release 1.0's RTL with the bench's stop message and passes on release
        1.1's; the same runs pass at gate level on the ECO's netlist in sign-off (``bench``, ``gatesim``).
-       Outside the repository, unbounded SymbiYosys proofs over the sequencer and the current-block buffer with
-       every input free showed no block lost on release 1.1's RTL and a lost block on release 1.0's.
+       ``make eco1-prove`` (``scripts/prove_r17.sh``, ``tests/formal/r17``): an unbounded SymbiYosys proof over
+       the sequencer and the current-block buffer, every other input and the reset free, that no block is lost,
+       no beat is written into a buffer in use and blocks begin in order, passes on release 1.1's RTL with its
+       covers reached (block 1 held at the block port while the first take waits, then begun in its turn), and
+       fails at the loss on release 1.0's.
      - closed in release 1.1 (``runs/eco1-route.rst``); release 1.0 keeps the fault, and its specification
        section says so
    * - R18

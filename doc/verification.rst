@@ -398,6 +398,15 @@ passes. The script fails unless both hold, and was seen to fail with release 1.0
 The 12 runs of the patched ``design.json`` pass on release 1.1's RTL in 5.4 s together; its runs of release 1.0's
 bench options pass on release 1.0's RTL with the same cycle counts as release 1.0's bench.
 
+``make eco1-prove`` (``scripts/prove_r17.sh``) runs the SymbiYosys setup ``tests/formal/r17`` over
+``memc_seq`` and ``memc_curblk`` as connected in ``memc``, with every other input and the reset free and
+``scan_en`` low: a monitor gives each buffer a state and each block an order tag, and asserts that a beat is
+written only into a free buffer, that a take never frees a buffer holding a block not yet taken, and that blocks
+begin in the order they were filled. On release 1.1's RTL the proof (``abc pdr``) ends in PASS and both covers are
+reached (block 1 held at the block port for 20 cycles while the first take waits, then begun in its turn, at
+steps 25 and 106); on release 1.0's RTL it ends in FAIL at the assertion ``loss`` (step 20), which the script
+requires. The three runs take about a minute (commit of this section, tree of the patched copy).
+
 Model: ``run`` refuses a first frame without ``first`` unless a field is given, as before; five unit tests cover
 the field (its words on ``vin_``, the vectors that follow from it, a field's vector deciding block (0, 0), a bad
 field refused, and case ``nofirst``), 42 tests in all.

@@ -79,3 +79,9 @@ eco1-slack:
 .PHONY: eco1-case
 eco1-case: eco1-src
 	scripts/eco1_case.sh
+
+# Formal check of design review R17 on release 1.1's RTL (proof and covers) and release 1.0's (must fail),
+# scripts/prove_r17.sh
+.PHONY: eco1-prove
+eco1-prove: eco1-src
+	scripts/prove_r17.sh
