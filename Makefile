@@ -58,12 +58,13 @@ test: model-test
 
 ci: test
 
-# Full sign-off from a clean build. Release 1.0: the flow, its ECO on the routed database, the sky130 reference,
-# the placement and floorplan checks on the placed database, the sign-off command and the project's own checks,
-# then the hand-off views. Release 1.1: the functional ECO on release 1.0's routed database (flow/eco1.mk), its
-# sign-off configuration (signoff/memc_eco1.toml), its slack by kind of check, its own checks and its hand-off
-# views (flow/eco1_checks.mk). Each step after the ECO runs whatever the ones before gave, and the target fails if
-# any failed. SIGNOFF_ARGS goes to both sign-off runs (--record to renew runs/signoff.csv).
+# Full sign-off from a clean build. Release 1.0: the flow, its ECO on the routed database, the sky130 reference, the
+# placement and floorplan checks on the placed database, the sign-off command and the project's own checks, then the
+# hand-off views. Release 1.1: the functional ECO on release 1.0's routed database (flow/eco1.mk), its sign-off
+# configuration (signoff/memc_eco1.toml), its slack by kind of check, its own checks, the case of design review R17
+# on both RTLs and its proof (flow/eco1.mk), and its hand-off views (flow/eco1_checks.mk). Each step after the ECO
+# runs whatever the ones before gave, and the target fails if any failed. SIGNOFF_ARGS goes to both sign-off runs
+# (--record to renew runs/signoff.csv).
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) finish
@@ -83,6 +84,7 @@ signoff:
 	$(SIGNOFF) run signoff/memc_eco1.toml $(SIGNOFF_ARGS) || failed="$$failed sign-off-eco1"; \
 	$(MAKE) eco1-slack || failed="$$failed eco1-slack"; \
 	$(MAKE) eco1-checks || failed="$$failed eco1-checks"; \
+	$(MAKE) eco1-case eco1-prove || failed="$$failed eco1-case-prove"; \
 	$(MAKE) eco1-handoff || failed="$$failed eco1-handoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
