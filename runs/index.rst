@@ -244,3 +244,14 @@ commit 044e9ae).
      - 0 (DRC deck, LVS clean, antennas clean)
      - 1,009,086
      - ``eco1-route.rst``
+   * - t6 (eco1)
+     - 7aae8e9 with a change to ``flow/ihp/eco1.tcl`` (not committed), on a copy of r4's database
+     - ECO of t5 with the nets' non-default rules lifted while routing: five nets change shape, but sign-off's
+       ``frozen`` counts 103 rerouted (wires of all 98 nets with the rule rewritten); not adopted
+     - +0.053 (flow)
+     - 0
+     - +0.051 (fast, flow)
+     - -
+     - -
+     - -
+     - ``eco1-route.rst``
