@@ -4,8 +4,9 @@ Runs
 Every run that decided something, newest last. Slack is at the slow corner (1.08 V, 125 C) with the functional
 constraints and 5% derates; hold at the fast corner. A dash means the stage did not produce the figure. Pictures:
 ``p1-placed.png`` (run p1, commit 42b8b56), ``r1-routed.png`` (run r1, variant ``eco``, commit f38e952),
-``r2-routed.png`` (run r2, variant ``eco``, commit 0f0cf49) ``r3-routed.png`` (run r3, variant ``eco``, ECO of commit 436be9e) and ``r4-routed.png`` (run r4, variant ``eco``,
-commit 044e9ae).
+``r2-routed.png`` (run r2, variant ``eco``, commit 0f0cf49) ``r3-routed.png`` (run r3, variant ``eco``, ECO of commit 436be9e) ``r4-routed.png`` (run r4, variant ``eco``,
+commit 044e9ae), and ``eco1-before.png`` and ``eco1-after.png`` (run r5, variants ``eco`` and ``eco1``, commit
+5d78333: the region of release 1.1's ECO).
 
 .. list-table::
    :header-rows: 1
@@ -255,3 +256,26 @@ commit 044e9ae).
      - -
      - -
      - ``eco1-route.rst``
+   * - r5 (eco), s8
+     - 5d78333
+     - ``make signoff`` from a clean clone beside the locked limits: release 1.0 rebuilt byte for byte as r4;
+       sign-off s8 SIGNOFF PASS, 29 passed
+     - +0.056
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0 (DRC deck, LVS clean, antennas clean)
+     - 1,009,075
+     - ``s8-verdict.txt``, ``eco1-route.rst``
+   * - r5 (eco1), s9
+     - 5d78333
+     - the same ``make signoff``: release 1.1's functional ECO on r5 (eco), sign-off s9 of
+       ``signoff/memc_eco1.toml`` SIGNOFF PASS, 30 passed; 3 cells added, 1 removed, 37 nets rerouted
+     - +0.056
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0 (DRC deck, LVS clean, antennas clean)
+     - 1,009,086
+     - ``eco1-route.rst``, ``s9-verdict.txt``, ``s9-slack.txt``, ``eco1-case.txt``, ``eco1-before.png``,
+       ``eco1-after.png``

@@ -13,3 +13,17 @@ memc,setup_slack_ns,0.055987
 memc,synth_cells,45631
 memc,timed_endpoints,35070
 memc,wire_length_um,3.81658e+06
+memc_eco1,bench_block_cycles,82
+memc_eco1,cell_area_um2,1.00909e+06
+memc_eco1,core_area_um2,3.80724e+06
+memc_eco1,die_area_um2,3.89701e+06
+memc_eco1,excepted_endpoints,50
+memc_eco1,exceptions,12
+memc_eco1,hold_slack_ns,0.049737
+memc_eco1,max_delays_ns,10
+memc_eco1,period_ns,8.333
+memc_eco1,power_mw,102.057
+memc_eco1,setup_slack_ns,0.056221
+memc_eco1,synth_cells,45631
+memc_eco1,timed_endpoints,35070
+memc_eco1,wire_length_um,3.81662e+06
