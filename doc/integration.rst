@@ -247,6 +247,17 @@ kB, three timing models of 272 kB, netlists of 7.0 MB (``memc.v``) and 32.6 MB (
 The target ran end to end on the signed-off database of run r4 as the last step of its ``make signoff`` from a
 clean clone, and its check passed.
 
+Release 1.1's views come from ``make eco1-handoff``: the same target on the variant ``eco1`` (release 1.0's routed
+database with the ECO of design review R17), into ``build/handoff-eco1/``, with the modes of
+``signoff/memc_eco1.toml``, and the same check. The ECO changes no port, pin or outline: the abstract and both SDC
+views are byte for byte release 1.0's. The netlists carry the two new inverters and the register under its new name
+(``u_curblk.full_q[1]$_DFF_PN1_``, which stores the inverse of ``full_q[1]``); the GDS, the SPEF and the timing
+models follow the changed layout: of the 3,870 table values of each timing model about 2,460 differ from release
+1.0's, by 2.5 ps at most (both releases' views of run r5; the clock tree's nets that the ECO's router rerouted
+change the insertion delays). A chip that holds release 1.0's views takes release 1.1's in their place with no
+change to its floorplan, routing or constraints. ``make signoff`` runs the target after release 1.1's sign-off, and
+its check passed in run r5.
+
 Fill
 ----
 
