@@ -65,7 +65,8 @@ the whole routed database, reports 92 violations after its first pass and clears
 clock-tree nets; the ECO's first form (trial t4) started from 101. The violations are the router's own: the kit's
 DRC, LVS and sign-off's routing check find release 1.0's wiring clean. Trial t6 (below) shows the cause.
 
-Picture of the changed region: ``eco1-before.png`` (release 1.0) and ``eco1-after.png`` (release 1.1), 28 x 17
+Picture of the whole block: ``r5-routed.png`` (variant ``eco1``, ``make picture-routed FLOW_VARIANT=eco1`` on
+the run's database). Picture of the changed region: ``eco1-before.png`` (release 1.0) and ``eco1-after.png`` (release 1.1), 28 x 17
 um around the register, Metal1 to Metal4 and cell outlines; boxes on the register (lower, wide) and the two
 inverters (upper row), made by ``flow/ihp/eco1_picture.py`` from run r5's GDS of the variants ``eco`` and
 ``eco1``.

@@ -5,8 +5,8 @@ Every run that decided something, newest last. Slack is at the slow corner (1.08
 constraints and 5% derates; hold at the fast corner. A dash means the stage did not produce the figure. Pictures:
 ``p1-placed.png`` (run p1, commit 42b8b56), ``r1-routed.png`` (run r1, variant ``eco``, commit f38e952),
 ``r2-routed.png`` (run r2, variant ``eco``, commit 0f0cf49) ``r3-routed.png`` (run r3, variant ``eco``, ECO of commit 436be9e) ``r4-routed.png`` (run r4, variant ``eco``,
-commit 044e9ae), and ``eco1-before.png`` and ``eco1-after.png`` (run r5, variants ``eco`` and ``eco1``, commit
-5d78333: the region of release 1.1's ECO).
+commit 044e9ae), ``eco1-before.png`` and ``eco1-after.png`` (run r5, variants ``eco`` and ``eco1``, commit
+5d78333: the region of release 1.1's ECO), and ``r5-routed.png`` (run r5, variant ``eco1``, commit 5d78333).
 
 .. list-table::
    :header-rows: 1

@@ -8,14 +8,15 @@ exchanges vector fields with DRAM on two 64-bit streams, and sends two 4:2:2 pix
 clock. This repository holds the SystemVerilog RTL with wrapper layers for IHP SG13G2 and sky130, the reference
 model, the testbench, the constraints and the OpenROAD flow for IHP SG13G2 at 120 MHz.
 
-![routed block](runs/r4-routed.png)
+![routed block](runs/r5-routed.png)
 
-The routed block (run r4, variant `eco`: `make signoff` in a clean clone of commit 044e9ae, RTL of commit
-e3cd6d9), 2,488.80 x 1,565.82 um: eight window banks and the vector store (west, south) and panel FIFO (east,
-south) along the core edges with 150 um channels between the banks of each window, the logic in the centre column
-and the band between the window pairs, and the luma windows' read-data registers fenced at their channels' inner
-ends (outlined boxes). Release 1.1 puts two inverters in place of filler cells beside one register of it (section
-Release 1.1).
+The routed block of release 1.1 (run r5, variant `eco1`: `make signoff` in a clean clone of commit 5d78333;
+`make picture-routed FLOW_VARIANT=eco1` on that run's database), 2,488.80 x 1,565.82 um: eight window banks and the
+vector store (west, south) and panel FIFO (east, south) along the core edges with 150 um channels between the banks
+of each window, the logic in the centre column and the band between the window pairs, and the luma windows'
+read-data registers fenced at their channels' inner ends (outlined boxes). Release 1.0's layout (`runs/r4-routed.png`,
+run r4, commit 044e9ae) is the same but for two inverters in place of filler cells beside one register; the changed
+region before and after is in `runs/eco1-before.png` and `runs/eco1-after.png` (run r5, commit 5d78333).
 
 **Both releases are signed off.** `make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -v"` from a clean clone of
 commit 5d78333, with `build/` empty and beside the locked limits, rebuilt release 1.0 and made release 1.1's
