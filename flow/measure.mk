@@ -57,3 +57,35 @@ measure:
 	done; \
 	if [ -n "$$failed" ]; then echo "measure: failed:$$failed"; exit 1; fi; \
 	echo "measure: all passed"
+
+# Release 1.2's measurements of a routed database; each run alone, none of them part of 'measure'
+#   CLOCK_SPEF          SPEF for the clock network's wire capacitance (default: beside MEASURE_ODB)
+#   CLOCK_CORNER        corner of the clock network's Liberty and SPEF (default: typ)
+#   CLOCK_LIST          list of the clock network's cells that measure-clock-tree writes and measure-power reads
+#   POWER_REPORT        sign-off's power report of the database (power/instances.tsv)
+#   POWER_JSON          sign-off's report.json of the same run, whose figures the groups are set beside (optional)
+#   CLOCK_POWER_MAX_MW  bound on the clock network's power in mW (optional)
+CLOCK_SPEF ?=
+CLOCK_CORNER ?= typ
+CLOCK_LIST ?= $(MEASURE_OUT)/clock_network.txt
+POWER_REPORT ?=
+POWER_JSON ?=
+CLOCK_POWER_MAX_MW ?=
+
+.PHONY: measure-clock-tree measure-power measure-ties measure-repair
+
+measure-clock-tree:
+	@$(call measure_run,scripts/measure_clock_tree.tcl $(if $(CLOCK_SPEF),-spef $(CLOCK_SPEF)) -corner $(CLOCK_CORNER) \
+		-list $(CLOCK_LIST) $(MEASURE_ODB),clock_tree)
+
+# The clock network's list comes from measure-clock-tree, run first in the same call
+measure-power: measure-clock-tree
+	@test -n "$(POWER_REPORT)" || { echo "measure-power: POWER_REPORT (sign-off's power/instances.tsv) not given"; exit 1; }
+	@$(call measure_run,python3 scripts/measure_power.py $(POWER_REPORT) $(CLOCK_LIST) \
+		$(if $(POWER_JSON),--report-json $(POWER_JSON)) $(if $(CLOCK_POWER_MAX_MW),--clock-max-mw $(CLOCK_POWER_MAX_MW)),power)
+
+measure-ties:
+	@$(call measure_run,scripts/measure_ties.tcl $(MEASURE_ODB),ties)
+
+measure-repair:
+	@$(call measure_run,scripts/measure_repair.tcl $(MEASURE_ODB),repair)
