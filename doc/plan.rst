@@ -279,3 +279,102 @@ release 1.0's and stays as committed. Release 1.1 changes one reset value (desig
 resets ``full_q`` to ``2'b10``) as a patch, ``eco/rtl.patch``, applied to a copy with the bench patch
 ``eco/bench.patch`` (``scripts/eco1_source.sh``); the routed block takes it as a functional ECO on release 1.0's
 database (``flow/eco1.mk``, ``flow/ihp/eco1.tcl``), not by a new layout.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of release 1.1's function (the RTL with ``eco/rtl.patch``, as
+``scripts/eco1_source.sh`` builds it) that drops into the chip where release 1.1 sits: the same outline, ports,
+pin shapes and pin order, and the same TopMetal1 supply straps and feed points. It changes no RTL. It draws less
+power, holds fewer cells and carries spare cells. Release 1.0's and 1.1's flows and databases stay as they are; the
+new layout is the flow variant ``v12`` in a work folder of its own (``build/v12``, ``flow/v12.mk``), with its own
+settings (``flow/ihp/config_v12.mk``) and scripts (``flow/ihp/v12/``), and its own sign-off configuration
+(``signoff/memc_v12.toml``). Its synthesis equals release 1.1's netlist but for the source paths that Yosys writes
+into attributes.
+
+Measured on release 1.1 (run r5, sign-off s9's power report, workload activity at the typical corner; record
+``runs/m1-measure.rst``): 102.06 mW, of which the memories take 34.19, the clock network 30.58, the registers 28.11
+and the combinational cells 9.18. The clock network's 2,485 cells are 1,865 ``sg13g2_buf_16``, 27 ``sg13g2_buf_8``,
+19 clock gates, the clock multiplexer and 573 dummy loads; its 1,943 strongest buffers take 29.66 mW. A leaf drives
+a median of 7 clock pins and 39.7 fF. The standard cells hold 1,009,086 um2, of which 68,475 are 9,435 tie cells
+(7,077 on reset pins of registers without a reset, 2,151 on memory pins, one cell for every tied pin) and 94,813
+the clock network.
+
+Targets, set before the first run (goals of ``signoff/memc_v12.toml`` and the project's own check):
+
+==================================  ===============  ==========================================================
+figure                              release 1.1      release 1.2
+==================================  ===============  ==========================================================
+power, workload, typical            102.06 mW        at most 90.0 mW (goal ``power_mw``)
+clock network power                 30.58 mW         at most 18.35 mW, 60% of release 1.1's figure, as
+                                                     ``scripts/measure_power.py`` reads it from the same report
+standard-cell area, spare cells in  1,009,086 um2    at most 940,000 um2 (goal ``cell_area_um2``)
+worst setup, slow                   +0.056 ns        +0.056 ns or better
+worst hold, fast                    +0.050 ns        +0.050 ns or better
+capacitance                         one pin at 300   no pin at its limit
+                                    of 300 fF
+==================================  ===============  ==========================================================
+
+Every locked limit holds in both modes at every corner, as for release 1.1. Utilization at release 1.0's outline
+is expected to fall below the project's 52 +-2 points (about 930,000 um2 of cells and 991,813 of memories in
+3,807,235 um2 of core is 50.5%); it is then listed with its figure, and nothing is added to reach a size.
+
+The measurement shows what the targets need (``runs/m1-measure.rst``, estimates by swapping cells in the timer
+with sign-off's activity): smaller leaf buffers alone leave the clock network at about 18.6 mW, over its target;
+sized by load through the whole tree it comes to about 12.3 mW and the block to about 83.4 mW. The total target
+then leaves little else to spend: the clock target alone gives 12.2 of the 12.1 mW that the total needs. The area
+target is met with the tree sized by load and the tie cells shared (about 934,500 um2 with the spare cells below);
+with leaves alone it is missed.
+
+Proposal:
+
+- Tie cells. The floorplan stage still gives every tied pin its own tie cell, so that global placement sees
+  local nets. After global placement, ``flow/ihp/v12/tie_share.tcl`` groups the tied pins of each kind (high,
+  low): each pin in row order takes the nearest free pins within 30 um in x and in y, at most eight to a group
+  (the kit's fanout limit), and a group of standard-cell pins never has a memory or its halo inside the box of its
+  pins; memory pins are grouped only with pins of the same memory, in order along its edge. Each group's tie cell
+  stands at the median of its pins before legalization; the old tie cells go; a tie cell that drives an output
+  port stays. Tried on release 1.0's placed database with the spare cells below: 2,188 tie cells for 12,798 tied
+  pins (9,435 of the design, 3,363 of spare cells), a mean of 17.9 um and at most 75 um from tie cell to pin after
+  legalization. Each tie net is a few tens of um long; a tie cell's output is a diffusion, so the nets carry no
+  antenna risk.
+- Clock tree. The tree builder runs as in release 1.0. Right after it, ``flow/ihp/v12/clock_size.tcl`` gives every
+  buffer of the tree (the dummy loads aside) the smallest size of ``sg13g2_buf_2`` to ``sg13g2_buf_16`` whose
+  loads' clock pins see at most 0.13 ns of slew at the slow corner (about 0.085 ns at typical), from the leaves up.
+  Tried on release 1.0's tree: 1,139 ``sg13g2_buf_2``, 738 ``sg13g2_buf_4`` and 3 ``sg13g2_buf_8`` for 1,880
+  buffers; the mean clock arrival at the slow corner fell from 2.77 to 1.82 ns and the latest from 3.25 to 2.04 ns,
+  since the small buffers load the nets above them less; worst setup on estimated parasitics rose from +0.28 to
+  +0.35 ns and hold fell from +0.05 to -0.04 ns before repair. Release 1.0's steps after the tree follow (memory
+  clock advance, the shift-mode clock multiplexer, port budgets and repair, chain heads), with its clock-pin slew
+  step at 0.18 ns at the slow corner (about 0.12 ns at typical; sign-off allows 0.15 at typical). The insertion
+  delay, and with it the Liberty view that the chip sees, changes; it is stated per corner in the release record.
+  Port budgets count from the mean clock arrival, so they stay.
+- Spare cells. After scan stitching and before the tie cells are shared, ``flow/ihp/v12/spare_cells.tcl`` places a
+  group of spare cells at every point of a grid of at most 150 um pitch over the core (17 x 11 points); a point on a
+  memory, a halo or a fence moves to the nearest place just outside it, or is dropped if that lies within half a
+  pitch of another group. A group is two ``sg13g2_inv_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one
+  ``sg13g2_mux2_1``, one ``sg13g2_buf_2`` and one scan flop ``sg13g2_sdfrbpq_1``. Every input is tied low through
+  the shared tie cells, the flop's reset too, so that it stays cleared and its output is known; outputs are
+  unconnected; the gates are ``dont_touch``, the flops are not (a ``dont_touch`` flop stops the tree builder). The
+  flops stay out of the scan chains and off the clock tree (clock tied low): a metal change that uses one connects
+  its clock pin to the nearest clock leaf net and its reset to the reset net. Tried on release 1.0's placed
+  database: 177 groups, 1,593 cells (about 23,800 um2). ``scripts/check_spares.tcl`` checks each group, its ties and
+  outputs, and the largest distance from any standard-cell row place to a group's middle (at most 150 um,
+  Manhattan; the trial placement gave 150.4 um at the core's west edge, so the grid needs a margin there), and lists
+  every spare cell for the hand-off.
+- Hold cells and repair buffers: the same repair settings as release 1.0 (hold margin 0.05 ns, slew and
+  capacitance to 80% of the limits); their number follows from the new tree and placement.
+- The repair rounds on the routed database (``flow/ihp/v12/eco.tcl``, from release 1.0's ``flow/ihp/eco.tcl``)
+  read the constraints after the parasitics, as sign-off reads them, and make port taps only from leaf clock nets
+  (``flow/ihp/v12/port_taps.tcl``; trial t3, ``runs/t3-eco.rst``).
+- The clock tree's non-default spacing (record ``runs/d1-ndr.rst``). The detailed router, run again on release
+  1.0's unchanged routed database, finds 90 spacing errors, all on Metal1 between the clock pins of tree buffers on
+  nets with the tree's rule and the Metal1 supply rails: the router tapers a clock net to the default rule at its
+  pins, but the written database no longer marks those shapes as tapered, so read again they fall under the rule's
+  double spacing. The clock nets are routed on Metal2 to Metal5 and touch Metal1 only at pins, so release 1.2's rules
+  keep the default Metal1 spacing (``flow/ihp/v12/global_route.tcl``); on release 1.0's wiring that leaves 8 errors
+  in three places on Metal2. An own check runs the detailed router's first pass once more on the final database, in
+  a scratch session, and fails on any error.
+- Sign-off: ``signoff/memc_v12.toml`` includes the locked limits unchanged, takes release 1.1's synthesis as
+  ``files.synth``, and has a ``[frozen]`` table whose start is release 1.0's routed database, keeping ports, pins,
+  pin order and outline and the layer TopMetal1 (the supply straps that the chip connects to).
