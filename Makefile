@@ -14,6 +14,7 @@ include flow/measure.mk
 include flow/handoff.mk
 include flow/eco1.mk
 include flow/eco1_checks.mk
+include flow/v12.mk
 
 # Reference model and its cases
 model-test:

@@ -9,7 +9,16 @@ R16 are findings of the layout runs that changed the floorplan. Row R17 is a fin
 surviving mutants, after the RTL was frozen; release 1.1 fixes it. Rows R18 to R21 come from an independent review
 of that fix, made from the specification, the plan and the patch alone; it worked through a reset of each clock
 domain alone in mid-traffic, an access in the first cycle after each reset, scan shift and capture with the changed
-reset state, the four-state reset check and both kits, and found no functional fault in the RTL change.
+reset state, the four-state reset check and both kits, and found no functional fault in the RTL change. Rows R22 to
+R35 come from an independent review of release 1.2's proposal (plan, section Release 1.2), made before its first
+run from the statement of work, the plan and the proposal; it worked through tie sharing, spare cells, the resized
+clock tree and the clock tree's non-default rule, with OpenSTA and router sessions on copies of release 1.0's
+databases. It found no fault in the tie nets' capacitance and fanout (eight loads and at most 60 um of wire stay
+under 40 fF), in later repair of tie nets, in the four-state reset check (it simulates the RTL, which release 1.2
+keeps), in the cross-kit comparison (it compares transactions, and the sky130 reference needs no spare cells), in
+unconnected outputs for structure, equivalence and LVS (release 1.1's 573 dummy loads have them and passed), in the
+spare cells' leakage (about 0.3 uW), in clock-pin slew with smaller buffers, or in the TopMetal1 straps (the grid
+scripts are release 1.0's and ``[frozen]`` compares the layer).
 
 .. list-table::
    :header-rows: 1
@@ -256,3 +265,120 @@ reset state, the four-state reset check and both kits, and found no functional f
        reads it.
      - ``make eco1-checks`` (scan flush on the ECO's netlist)
      - closed
+   * - R22
+     - Spare scan flops with the clock pin tied low are registers without a clock: the placement check, sign-off's
+       constraint check and the clock measurements fail on them, and a metal change could not give one a clock,
+       since the nearest leaf of the tree is often at the kit's fanout limit (238 of 505 ``clk_regs`` clusters at
+       eight sinks in release 1.0).
+     - serious
+     - The spare flops are ordinary registers of ``clk``: clock pin on the clock port's net before the tree is
+       built, so that the tree builder balances them; data input tied low, reset tied high; scan stitching takes
+       them into the chains, so the chains test them and a metal change that uses one keeps its scan.
+     - placement check on release 1.2's placed database, ``signoff run --early``, sign-off (equivalence,
+       structure, crossings, clocks), scan flush through release 1.2's chains, ``scripts/check_spares.tcl``
+     - open until release 1.2's sign-off
+   * - R23
+     - The flow's pin placer puts each pin near its logic, and release 1.1's synthesis numbers its cells anew, so a
+       new layout would move pins; ``[frozen]`` would find it only at the end.
+     - serious
+     - Every signal pin is placed from release 1.0's routed database ahead of global placement
+       (``flow/ihp/v12/pins.tcl``, from ``pins_release10.tcl`` that ``scripts/write_pins.tcl`` wrote).
+     - the hook's own check (every port placed from the file), ``[frozen]`` ports, pins and pin order, the
+       hand-off LEF against release 1.1's
+     - open until release 1.2's sign-off
+   * - R24
+     - Smaller clock buffers bring the clock earlier, while the chip's tree is balanced to the block's clock
+       arrival (release 1.1: ``clk`` 2.330 / 1.486 / 1.025 ns, ``pclk`` 0.952 / 0.605 / 0.406 ns at slow /
+       typical / fast); the plan only recorded the change.
+     - serious
+     - After sizing, buffers at each clock port bring the mean arrival back to the tree builder's within 0.03 ns
+       at the slow corner (``flow/ihp/v12/clock_size.tcl``); goals hold each clock's mean arrival within 0.15 ns
+       of release 1.1's at every corner.
+     - goals ``clock_arrival_*_func_*`` of ``signoff/memc_v12.toml``
+     - open until release 1.2's sign-off
+   * - R25
+     - Smaller leaf buffers alone leave the clock network at about 19.6 mW and the block at about 91 mW, over both
+       power targets.
+     - moderate
+     - Every buffer of the tree is sized by its load (plan), and the tree builder's dummy loads are left out
+       (1.29 mW and 8,976 um2 in release 1.1).
+     - goal ``power_mw``, ``make v12-power`` (clock network at most 18.35 mW)
+     - open until release 1.2's sign-off
+   * - R26
+     - The first draft's tie count (about 1,100) was the place-blind bound; in 30 um squares the pins need about
+       2,350 ties (51,400 um2 saved, not 60,000), and the draft did not say how memory pins are grouped or count the
+       spare cells' ties.
+     - moderate
+     - Grouping by nearest pins within 30 um (2,188 ties with the spare cells on release 1.0's placement), memory
+       pins only with pins of the same memory along its edge, spare cells and their ties counted (plan).
+     - goal ``cell_area_um2``, ``scripts/check_spares.tcl`` (at most eight loads a tie, distance)
+     - open until release 1.2's sign-off
+   * - R27
+     - Tie cells on ports (``scan_out``, ``vout_data[63:52]``) merged with others would put several ports on one
+       net, and the scan stitching unties ``scan_out`` only while its net holds nothing else; the draft placed the
+       spare cells after the ties were shared but tied them through the shared ties.
+     - moderate
+     - Order after global placement: fences, spare cells, scan stitching, tie sharing; a tie cell on a port's net
+       stays as it is.
+     - the hook's messages in release 1.2's placement log, ``scripts/check_spares.tcl``, scan flush
+     - open until release 1.2's sign-off
+   * - R28
+     - Grid points on memories moved into the channels would add cells at window channel mouths that stand near
+       their track supply (b2/b3: 483 guides against 469 tracks).
+     - moderate
+     - A point on a memory, halo, fence or placement blockage (the channel mouths) moves to the nearest place
+       outside all of them, and is dropped within half a pitch of another group.
+     - global routing overflow, ``scripts/check_spares.tcl`` (every row place within 150 um of a group)
+     - open until release 1.2's global routing
+   * - R29
+     - The non-default-rule misses come from the flow's own detailed routing, not the repair rounds: the
+       router's first pass on release 1.0's ``5_2_route.odb`` finds 157, on the final database 90, all at clock
+       nets with the rule, most on Metal1 against the rails; the router's own standalone check sees none.
+     - moderate
+     - The tree's rules keep the default Metal1 spacing (``flow/ihp/v12/global_route.tcl``; records
+       ``runs/d1-ndr.rst``).
+     - ``make v12-ndr-check`` (the router's first pass on the final database, no violation)
+     - open until release 1.2's routing
+   * - R30
+     - The flow passes only a buffer list to the tree builder; other options need ``CTS_ARGS``, which replaces
+       every argument, so cluster size, diameter and distance could be lost.
+     - minor
+     - ``CTS_ARGS`` repeats release 1.0's arguments in full.
+     - the tree builder's log, fanout of the tree's nets at most 8
+     - open until release 1.2's tree
+   * - R31
+     - A tree of mixed buffer sizes balanced at one corner drifts at others; the memory clock advance (0.35 ns
+       asked, 0.27 ns reached in release 1.1) and the gated branches may move against the flops.
+     - moderate
+     - Report the memory advance and each clock's spread at slow and fast after the tree and at sign-off.
+     - ``scripts/measure_clocks.tcl`` after the tree and on the final database; sign-off's clocks and timing
+     - open until release 1.2's sign-off
+   * - R32
+     - CI's placement takes about 8 minutes; placing both release 1.0 and release 1.2 would pass 20 minutes.
+     - moderate
+     - CI places release 1.2 only; releases 1.0 and 1.1 keep their lock, design and bench checks.
+     - CI's time
+     - open
+   * - R33
+     - The repair rounds take only pins over a limit, so a pin exactly at its limit (release 1.1: a flop output at
+       300 of 300 fF) stays.
+     - minor
+     - To be decided from release 1.2's first sign-off: a margin in the repair rounds' list of pins.
+     - sign-off's electrical check, closest pin under its limit
+     - open
+   * - R34
+     - The configuration of release 1.2 must carry the supply feed points, inserted scan ports, allowances,
+       crossings and port drivers of release 1.1's, and its synthesis must be release 1.1's.
+     - minor
+     - ``signoff/memc_v12.toml`` carries them; release 1.2's synthesis equals release 1.1's netlist but for the
+       source paths in attributes (compared with those lines left out).
+     - ``signoff validate``, sign-off
+     - open until release 1.2's sign-off
+   * - R35
+     - Scripts and targets default to release 1.0's folders (cross-kit, scan flush, hand-off), and the scan chain
+       order changes, which the chip's test patterns need.
+     - minor
+     - Release 1.2's targets name its own databases, netlist and chain report (``flow/v12.mk``); the hand-off
+       carries the chain report and the spare cell list.
+     - ``make v12-checks``, the hand-off of release 1.2
+     - open

@@ -253,9 +253,10 @@ buffers, all ``sg13g2_buf_16``; loads,
 delay, memory-clock, slew and tap buffers)
 tie cells, one for each tied pin (7,891     9,432   68,454       22.7%
 high, 1,541 low)
-slew, capacitance and fanout repair, the     6,701   60,601       20.1%
-ECO's long-net buffers included (38,317 um2
-inside global placement, 4,249 in the ECO)
+slew, capacitance and fanout repair, the    6,701   60,601       20.1%
+ECO's long-net buffers included (38,317
+um2 inside global placement, 4,249 in the
+ECO)
 hold cells                                  1,713   27,964       9.3%
 port buffers                                351     2,556        0.8%
 antenna diodes                              237     1,290        0.4%
@@ -337,7 +338,7 @@ Proposal:
   port stays. Tried on release 1.0's placed database with the spare cells below: 2,188 tie cells for 12,798 tied
   pins (9,435 of the design, 3,363 of spare cells), a mean of 17.9 um and at most 75 um from tie cell to pin after
   legalization. Each tie net is a few tens of um long; a tie cell's output is a diffusion, so the nets carry no
-  antenna risk.
+  antenna risk once the path to the tie cell is built, which the flow's antenna repair and check cover.
 - Clock tree. The tree builder runs as in release 1.0. Right after it, ``flow/ihp/v12/clock_size.tcl`` gives every
   buffer of the tree (the dummy loads aside) the smallest size of ``sg13g2_buf_2`` to ``sg13g2_buf_16`` whose
   loads' clock pins see at most 0.13 ns of slew at the slow corner (about 0.085 ns at typical), from the leaves up.
@@ -349,19 +350,26 @@ Proposal:
   step at 0.18 ns at the slow corner (about 0.12 ns at typical; sign-off allows 0.15 at typical). The insertion
   delay, and with it the Liberty view that the chip sees, changes; it is stated per corner in the release record.
   Port budgets count from the mean clock arrival, so they stay.
-- Spare cells. After scan stitching and before the tie cells are shared, ``flow/ihp/v12/spare_cells.tcl`` places a
-  group of spare cells at every point of a grid of at most 150 um pitch over the core (17 x 11 points); a point on a
-  memory, a halo or a fence moves to the nearest place just outside it, or is dropped if that lies within half a
-  pitch of another group. A group is two ``sg13g2_inv_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one
-  ``sg13g2_mux2_1``, one ``sg13g2_buf_2`` and one scan flop ``sg13g2_sdfrbpq_1``. Every input is tied low through
-  the shared tie cells, the flop's reset too, so that it stays cleared and its output is known; outputs are
-  unconnected; the gates are ``dont_touch``, the flops are not (a ``dont_touch`` flop stops the tree builder). The
-  flops stay out of the scan chains and off the clock tree (clock tied low): a metal change that uses one connects
-  its clock pin to the nearest clock leaf net and its reset to the reset net. Tried on release 1.0's placed
-  database: 177 groups, 1,593 cells (about 23,800 um2). ``scripts/check_spares.tcl`` checks each group, its ties and
-  outputs, and the largest distance from any standard-cell row place to a group's middle (at most 150 um,
-  Manhattan; the trial placement gave 150.4 um at the core's west edge, so the grid needs a margin there), and lists
-  every spare cell for the hand-off.
+- Spare cells. After global placement and before scan stitching, ``flow/ihp/v12/spare_cells.tcl`` places a group
+  of spare cells at every point of a grid of at most 145 um pitch over the core (18 x 11 points); a point on a
+  memory, a halo, a fence or a placement blockage (the channel mouths) moves to the nearest place outside them, or
+  is dropped if that lies within half a pitch of another group. A group is two ``sg13g2_inv_2``, two
+  ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one ``sg13g2_mux2_1``, one ``sg13g2_buf_2`` and one scan flop
+  ``sg13g2_sdfrbpq_1``. The gates' inputs are tied low through the shared tie cells and their outputs unconnected;
+  they are ``dont_touch``. The flop is an ordinary register of ``clk`` (design review R22): its clock pin is on the
+  clock port's net before the tree is built, its data input tied low and its reset high, and the scan stitching
+  takes it into a chain, so the chains test it and a metal change that uses it keeps its scan; it is not
+  ``dont_touch``, since that stops the tree builder. Tried on release 1.0's placed database at 150 um pitch: 177
+  groups, 1,593 cells (134.3 um2 a group). ``scripts/check_spares.tcl`` checks each group, its ties, clock, chain
+  and outputs, and the largest distance from any standard-cell row place to a group's middle (at most 150 um,
+  Manhattan; 150.4 um at 150 um pitch, hence 145), and lists every spare cell for the hand-off.
+- Pins: every signal pin is placed where release 1.0's routed database has it, ahead of global placement
+  (``flow/ihp/v12/pins.tcl``, design review R23), since the pin placer would follow the new placement.
+- Clock arrival: the smaller buffers bring the clock earlier, and the chip's tree is balanced to the block's. After
+  sizing, buffers at each clock port bring the mean arrival of its registers back to the tree builder's within
+  0.03 ns at the slow corner, and goals hold each clock's mean arrival within 0.15 ns of release 1.1's at every
+  corner (design review R24). The tree builder's dummy loads, which balance leaf loads for a tree of one size, are
+  left out.
 - Hold cells and repair buffers: the same repair settings as release 1.0 (hold margin 0.05 ns, slew and
   capacitance to 80% of the limits); their number follows from the new tree and placement.
 - The repair rounds on the routed database (``flow/ihp/v12/eco.tcl``, from release 1.0's ``flow/ihp/eco.tcl``)
@@ -375,6 +383,10 @@ Proposal:
   keep the default Metal1 spacing (``flow/ihp/v12/global_route.tcl``); on release 1.0's wiring that leaves 8 errors
   in three places on Metal2. An own check runs the detailed router's first pass once more on the final database, in
   a scratch session, and fails on any error.
-- Sign-off: ``signoff/memc_v12.toml`` includes the locked limits unchanged, takes release 1.1's synthesis as
-  ``files.synth``, and has a ``[frozen]`` table whose start is release 1.0's routed database, keeping ports, pins,
-  pin order and outline and the layer TopMetal1 (the supply straps that the chip connects to).
+- Sign-off: ``signoff/memc_v12.toml`` includes the locked limits unchanged, carries release 1.1's feed points,
+  scan ports, allowances, crossings and port drivers, takes release 1.1's synthesis as ``files.synth``, and has a
+  ``[frozen]`` table whose start is release 1.0's routed database, keeping ports, pins, pin order and outline and the
+  layer TopMetal1 (the supply straps that the chip connects to).
+
+The proposal was reviewed before the first run (design review R22 to R35); the items above carry the review's
+fixes.

@@ -1,0 +1,32 @@
+# Port taps of release 1.2: those of release 1.0 (flow/ihp/port_taps.tcl), fed only from leaf nets of the tree. A
+# tap fed from an upper net came 0.55 ns early in trial t3 (runs/t3-eco.rst), since the taps' delay model (the
+# source net's arrival, the wire and one buffer) does not hold there; on a leaf net the source arrival is that of
+# the registers.
+source [file join [file dirname [info script]] .. port_taps.tcl]
+rename memc_tap_tree memc_tap_tree_all
+
+# Leaf nets of the tree below a net: nets whose loads are all register clock pins
+proc memc_tap_tree {root} {
+    set leaves {}
+    foreach net [memc_tap_tree_all $root] {
+        set loads 0
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            incr loads
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || ![$master isSequential]} {
+                set leaf 0
+            }
+        }
+        if {$leaf && $loads > 0} {
+            lappend leaves $net
+        }
+    }
+    if {[llength $leaves] == 0} {
+        error "memc port taps: no leaf net below [$root getName]"
+    }
+    return $leaves
+}

@@ -1,0 +1,358 @@
+include = "signoff/memc.limits.toml"
+# Release 1.2: a new layout of release 1.1's sources (the RTL and bench of release 1.0 with the patches of eco/, in
+# build/eco1/src, scripts/eco1_source.sh) on release 1.0's floorplan, with shared tie cells, a clock tree sized for
+# its loads and spare cells (flow/v12.mk, flow/ihp/config_v12.mk, flow/ihp/v12). Everything else is as in
+# signoff/memc_eco1.toml.
+design = "build/eco1/design.json"
+# A flat block of 45,000 cells: every tool gets twice its time
+patience = 2
+
+[vars]
+variant = "eco"
+
+[files]
+# release 1.1's synthesis (the patched RTL with release 1.0's flow), so that equivalence compares the new layout with
+# release 1.1's design
+synth = "build/eco1/1_2_yosys.v"
+odb = "build/v12/results/ihp-sg13g2/memc/$variant/6_final.odb"
+gds = "build/v12/results/ihp-sg13g2/memc/$variant/6_final.gds"
+
+# A drop-in for release 1.1: the chip sees the same outline, ports, pin shapes and pin order, and the same TopMetal1
+# supply straps and feed points as in release 1.0's routed database, which release 1.1 keeps
+[frozen]
+start = "build/memc/results/ihp-sg13g2/memc/eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["TopMetal1"]
+reason = "release 1.2 is a new layout that replaces release 1.1 in the chip: only what the chip connects to is kept"
+
+# Targets of release 1.2, set before its first run, on the workload, corner and activity of release 1.1's sign-off
+# (102.06 mW and 1,009,086 um2 of standard cells in run r5, s9). The clock network's own target (at most 60% of
+# release 1.1's) is the project's check scripts/measure_power.py on this run's power report.
+[[goal]]
+figure = "power_mw"
+max = 90.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 940000
+
+# The chip's clock tree is balanced to the block's clock arrival: the mean arrival of each clock at its registers in
+# the functional mode stays within 0.15 ns of release 1.1's at every corner (sign-off s9: clk 2.330 / 1.486 / 1.025
+# ns, pclk 0.952 / 0.605 / 0.406 ns at slow / typical / fast)
+[[goal]]
+figure = "clock_arrival_clk_func_slow_1p08V_125C_ns"
+min = 2.180
+max = 2.480
+
+[[goal]]
+figure = "clock_arrival_clk_func_typ_1p20V_25C_ns"
+min = 1.336
+max = 1.636
+
+[[goal]]
+figure = "clock_arrival_clk_func_fast_1p32V_m40C_ns"
+min = 0.875
+max = 1.175
+
+[[goal]]
+figure = "clock_arrival_pclk_func_slow_1p08V_125C_ns"
+min = 0.802
+max = 1.102
+
+[[goal]]
+figure = "clock_arrival_pclk_func_typ_1p20V_25C_ns"
+min = 0.455
+max = 0.755
+
+[[goal]]
+figure = "clock_arrival_pclk_func_fast_1p32V_m40C_ns"
+min = 0.256
+max = 0.556
+
+[[mode]]
+name = "func"
+sdc = ["constraints/memc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/memc_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the physical flow; the RTL ties scan_out low"
+
+# Lockup latch that the scan stitching puts ahead of the panel-domain segment
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch between the clk-domain part of the last scan chain and its panel-domain segment: transparent while clk is low, it holds the shifted bit for half a cycle, so that the panel flops, clocked through the clock mux in shift, take it safely"
+
+[[allow]]
+what = "constant_output"
+names = ["vout_data[52]", "vout_data[53]", "vout_data[54]", "vout_data[55]", "vout_data[56]", "vout_data[57]", "vout_data[58]", "vout_data[59]", "vout_data[60]", "vout_data[61]", "vout_data[62]", "vout_data[63]"]
+reason = "bits 63 to 52 of a vector word are zero by the specification"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "vin_data[12]", "vin_data[13]", "vin_data[14]", "vin_data[15]", "vin_data[16]", "vin_data[17]", "vin_data[18]", "vin_data[19]",
+    "vin_data[20]", "vin_data[21]", "vin_data[22]", "vin_data[23]", "vin_data[24]", "vin_data[25]", "vin_data[38]", "vin_data[39]",
+    "vin_data[40]", "vin_data[41]", "vin_data[42]", "vin_data[43]", "vin_data[44]", "vin_data[45]", "vin_data[46]", "vin_data[47]",
+    "vin_data[48]", "vin_data[49]", "vin_data[50]", "vin_data[51]", "vin_data[52]", "vin_data[53]", "vin_data[54]", "vin_data[55]",
+    "vin_data[56]", "vin_data[57]", "vin_data[58]", "vin_data[59]", "vin_data[60]", "vin_data[61]", "vin_data[62]", "vin_data[63]",
+]
+reason = "only the vectors of vin_ are read: its SAD fields (bits 25 to 12 and 51 to 38) and bits 63 to 52 are ignored by the specification"
+
+# Panel FIFO pointers across the clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pfifo.read_gray", "u_pfifo.write_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing at a time, each bit through a two-flop synchronizer"
+
+# Reset release in each clock domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_core.u_stage1", "u_rst_core.u_stage2", "u_rst_pix.u_stage1", "u_rst_pix.u_stage2"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and is released through a two-flop reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan mode the reset synchronizers are bypassed, so that the reset is controlled from the pin, and shift holds it inactive"
+
+# Supplies as the chip feeds them
+[power]
+# Feed points where the chip's TopMetal2 straps, running east-west every 150 um from y = 50 um, cross the block's
+# TopMetal1 straps (VDD every 50 um from x = 45.08 um, VSS every 50 um from x = 20.08 um)
+sources.VDD = [
+    ["TopMetal1", 45.08, 50.0], ["TopMetal1", 45.08, 200.0], ["TopMetal1", 45.08, 350.0], ["TopMetal1", 45.08, 500.0], ["TopMetal1", 45.08, 650.0],
+    ["TopMetal1", 45.08, 800.0], ["TopMetal1", 45.08, 950.0], ["TopMetal1", 45.08, 1100.0], ["TopMetal1", 45.08, 1250.0], ["TopMetal1", 45.08, 1400.0],
+    ["TopMetal1", 95.08, 50.0], ["TopMetal1", 95.08, 200.0], ["TopMetal1", 95.08, 350.0], ["TopMetal1", 95.08, 500.0], ["TopMetal1", 95.08, 650.0],
+    ["TopMetal1", 95.08, 800.0], ["TopMetal1", 95.08, 950.0], ["TopMetal1", 95.08, 1100.0], ["TopMetal1", 95.08, 1250.0], ["TopMetal1", 95.08, 1400.0],
+    ["TopMetal1", 145.08, 50.0], ["TopMetal1", 145.08, 200.0], ["TopMetal1", 145.08, 350.0], ["TopMetal1", 145.08, 500.0], ["TopMetal1", 145.08, 650.0],
+    ["TopMetal1", 145.08, 800.0], ["TopMetal1", 145.08, 950.0], ["TopMetal1", 145.08, 1100.0], ["TopMetal1", 145.08, 1250.0], ["TopMetal1", 145.08, 1400.0],
+    ["TopMetal1", 195.08, 50.0], ["TopMetal1", 195.08, 200.0], ["TopMetal1", 195.08, 350.0], ["TopMetal1", 195.08, 500.0], ["TopMetal1", 195.08, 650.0],
+    ["TopMetal1", 195.08, 800.0], ["TopMetal1", 195.08, 950.0], ["TopMetal1", 195.08, 1100.0], ["TopMetal1", 195.08, 1250.0], ["TopMetal1", 195.08, 1400.0],
+    ["TopMetal1", 245.08, 50.0], ["TopMetal1", 245.08, 200.0], ["TopMetal1", 245.08, 350.0], ["TopMetal1", 245.08, 500.0], ["TopMetal1", 245.08, 650.0],
+    ["TopMetal1", 245.08, 800.0], ["TopMetal1", 245.08, 950.0], ["TopMetal1", 245.08, 1100.0], ["TopMetal1", 245.08, 1250.0], ["TopMetal1", 245.08, 1400.0],
+    ["TopMetal1", 295.08, 50.0], ["TopMetal1", 295.08, 200.0], ["TopMetal1", 295.08, 350.0], ["TopMetal1", 295.08, 500.0], ["TopMetal1", 295.08, 650.0],
+    ["TopMetal1", 295.08, 800.0], ["TopMetal1", 295.08, 950.0], ["TopMetal1", 295.08, 1100.0], ["TopMetal1", 295.08, 1250.0], ["TopMetal1", 295.08, 1400.0],
+    ["TopMetal1", 345.08, 50.0], ["TopMetal1", 345.08, 200.0], ["TopMetal1", 345.08, 350.0], ["TopMetal1", 345.08, 500.0], ["TopMetal1", 345.08, 650.0],
+    ["TopMetal1", 345.08, 800.0], ["TopMetal1", 345.08, 950.0], ["TopMetal1", 345.08, 1100.0], ["TopMetal1", 345.08, 1250.0], ["TopMetal1", 345.08, 1400.0],
+    ["TopMetal1", 395.08, 50.0], ["TopMetal1", 395.08, 200.0], ["TopMetal1", 395.08, 350.0], ["TopMetal1", 395.08, 500.0], ["TopMetal1", 395.08, 650.0],
+    ["TopMetal1", 395.08, 800.0], ["TopMetal1", 395.08, 950.0], ["TopMetal1", 395.08, 1100.0], ["TopMetal1", 395.08, 1250.0], ["TopMetal1", 395.08, 1400.0],
+    ["TopMetal1", 445.08, 50.0], ["TopMetal1", 445.08, 200.0], ["TopMetal1", 445.08, 350.0], ["TopMetal1", 445.08, 500.0], ["TopMetal1", 445.08, 650.0],
+    ["TopMetal1", 445.08, 800.0], ["TopMetal1", 445.08, 950.0], ["TopMetal1", 445.08, 1100.0], ["TopMetal1", 445.08, 1250.0], ["TopMetal1", 445.08, 1400.0],
+    ["TopMetal1", 495.08, 50.0], ["TopMetal1", 495.08, 200.0], ["TopMetal1", 495.08, 350.0], ["TopMetal1", 495.08, 500.0], ["TopMetal1", 495.08, 650.0],
+    ["TopMetal1", 495.08, 800.0], ["TopMetal1", 495.08, 950.0], ["TopMetal1", 495.08, 1100.0], ["TopMetal1", 495.08, 1250.0], ["TopMetal1", 495.08, 1400.0],
+    ["TopMetal1", 545.08, 50.0], ["TopMetal1", 545.08, 200.0], ["TopMetal1", 545.08, 350.0], ["TopMetal1", 545.08, 500.0], ["TopMetal1", 545.08, 650.0],
+    ["TopMetal1", 545.08, 800.0], ["TopMetal1", 545.08, 950.0], ["TopMetal1", 545.08, 1100.0], ["TopMetal1", 545.08, 1250.0], ["TopMetal1", 545.08, 1400.0],
+    ["TopMetal1", 595.08, 50.0], ["TopMetal1", 595.08, 200.0], ["TopMetal1", 595.08, 350.0], ["TopMetal1", 595.08, 500.0], ["TopMetal1", 595.08, 650.0],
+    ["TopMetal1", 595.08, 800.0], ["TopMetal1", 595.08, 950.0], ["TopMetal1", 595.08, 1100.0], ["TopMetal1", 595.08, 1250.0], ["TopMetal1", 595.08, 1400.0],
+    ["TopMetal1", 645.08, 50.0], ["TopMetal1", 645.08, 200.0], ["TopMetal1", 645.08, 350.0], ["TopMetal1", 645.08, 500.0], ["TopMetal1", 645.08, 650.0],
+    ["TopMetal1", 645.08, 800.0], ["TopMetal1", 645.08, 950.0], ["TopMetal1", 645.08, 1100.0], ["TopMetal1", 645.08, 1250.0], ["TopMetal1", 645.08, 1400.0],
+    ["TopMetal1", 695.08, 50.0], ["TopMetal1", 695.08, 200.0], ["TopMetal1", 695.08, 350.0], ["TopMetal1", 695.08, 500.0], ["TopMetal1", 695.08, 650.0],
+    ["TopMetal1", 695.08, 800.0], ["TopMetal1", 695.08, 950.0], ["TopMetal1", 695.08, 1100.0], ["TopMetal1", 695.08, 1250.0], ["TopMetal1", 695.08, 1400.0],
+    ["TopMetal1", 745.08, 50.0], ["TopMetal1", 745.08, 200.0], ["TopMetal1", 745.08, 350.0], ["TopMetal1", 745.08, 500.0], ["TopMetal1", 745.08, 650.0],
+    ["TopMetal1", 745.08, 800.0], ["TopMetal1", 745.08, 950.0], ["TopMetal1", 745.08, 1100.0], ["TopMetal1", 745.08, 1250.0], ["TopMetal1", 745.08, 1400.0],
+    ["TopMetal1", 795.08, 50.0], ["TopMetal1", 795.08, 200.0], ["TopMetal1", 795.08, 350.0], ["TopMetal1", 795.08, 500.0], ["TopMetal1", 795.08, 650.0],
+    ["TopMetal1", 795.08, 800.0], ["TopMetal1", 795.08, 950.0], ["TopMetal1", 795.08, 1100.0], ["TopMetal1", 795.08, 1250.0], ["TopMetal1", 795.08, 1400.0],
+    ["TopMetal1", 845.08, 50.0], ["TopMetal1", 845.08, 200.0], ["TopMetal1", 845.08, 350.0], ["TopMetal1", 845.08, 500.0], ["TopMetal1", 845.08, 650.0],
+    ["TopMetal1", 845.08, 800.0], ["TopMetal1", 845.08, 950.0], ["TopMetal1", 845.08, 1100.0], ["TopMetal1", 845.08, 1250.0], ["TopMetal1", 845.08, 1400.0],
+    ["TopMetal1", 895.08, 50.0], ["TopMetal1", 895.08, 200.0], ["TopMetal1", 895.08, 350.0], ["TopMetal1", 895.08, 500.0], ["TopMetal1", 895.08, 650.0],
+    ["TopMetal1", 895.08, 800.0], ["TopMetal1", 895.08, 950.0], ["TopMetal1", 895.08, 1100.0], ["TopMetal1", 895.08, 1250.0], ["TopMetal1", 895.08, 1400.0],
+    ["TopMetal1", 945.08, 50.0], ["TopMetal1", 945.08, 200.0], ["TopMetal1", 945.08, 350.0], ["TopMetal1", 945.08, 500.0], ["TopMetal1", 945.08, 650.0],
+    ["TopMetal1", 945.08, 800.0], ["TopMetal1", 945.08, 950.0], ["TopMetal1", 945.08, 1100.0], ["TopMetal1", 945.08, 1250.0], ["TopMetal1", 945.08, 1400.0],
+    ["TopMetal1", 995.08, 50.0], ["TopMetal1", 995.08, 200.0], ["TopMetal1", 995.08, 350.0], ["TopMetal1", 995.08, 500.0], ["TopMetal1", 995.08, 650.0],
+    ["TopMetal1", 995.08, 800.0], ["TopMetal1", 995.08, 950.0], ["TopMetal1", 995.08, 1100.0], ["TopMetal1", 995.08, 1250.0], ["TopMetal1", 995.08, 1400.0],
+    ["TopMetal1", 1045.08, 50.0], ["TopMetal1", 1045.08, 200.0], ["TopMetal1", 1045.08, 350.0], ["TopMetal1", 1045.08, 500.0], ["TopMetal1", 1045.08, 650.0],
+    ["TopMetal1", 1045.08, 800.0], ["TopMetal1", 1045.08, 950.0], ["TopMetal1", 1045.08, 1100.0], ["TopMetal1", 1045.08, 1250.0], ["TopMetal1", 1045.08, 1400.0],
+    ["TopMetal1", 1095.08, 50.0], ["TopMetal1", 1095.08, 200.0], ["TopMetal1", 1095.08, 350.0], ["TopMetal1", 1095.08, 500.0], ["TopMetal1", 1095.08, 650.0],
+    ["TopMetal1", 1095.08, 800.0], ["TopMetal1", 1095.08, 950.0], ["TopMetal1", 1095.08, 1100.0], ["TopMetal1", 1095.08, 1250.0], ["TopMetal1", 1095.08, 1400.0],
+    ["TopMetal1", 1145.08, 50.0], ["TopMetal1", 1145.08, 200.0], ["TopMetal1", 1145.08, 350.0], ["TopMetal1", 1145.08, 500.0], ["TopMetal1", 1145.08, 650.0],
+    ["TopMetal1", 1145.08, 800.0], ["TopMetal1", 1145.08, 950.0], ["TopMetal1", 1145.08, 1100.0], ["TopMetal1", 1145.08, 1250.0], ["TopMetal1", 1145.08, 1400.0],
+    ["TopMetal1", 1195.08, 50.0], ["TopMetal1", 1195.08, 200.0], ["TopMetal1", 1195.08, 350.0], ["TopMetal1", 1195.08, 500.0], ["TopMetal1", 1195.08, 650.0],
+    ["TopMetal1", 1195.08, 800.0], ["TopMetal1", 1195.08, 950.0], ["TopMetal1", 1195.08, 1100.0], ["TopMetal1", 1195.08, 1250.0], ["TopMetal1", 1195.08, 1400.0],
+    ["TopMetal1", 1245.08, 50.0], ["TopMetal1", 1245.08, 200.0], ["TopMetal1", 1245.08, 350.0], ["TopMetal1", 1245.08, 500.0], ["TopMetal1", 1245.08, 650.0],
+    ["TopMetal1", 1245.08, 800.0], ["TopMetal1", 1245.08, 950.0], ["TopMetal1", 1245.08, 1100.0], ["TopMetal1", 1245.08, 1250.0], ["TopMetal1", 1245.08, 1400.0],
+    ["TopMetal1", 1295.08, 50.0], ["TopMetal1", 1295.08, 200.0], ["TopMetal1", 1295.08, 350.0], ["TopMetal1", 1295.08, 500.0], ["TopMetal1", 1295.08, 650.0],
+    ["TopMetal1", 1295.08, 800.0], ["TopMetal1", 1295.08, 950.0], ["TopMetal1", 1295.08, 1100.0], ["TopMetal1", 1295.08, 1250.0], ["TopMetal1", 1295.08, 1400.0],
+    ["TopMetal1", 1345.08, 50.0], ["TopMetal1", 1345.08, 200.0], ["TopMetal1", 1345.08, 350.0], ["TopMetal1", 1345.08, 500.0], ["TopMetal1", 1345.08, 650.0],
+    ["TopMetal1", 1345.08, 800.0], ["TopMetal1", 1345.08, 950.0], ["TopMetal1", 1345.08, 1100.0], ["TopMetal1", 1345.08, 1250.0], ["TopMetal1", 1345.08, 1400.0],
+    ["TopMetal1", 1395.08, 50.0], ["TopMetal1", 1395.08, 200.0], ["TopMetal1", 1395.08, 350.0], ["TopMetal1", 1395.08, 500.0], ["TopMetal1", 1395.08, 650.0],
+    ["TopMetal1", 1395.08, 800.0], ["TopMetal1", 1395.08, 950.0], ["TopMetal1", 1395.08, 1100.0], ["TopMetal1", 1395.08, 1250.0], ["TopMetal1", 1395.08, 1400.0],
+    ["TopMetal1", 1445.08, 50.0], ["TopMetal1", 1445.08, 200.0], ["TopMetal1", 1445.08, 350.0], ["TopMetal1", 1445.08, 500.0], ["TopMetal1", 1445.08, 650.0],
+    ["TopMetal1", 1445.08, 800.0], ["TopMetal1", 1445.08, 950.0], ["TopMetal1", 1445.08, 1100.0], ["TopMetal1", 1445.08, 1250.0], ["TopMetal1", 1445.08, 1400.0],
+    ["TopMetal1", 1495.08, 50.0], ["TopMetal1", 1495.08, 200.0], ["TopMetal1", 1495.08, 350.0], ["TopMetal1", 1495.08, 500.0], ["TopMetal1", 1495.08, 650.0],
+    ["TopMetal1", 1495.08, 800.0], ["TopMetal1", 1495.08, 950.0], ["TopMetal1", 1495.08, 1100.0], ["TopMetal1", 1495.08, 1250.0], ["TopMetal1", 1495.08, 1400.0],
+    ["TopMetal1", 1545.08, 50.0], ["TopMetal1", 1545.08, 200.0], ["TopMetal1", 1545.08, 350.0], ["TopMetal1", 1545.08, 500.0], ["TopMetal1", 1545.08, 650.0],
+    ["TopMetal1", 1545.08, 800.0], ["TopMetal1", 1545.08, 950.0], ["TopMetal1", 1545.08, 1100.0], ["TopMetal1", 1545.08, 1250.0], ["TopMetal1", 1545.08, 1400.0],
+    ["TopMetal1", 1595.08, 50.0], ["TopMetal1", 1595.08, 200.0], ["TopMetal1", 1595.08, 350.0], ["TopMetal1", 1595.08, 500.0], ["TopMetal1", 1595.08, 650.0],
+    ["TopMetal1", 1595.08, 800.0], ["TopMetal1", 1595.08, 950.0], ["TopMetal1", 1595.08, 1100.0], ["TopMetal1", 1595.08, 1250.0], ["TopMetal1", 1595.08, 1400.0],
+    ["TopMetal1", 1645.08, 50.0], ["TopMetal1", 1645.08, 200.0], ["TopMetal1", 1645.08, 350.0], ["TopMetal1", 1645.08, 500.0], ["TopMetal1", 1645.08, 650.0],
+    ["TopMetal1", 1645.08, 800.0], ["TopMetal1", 1645.08, 950.0], ["TopMetal1", 1645.08, 1100.0], ["TopMetal1", 1645.08, 1250.0], ["TopMetal1", 1645.08, 1400.0],
+    ["TopMetal1", 1695.08, 50.0], ["TopMetal1", 1695.08, 200.0], ["TopMetal1", 1695.08, 350.0], ["TopMetal1", 1695.08, 500.0], ["TopMetal1", 1695.08, 650.0],
+    ["TopMetal1", 1695.08, 800.0], ["TopMetal1", 1695.08, 950.0], ["TopMetal1", 1695.08, 1100.0], ["TopMetal1", 1695.08, 1250.0], ["TopMetal1", 1695.08, 1400.0],
+    ["TopMetal1", 1745.08, 50.0], ["TopMetal1", 1745.08, 200.0], ["TopMetal1", 1745.08, 350.0], ["TopMetal1", 1745.08, 500.0], ["TopMetal1", 1745.08, 650.0],
+    ["TopMetal1", 1745.08, 800.0], ["TopMetal1", 1745.08, 950.0], ["TopMetal1", 1745.08, 1100.0], ["TopMetal1", 1745.08, 1250.0], ["TopMetal1", 1745.08, 1400.0],
+    ["TopMetal1", 1795.08, 50.0], ["TopMetal1", 1795.08, 200.0], ["TopMetal1", 1795.08, 350.0], ["TopMetal1", 1795.08, 500.0], ["TopMetal1", 1795.08, 650.0],
+    ["TopMetal1", 1795.08, 800.0], ["TopMetal1", 1795.08, 950.0], ["TopMetal1", 1795.08, 1100.0], ["TopMetal1", 1795.08, 1250.0], ["TopMetal1", 1795.08, 1400.0],
+    ["TopMetal1", 1845.08, 50.0], ["TopMetal1", 1845.08, 200.0], ["TopMetal1", 1845.08, 350.0], ["TopMetal1", 1845.08, 500.0], ["TopMetal1", 1845.08, 650.0],
+    ["TopMetal1", 1845.08, 800.0], ["TopMetal1", 1845.08, 950.0], ["TopMetal1", 1845.08, 1100.0], ["TopMetal1", 1845.08, 1250.0], ["TopMetal1", 1845.08, 1400.0],
+    ["TopMetal1", 1895.08, 50.0], ["TopMetal1", 1895.08, 200.0], ["TopMetal1", 1895.08, 350.0], ["TopMetal1", 1895.08, 500.0], ["TopMetal1", 1895.08, 650.0],
+    ["TopMetal1", 1895.08, 800.0], ["TopMetal1", 1895.08, 950.0], ["TopMetal1", 1895.08, 1100.0], ["TopMetal1", 1895.08, 1250.0], ["TopMetal1", 1895.08, 1400.0],
+    ["TopMetal1", 1945.08, 50.0], ["TopMetal1", 1945.08, 200.0], ["TopMetal1", 1945.08, 350.0], ["TopMetal1", 1945.08, 500.0], ["TopMetal1", 1945.08, 650.0],
+    ["TopMetal1", 1945.08, 800.0], ["TopMetal1", 1945.08, 950.0], ["TopMetal1", 1945.08, 1100.0], ["TopMetal1", 1945.08, 1250.0], ["TopMetal1", 1945.08, 1400.0],
+    ["TopMetal1", 1995.08, 50.0], ["TopMetal1", 1995.08, 200.0], ["TopMetal1", 1995.08, 350.0], ["TopMetal1", 1995.08, 500.0], ["TopMetal1", 1995.08, 650.0],
+    ["TopMetal1", 1995.08, 800.0], ["TopMetal1", 1995.08, 950.0], ["TopMetal1", 1995.08, 1100.0], ["TopMetal1", 1995.08, 1250.0], ["TopMetal1", 1995.08, 1400.0],
+    ["TopMetal1", 2045.08, 50.0], ["TopMetal1", 2045.08, 200.0], ["TopMetal1", 2045.08, 350.0], ["TopMetal1", 2045.08, 500.0], ["TopMetal1", 2045.08, 650.0],
+    ["TopMetal1", 2045.08, 800.0], ["TopMetal1", 2045.08, 950.0], ["TopMetal1", 2045.08, 1100.0], ["TopMetal1", 2045.08, 1250.0], ["TopMetal1", 2045.08, 1400.0],
+    ["TopMetal1", 2095.08, 50.0], ["TopMetal1", 2095.08, 200.0], ["TopMetal1", 2095.08, 350.0], ["TopMetal1", 2095.08, 500.0], ["TopMetal1", 2095.08, 650.0],
+    ["TopMetal1", 2095.08, 800.0], ["TopMetal1", 2095.08, 950.0], ["TopMetal1", 2095.08, 1100.0], ["TopMetal1", 2095.08, 1250.0], ["TopMetal1", 2095.08, 1400.0],
+    ["TopMetal1", 2145.08, 50.0], ["TopMetal1", 2145.08, 200.0], ["TopMetal1", 2145.08, 350.0], ["TopMetal1", 2145.08, 500.0], ["TopMetal1", 2145.08, 650.0],
+    ["TopMetal1", 2145.08, 800.0], ["TopMetal1", 2145.08, 950.0], ["TopMetal1", 2145.08, 1100.0], ["TopMetal1", 2145.08, 1250.0], ["TopMetal1", 2145.08, 1400.0],
+    ["TopMetal1", 2195.08, 50.0], ["TopMetal1", 2195.08, 200.0], ["TopMetal1", 2195.08, 350.0], ["TopMetal1", 2195.08, 500.0], ["TopMetal1", 2195.08, 650.0],
+    ["TopMetal1", 2195.08, 800.0], ["TopMetal1", 2195.08, 950.0], ["TopMetal1", 2195.08, 1100.0], ["TopMetal1", 2195.08, 1250.0], ["TopMetal1", 2195.08, 1400.0],
+    ["TopMetal1", 2245.08, 50.0], ["TopMetal1", 2245.08, 200.0], ["TopMetal1", 2245.08, 350.0], ["TopMetal1", 2245.08, 500.0], ["TopMetal1", 2245.08, 650.0],
+    ["TopMetal1", 2245.08, 800.0], ["TopMetal1", 2245.08, 950.0], ["TopMetal1", 2245.08, 1100.0], ["TopMetal1", 2245.08, 1250.0], ["TopMetal1", 2245.08, 1400.0],
+    ["TopMetal1", 2295.08, 50.0], ["TopMetal1", 2295.08, 200.0], ["TopMetal1", 2295.08, 350.0], ["TopMetal1", 2295.08, 500.0], ["TopMetal1", 2295.08, 650.0],
+    ["TopMetal1", 2295.08, 800.0], ["TopMetal1", 2295.08, 950.0], ["TopMetal1", 2295.08, 1100.0], ["TopMetal1", 2295.08, 1250.0], ["TopMetal1", 2295.08, 1400.0],
+    ["TopMetal1", 2345.08, 50.0], ["TopMetal1", 2345.08, 200.0], ["TopMetal1", 2345.08, 350.0], ["TopMetal1", 2345.08, 500.0], ["TopMetal1", 2345.08, 650.0],
+    ["TopMetal1", 2345.08, 800.0], ["TopMetal1", 2345.08, 950.0], ["TopMetal1", 2345.08, 1100.0], ["TopMetal1", 2345.08, 1250.0], ["TopMetal1", 2345.08, 1400.0],
+]
+sources.VSS = [
+    ["TopMetal1", 20.08, 50.0], ["TopMetal1", 20.08, 200.0], ["TopMetal1", 20.08, 350.0], ["TopMetal1", 20.08, 500.0], ["TopMetal1", 20.08, 650.0],
+    ["TopMetal1", 20.08, 800.0], ["TopMetal1", 20.08, 950.0], ["TopMetal1", 20.08, 1100.0], ["TopMetal1", 20.08, 1250.0], ["TopMetal1", 20.08, 1400.0],
+    ["TopMetal1", 70.08, 50.0], ["TopMetal1", 70.08, 200.0], ["TopMetal1", 70.08, 350.0], ["TopMetal1", 70.08, 500.0], ["TopMetal1", 70.08, 650.0],
+    ["TopMetal1", 70.08, 800.0], ["TopMetal1", 70.08, 950.0], ["TopMetal1", 70.08, 1100.0], ["TopMetal1", 70.08, 1250.0], ["TopMetal1", 70.08, 1400.0],
+    ["TopMetal1", 120.08, 50.0], ["TopMetal1", 120.08, 200.0], ["TopMetal1", 120.08, 350.0], ["TopMetal1", 120.08, 500.0], ["TopMetal1", 120.08, 650.0],
+    ["TopMetal1", 120.08, 800.0], ["TopMetal1", 120.08, 950.0], ["TopMetal1", 120.08, 1100.0], ["TopMetal1", 120.08, 1250.0], ["TopMetal1", 120.08, 1400.0],
+    ["TopMetal1", 170.08, 50.0], ["TopMetal1", 170.08, 200.0], ["TopMetal1", 170.08, 350.0], ["TopMetal1", 170.08, 500.0], ["TopMetal1", 170.08, 650.0],
+    ["TopMetal1", 170.08, 800.0], ["TopMetal1", 170.08, 950.0], ["TopMetal1", 170.08, 1100.0], ["TopMetal1", 170.08, 1250.0], ["TopMetal1", 170.08, 1400.0],
+    ["TopMetal1", 220.08, 50.0], ["TopMetal1", 220.08, 200.0], ["TopMetal1", 220.08, 350.0], ["TopMetal1", 220.08, 500.0], ["TopMetal1", 220.08, 650.0],
+    ["TopMetal1", 220.08, 800.0], ["TopMetal1", 220.08, 950.0], ["TopMetal1", 220.08, 1100.0], ["TopMetal1", 220.08, 1250.0], ["TopMetal1", 220.08, 1400.0],
+    ["TopMetal1", 270.08, 50.0], ["TopMetal1", 270.08, 200.0], ["TopMetal1", 270.08, 350.0], ["TopMetal1", 270.08, 500.0], ["TopMetal1", 270.08, 650.0],
+    ["TopMetal1", 270.08, 800.0], ["TopMetal1", 270.08, 950.0], ["TopMetal1", 270.08, 1100.0], ["TopMetal1", 270.08, 1250.0], ["TopMetal1", 270.08, 1400.0],
+    ["TopMetal1", 320.08, 50.0], ["TopMetal1", 320.08, 200.0], ["TopMetal1", 320.08, 350.0], ["TopMetal1", 320.08, 500.0], ["TopMetal1", 320.08, 650.0],
+    ["TopMetal1", 320.08, 800.0], ["TopMetal1", 320.08, 950.0], ["TopMetal1", 320.08, 1100.0], ["TopMetal1", 320.08, 1250.0], ["TopMetal1", 320.08, 1400.0],
+    ["TopMetal1", 370.08, 50.0], ["TopMetal1", 370.08, 200.0], ["TopMetal1", 370.08, 350.0], ["TopMetal1", 370.08, 500.0], ["TopMetal1", 370.08, 650.0],
+    ["TopMetal1", 370.08, 800.0], ["TopMetal1", 370.08, 950.0], ["TopMetal1", 370.08, 1100.0], ["TopMetal1", 370.08, 1250.0], ["TopMetal1", 370.08, 1400.0],
+    ["TopMetal1", 420.08, 50.0], ["TopMetal1", 420.08, 200.0], ["TopMetal1", 420.08, 350.0], ["TopMetal1", 420.08, 500.0], ["TopMetal1", 420.08, 650.0],
+    ["TopMetal1", 420.08, 800.0], ["TopMetal1", 420.08, 950.0], ["TopMetal1", 420.08, 1100.0], ["TopMetal1", 420.08, 1250.0], ["TopMetal1", 420.08, 1400.0],
+    ["TopMetal1", 470.08, 50.0], ["TopMetal1", 470.08, 200.0], ["TopMetal1", 470.08, 350.0], ["TopMetal1", 470.08, 500.0], ["TopMetal1", 470.08, 650.0],
+    ["TopMetal1", 470.08, 800.0], ["TopMetal1", 470.08, 950.0], ["TopMetal1", 470.08, 1100.0], ["TopMetal1", 470.08, 1250.0], ["TopMetal1", 470.08, 1400.0],
+    ["TopMetal1", 520.08, 50.0], ["TopMetal1", 520.08, 200.0], ["TopMetal1", 520.08, 350.0], ["TopMetal1", 520.08, 500.0], ["TopMetal1", 520.08, 650.0],
+    ["TopMetal1", 520.08, 800.0], ["TopMetal1", 520.08, 950.0], ["TopMetal1", 520.08, 1100.0], ["TopMetal1", 520.08, 1250.0], ["TopMetal1", 520.08, 1400.0],
+    ["TopMetal1", 570.08, 50.0], ["TopMetal1", 570.08, 200.0], ["TopMetal1", 570.08, 350.0], ["TopMetal1", 570.08, 500.0], ["TopMetal1", 570.08, 650.0],
+    ["TopMetal1", 570.08, 800.0], ["TopMetal1", 570.08, 950.0], ["TopMetal1", 570.08, 1100.0], ["TopMetal1", 570.08, 1250.0], ["TopMetal1", 570.08, 1400.0],
+    ["TopMetal1", 620.08, 50.0], ["TopMetal1", 620.08, 200.0], ["TopMetal1", 620.08, 350.0], ["TopMetal1", 620.08, 500.0], ["TopMetal1", 620.08, 650.0],
+    ["TopMetal1", 620.08, 800.0], ["TopMetal1", 620.08, 950.0], ["TopMetal1", 620.08, 1100.0], ["TopMetal1", 620.08, 1250.0], ["TopMetal1", 620.08, 1400.0],
+    ["TopMetal1", 670.08, 50.0], ["TopMetal1", 670.08, 200.0], ["TopMetal1", 670.08, 350.0], ["TopMetal1", 670.08, 500.0], ["TopMetal1", 670.08, 650.0],
+    ["TopMetal1", 670.08, 800.0], ["TopMetal1", 670.08, 950.0], ["TopMetal1", 670.08, 1100.0], ["TopMetal1", 670.08, 1250.0], ["TopMetal1", 670.08, 1400.0],
+    ["TopMetal1", 720.08, 50.0], ["TopMetal1", 720.08, 200.0], ["TopMetal1", 720.08, 350.0], ["TopMetal1", 720.08, 500.0], ["TopMetal1", 720.08, 650.0],
+    ["TopMetal1", 720.08, 800.0], ["TopMetal1", 720.08, 950.0], ["TopMetal1", 720.08, 1100.0], ["TopMetal1", 720.08, 1250.0], ["TopMetal1", 720.08, 1400.0],
+    ["TopMetal1", 770.08, 50.0], ["TopMetal1", 770.08, 200.0], ["TopMetal1", 770.08, 350.0], ["TopMetal1", 770.08, 500.0], ["TopMetal1", 770.08, 650.0],
+    ["TopMetal1", 770.08, 800.0], ["TopMetal1", 770.08, 950.0], ["TopMetal1", 770.08, 1100.0], ["TopMetal1", 770.08, 1250.0], ["TopMetal1", 770.08, 1400.0],
+    ["TopMetal1", 820.08, 50.0], ["TopMetal1", 820.08, 200.0], ["TopMetal1", 820.08, 350.0], ["TopMetal1", 820.08, 500.0], ["TopMetal1", 820.08, 650.0],
+    ["TopMetal1", 820.08, 800.0], ["TopMetal1", 820.08, 950.0], ["TopMetal1", 820.08, 1100.0], ["TopMetal1", 820.08, 1250.0], ["TopMetal1", 820.08, 1400.0],
+    ["TopMetal1", 870.08, 50.0], ["TopMetal1", 870.08, 200.0], ["TopMetal1", 870.08, 350.0], ["TopMetal1", 870.08, 500.0], ["TopMetal1", 870.08, 650.0],
+    ["TopMetal1", 870.08, 800.0], ["TopMetal1", 870.08, 950.0], ["TopMetal1", 870.08, 1100.0], ["TopMetal1", 870.08, 1250.0], ["TopMetal1", 870.08, 1400.0],
+    ["TopMetal1", 920.08, 50.0], ["TopMetal1", 920.08, 200.0], ["TopMetal1", 920.08, 350.0], ["TopMetal1", 920.08, 500.0], ["TopMetal1", 920.08, 650.0],
+    ["TopMetal1", 920.08, 800.0], ["TopMetal1", 920.08, 950.0], ["TopMetal1", 920.08, 1100.0], ["TopMetal1", 920.08, 1250.0], ["TopMetal1", 920.08, 1400.0],
+    ["TopMetal1", 970.08, 50.0], ["TopMetal1", 970.08, 200.0], ["TopMetal1", 970.08, 350.0], ["TopMetal1", 970.08, 500.0], ["TopMetal1", 970.08, 650.0],
+    ["TopMetal1", 970.08, 800.0], ["TopMetal1", 970.08, 950.0], ["TopMetal1", 970.08, 1100.0], ["TopMetal1", 970.08, 1250.0], ["TopMetal1", 970.08, 1400.0],
+    ["TopMetal1", 1020.08, 50.0], ["TopMetal1", 1020.08, 200.0], ["TopMetal1", 1020.08, 350.0], ["TopMetal1", 1020.08, 500.0], ["TopMetal1", 1020.08, 650.0],
+    ["TopMetal1", 1020.08, 800.0], ["TopMetal1", 1020.08, 950.0], ["TopMetal1", 1020.08, 1100.0], ["TopMetal1", 1020.08, 1250.0], ["TopMetal1", 1020.08, 1400.0],
+    ["TopMetal1", 1070.08, 50.0], ["TopMetal1", 1070.08, 200.0], ["TopMetal1", 1070.08, 350.0], ["TopMetal1", 1070.08, 500.0], ["TopMetal1", 1070.08, 650.0],
+    ["TopMetal1", 1070.08, 800.0], ["TopMetal1", 1070.08, 950.0], ["TopMetal1", 1070.08, 1100.0], ["TopMetal1", 1070.08, 1250.0], ["TopMetal1", 1070.08, 1400.0],
+    ["TopMetal1", 1120.08, 50.0], ["TopMetal1", 1120.08, 200.0], ["TopMetal1", 1120.08, 350.0], ["TopMetal1", 1120.08, 500.0], ["TopMetal1", 1120.08, 650.0],
+    ["TopMetal1", 1120.08, 800.0], ["TopMetal1", 1120.08, 950.0], ["TopMetal1", 1120.08, 1100.0], ["TopMetal1", 1120.08, 1250.0], ["TopMetal1", 1120.08, 1400.0],
+    ["TopMetal1", 1170.08, 50.0], ["TopMetal1", 1170.08, 200.0], ["TopMetal1", 1170.08, 350.0], ["TopMetal1", 1170.08, 500.0], ["TopMetal1", 1170.08, 650.0],
+    ["TopMetal1", 1170.08, 800.0], ["TopMetal1", 1170.08, 950.0], ["TopMetal1", 1170.08, 1100.0], ["TopMetal1", 1170.08, 1250.0], ["TopMetal1", 1170.08, 1400.0],
+    ["TopMetal1", 1220.08, 50.0], ["TopMetal1", 1220.08, 200.0], ["TopMetal1", 1220.08, 350.0], ["TopMetal1", 1220.08, 500.0], ["TopMetal1", 1220.08, 650.0],
+    ["TopMetal1", 1220.08, 800.0], ["TopMetal1", 1220.08, 950.0], ["TopMetal1", 1220.08, 1100.0], ["TopMetal1", 1220.08, 1250.0], ["TopMetal1", 1220.08, 1400.0],
+    ["TopMetal1", 1270.08, 50.0], ["TopMetal1", 1270.08, 200.0], ["TopMetal1", 1270.08, 350.0], ["TopMetal1", 1270.08, 500.0], ["TopMetal1", 1270.08, 650.0],
+    ["TopMetal1", 1270.08, 800.0], ["TopMetal1", 1270.08, 950.0], ["TopMetal1", 1270.08, 1100.0], ["TopMetal1", 1270.08, 1250.0], ["TopMetal1", 1270.08, 1400.0],
+    ["TopMetal1", 1320.08, 50.0], ["TopMetal1", 1320.08, 200.0], ["TopMetal1", 1320.08, 350.0], ["TopMetal1", 1320.08, 500.0], ["TopMetal1", 1320.08, 650.0],
+    ["TopMetal1", 1320.08, 800.0], ["TopMetal1", 1320.08, 950.0], ["TopMetal1", 1320.08, 1100.0], ["TopMetal1", 1320.08, 1250.0], ["TopMetal1", 1320.08, 1400.0],
+    ["TopMetal1", 1370.08, 50.0], ["TopMetal1", 1370.08, 200.0], ["TopMetal1", 1370.08, 350.0], ["TopMetal1", 1370.08, 500.0], ["TopMetal1", 1370.08, 650.0],
+    ["TopMetal1", 1370.08, 800.0], ["TopMetal1", 1370.08, 950.0], ["TopMetal1", 1370.08, 1100.0], ["TopMetal1", 1370.08, 1250.0], ["TopMetal1", 1370.08, 1400.0],
+    ["TopMetal1", 1420.08, 50.0], ["TopMetal1", 1420.08, 200.0], ["TopMetal1", 1420.08, 350.0], ["TopMetal1", 1420.08, 500.0], ["TopMetal1", 1420.08, 650.0],
+    ["TopMetal1", 1420.08, 800.0], ["TopMetal1", 1420.08, 950.0], ["TopMetal1", 1420.08, 1100.0], ["TopMetal1", 1420.08, 1250.0], ["TopMetal1", 1420.08, 1400.0],
+    ["TopMetal1", 1470.08, 50.0], ["TopMetal1", 1470.08, 200.0], ["TopMetal1", 1470.08, 350.0], ["TopMetal1", 1470.08, 500.0], ["TopMetal1", 1470.08, 650.0],
+    ["TopMetal1", 1470.08, 800.0], ["TopMetal1", 1470.08, 950.0], ["TopMetal1", 1470.08, 1100.0], ["TopMetal1", 1470.08, 1250.0], ["TopMetal1", 1470.08, 1400.0],
+    ["TopMetal1", 1520.08, 50.0], ["TopMetal1", 1520.08, 200.0], ["TopMetal1", 1520.08, 350.0], ["TopMetal1", 1520.08, 500.0], ["TopMetal1", 1520.08, 650.0],
+    ["TopMetal1", 1520.08, 800.0], ["TopMetal1", 1520.08, 950.0], ["TopMetal1", 1520.08, 1100.0], ["TopMetal1", 1520.08, 1250.0], ["TopMetal1", 1520.08, 1400.0],
+    ["TopMetal1", 1570.08, 50.0], ["TopMetal1", 1570.08, 200.0], ["TopMetal1", 1570.08, 350.0], ["TopMetal1", 1570.08, 500.0], ["TopMetal1", 1570.08, 650.0],
+    ["TopMetal1", 1570.08, 800.0], ["TopMetal1", 1570.08, 950.0], ["TopMetal1", 1570.08, 1100.0], ["TopMetal1", 1570.08, 1250.0], ["TopMetal1", 1570.08, 1400.0],
+    ["TopMetal1", 1620.08, 50.0], ["TopMetal1", 1620.08, 200.0], ["TopMetal1", 1620.08, 350.0], ["TopMetal1", 1620.08, 500.0], ["TopMetal1", 1620.08, 650.0],
+    ["TopMetal1", 1620.08, 800.0], ["TopMetal1", 1620.08, 950.0], ["TopMetal1", 1620.08, 1100.0], ["TopMetal1", 1620.08, 1250.0], ["TopMetal1", 1620.08, 1400.0],
+    ["TopMetal1", 1670.08, 50.0], ["TopMetal1", 1670.08, 200.0], ["TopMetal1", 1670.08, 350.0], ["TopMetal1", 1670.08, 500.0], ["TopMetal1", 1670.08, 650.0],
+    ["TopMetal1", 1670.08, 800.0], ["TopMetal1", 1670.08, 950.0], ["TopMetal1", 1670.08, 1100.0], ["TopMetal1", 1670.08, 1250.0], ["TopMetal1", 1670.08, 1400.0],
+    ["TopMetal1", 1720.08, 50.0], ["TopMetal1", 1720.08, 200.0], ["TopMetal1", 1720.08, 350.0], ["TopMetal1", 1720.08, 500.0], ["TopMetal1", 1720.08, 650.0],
+    ["TopMetal1", 1720.08, 800.0], ["TopMetal1", 1720.08, 950.0], ["TopMetal1", 1720.08, 1100.0], ["TopMetal1", 1720.08, 1250.0], ["TopMetal1", 1720.08, 1400.0],
+    ["TopMetal1", 1770.08, 50.0], ["TopMetal1", 1770.08, 200.0], ["TopMetal1", 1770.08, 350.0], ["TopMetal1", 1770.08, 500.0], ["TopMetal1", 1770.08, 650.0],
+    ["TopMetal1", 1770.08, 800.0], ["TopMetal1", 1770.08, 950.0], ["TopMetal1", 1770.08, 1100.0], ["TopMetal1", 1770.08, 1250.0], ["TopMetal1", 1770.08, 1400.0],
+    ["TopMetal1", 1820.08, 50.0], ["TopMetal1", 1820.08, 200.0], ["TopMetal1", 1820.08, 350.0], ["TopMetal1", 1820.08, 500.0], ["TopMetal1", 1820.08, 650.0],
+    ["TopMetal1", 1820.08, 800.0], ["TopMetal1", 1820.08, 950.0], ["TopMetal1", 1820.08, 1100.0], ["TopMetal1", 1820.08, 1250.0], ["TopMetal1", 1820.08, 1400.0],
+    ["TopMetal1", 1870.08, 50.0], ["TopMetal1", 1870.08, 200.0], ["TopMetal1", 1870.08, 350.0], ["TopMetal1", 1870.08, 500.0], ["TopMetal1", 1870.08, 650.0],
+    ["TopMetal1", 1870.08, 800.0], ["TopMetal1", 1870.08, 950.0], ["TopMetal1", 1870.08, 1100.0], ["TopMetal1", 1870.08, 1250.0], ["TopMetal1", 1870.08, 1400.0],
+    ["TopMetal1", 1920.08, 50.0], ["TopMetal1", 1920.08, 200.0], ["TopMetal1", 1920.08, 350.0], ["TopMetal1", 1920.08, 500.0], ["TopMetal1", 1920.08, 650.0],
+    ["TopMetal1", 1920.08, 800.0], ["TopMetal1", 1920.08, 950.0], ["TopMetal1", 1920.08, 1100.0], ["TopMetal1", 1920.08, 1250.0], ["TopMetal1", 1920.08, 1400.0],
+    ["TopMetal1", 1970.08, 50.0], ["TopMetal1", 1970.08, 200.0], ["TopMetal1", 1970.08, 350.0], ["TopMetal1", 1970.08, 500.0], ["TopMetal1", 1970.08, 650.0],
+    ["TopMetal1", 1970.08, 800.0], ["TopMetal1", 1970.08, 950.0], ["TopMetal1", 1970.08, 1100.0], ["TopMetal1", 1970.08, 1250.0], ["TopMetal1", 1970.08, 1400.0],
+    ["TopMetal1", 2020.08, 50.0], ["TopMetal1", 2020.08, 200.0], ["TopMetal1", 2020.08, 350.0], ["TopMetal1", 2020.08, 500.0], ["TopMetal1", 2020.08, 650.0],
+    ["TopMetal1", 2020.08, 800.0], ["TopMetal1", 2020.08, 950.0], ["TopMetal1", 2020.08, 1100.0], ["TopMetal1", 2020.08, 1250.0], ["TopMetal1", 2020.08, 1400.0],
+    ["TopMetal1", 2070.08, 50.0], ["TopMetal1", 2070.08, 200.0], ["TopMetal1", 2070.08, 350.0], ["TopMetal1", 2070.08, 500.0], ["TopMetal1", 2070.08, 650.0],
+    ["TopMetal1", 2070.08, 800.0], ["TopMetal1", 2070.08, 950.0], ["TopMetal1", 2070.08, 1100.0], ["TopMetal1", 2070.08, 1250.0], ["TopMetal1", 2070.08, 1400.0],
+    ["TopMetal1", 2120.08, 50.0], ["TopMetal1", 2120.08, 200.0], ["TopMetal1", 2120.08, 350.0], ["TopMetal1", 2120.08, 500.0], ["TopMetal1", 2120.08, 650.0],
+    ["TopMetal1", 2120.08, 800.0], ["TopMetal1", 2120.08, 950.0], ["TopMetal1", 2120.08, 1100.0], ["TopMetal1", 2120.08, 1250.0], ["TopMetal1", 2120.08, 1400.0],
+    ["TopMetal1", 2170.08, 50.0], ["TopMetal1", 2170.08, 200.0], ["TopMetal1", 2170.08, 350.0], ["TopMetal1", 2170.08, 500.0], ["TopMetal1", 2170.08, 650.0],
+    ["TopMetal1", 2170.08, 800.0], ["TopMetal1", 2170.08, 950.0], ["TopMetal1", 2170.08, 1100.0], ["TopMetal1", 2170.08, 1250.0], ["TopMetal1", 2170.08, 1400.0],
+    ["TopMetal1", 2220.08, 50.0], ["TopMetal1", 2220.08, 200.0], ["TopMetal1", 2220.08, 350.0], ["TopMetal1", 2220.08, 500.0], ["TopMetal1", 2220.08, 650.0],
+    ["TopMetal1", 2220.08, 800.0], ["TopMetal1", 2220.08, 950.0], ["TopMetal1", 2220.08, 1100.0], ["TopMetal1", 2220.08, 1250.0], ["TopMetal1", 2220.08, 1400.0],
+    ["TopMetal1", 2270.08, 50.0], ["TopMetal1", 2270.08, 200.0], ["TopMetal1", 2270.08, 350.0], ["TopMetal1", 2270.08, 500.0], ["TopMetal1", 2270.08, 650.0],
+    ["TopMetal1", 2270.08, 800.0], ["TopMetal1", 2270.08, 950.0], ["TopMetal1", 2270.08, 1100.0], ["TopMetal1", 2270.08, 1250.0], ["TopMetal1", 2270.08, 1400.0],
+    ["TopMetal1", 2320.08, 50.0], ["TopMetal1", 2320.08, 200.0], ["TopMetal1", 2320.08, 350.0], ["TopMetal1", 2320.08, 500.0], ["TopMetal1", 2320.08, 650.0],
+    ["TopMetal1", 2320.08, 800.0], ["TopMetal1", 2320.08, 950.0], ["TopMetal1", 2320.08, 1100.0], ["TopMetal1", 2320.08, 1250.0], ["TopMetal1", 2320.08, 1400.0],
+    ["TopMetal1", 2370.08, 50.0], ["TopMetal1", 2370.08, 200.0], ["TopMetal1", 2370.08, 350.0], ["TopMetal1", 2370.08, 500.0], ["TopMetal1", 2370.08, 650.0],
+    ["TopMetal1", 2370.08, 800.0], ["TopMetal1", 2370.08, 950.0], ["TopMetal1", 2370.08, 1100.0], ["TopMetal1", 2370.08, 1250.0], ["TopMetal1", 2370.08, 1400.0],
+]
+
+# The kit's main DRC rules; the extra ones are left out, as at a release of over 10,000 cells, since on this die
+# they take over an hour
+[decks]
+extra_rules = false
+
+# Drivers and loads of every port, and the tester's budget in shift
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Scan ports in the functional mode, as the SDC budgets them: half the core period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
