@@ -49,13 +49,18 @@ lock:
 prove-mutants:
 	scripts/prove_mutants.sh
 
-# What CI runs on every landing
+# What CI runs on every landing: the lock, design and bench checks of every release (releases 1.1 and 1.2 share
+# their sources, the patched copy), and release 1.2's flow through placement with its placement, floorplan and scan
+# checks and its early sign-off. Releases 1.0 and 1.1 are placed only by make signoff.
 test: model-test
 	$(SIGNOFF) run signoff/memc.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) eco1-src
 	$(SIGNOFF) run signoff/memc_eco1.toml --only design,bench,coverage,mutants --out build/signoff-eco1-function
-	$(MAKE) place
-	$(SIGNOFF) run signoff/memc.toml --early $(MEMC_RESULTS)/3_place.odb
+	$(SIGNOFF) run signoff/memc_v12.toml --only design,bench --out build/signoff-v12-function
+	$(MAKE) v12-place
+	$(MAKE) v12-place-checks
+	$(SIGNOFF) run signoff/memc_v12.toml --early build/v12/results/ihp-sg13g2/memc/base/3_place.odb \
+		--out build/signoff-v12-early
 
 ci: test
 

@@ -58,7 +58,8 @@ v12-ndr-check:
 
 # Release 1.2's own checks, each run whatever the others gave (v12-checks fails if any failed); outputs in
 # build/verif-v12. The sources are release 1.1's patched copy (build/eco1/src), which make eco1-src writes.
-#   v12-place-checks  the placement and floorplan checks of release 1.0 on release 1.2's placed database
+#   v12-place-checks  the placement and floorplan checks of release 1.0 on release 1.2's placed database, and its
+#                     spare cells, their chains and the shared tie cells (scripts/check_spares.tcl)
 #   v12-xcheck        four-state reset check of the sources (the copy's make xcheck)
 #   v12-crosskit      the sky130 reference of the copy against release 1.2's final netlist, on release 1.1's runs
 #   v12-measure       measurements of the final database and the scan flush test of its netlist with its own
@@ -76,7 +77,8 @@ V12_SIGNOFF_DIR = $(MEMC_ROOT)/build/signoff/memc_v12
 .PHONY: v12-checks v12-place-checks v12-xcheck v12-crosskit v12-measure v12-spares v12-power v12-720p
 
 v12_place_checks = $(V12_ORFS) FLOW_VARIANT=base MEMC_CHECK_ODB=$(V12_RESULTS)/base/3_place.odb memc-check-place && \
-	$(V12_ORFS) FLOW_VARIANT=base MEMC_CHECK_ODB=$(V12_RESULTS)/base/3_place.odb memc-check-floorplan
+	$(V12_ORFS) FLOW_VARIANT=base MEMC_CHECK_ODB=$(V12_RESULTS)/base/3_place.odb memc-check-floorplan && \
+	NUM_CORES=$(NUM_CORES) scripts/check_spares.tcl $(V12_RESULTS)/base/3_place.odb
 v12_xcheck = $(call eco1_copy,v12-xcheck) && \
 	XCHECK_OUT=$(V12_CHECKS)/xcheck $(MAKE) --no-print-directory -C $(ECO1_SRC) xcheck
 v12_crosskit = $(call eco1_copy,v12-crosskit) && \

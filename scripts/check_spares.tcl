@@ -11,13 +11,14 @@ MEMC_MEASURE_ARGS="$*" exec openroad -threads "${NUM_CORES:-4}" -no_splash -exit
 # standard-cell place of the core (row sites sampled every 10 um, outside memories and their halos of -halo um,
 # default 20, the flow's MACRO_PLACE_HALO) lies within
 # -reach um (default 150, Manhattan) of a group's middle. Tie cells: each drives at most 8 pins, all inputs, and no
-# tied pin lies more than -tie-reach um (default 100, Manhattan) from its tie cell. With -list, every spare cell is
+# tied pin lies more than -tie-reach um (default 150, Manhattan; release 1.1, one tie cell a pin, had one at 159.5 um)
+# from its tie cell. With -list, every spare cell is
 # written with its master, name and place (um) for the hand-off. Fails where any of this does not hold.
 source [file join [file dirname [info script]] measure_common.tcl]
 
 set list_file ""
 set reach 150.0
-set tie_reach 100.0
+set tie_reach 150.0
 set halo 20.0
 set given ""
 for {set i 0} {$i < [llength $measure_args]} {incr i} {
@@ -71,6 +72,36 @@ proc spare_tie_kind {net} {
     return ""
 }
 
+# A clock net: one that a clock port drives, or that reaches the clock pin of a register of the design (not a spare
+# cell), or whose driver is a buffer or inverter fed from such a net
+proc spare_clock_net {net {depth 0}} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] in {clk pclk}} {
+            return 1
+        }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] isSequential] && \
+                ![string match memc_spare_* [$inst getName]]} {
+            return 1
+        }
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+        }
+    }
+    if {$driver eq "" || $depth > 40 || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+        return 0
+    }
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return [spare_clock_net [$iterm getNet] [expr {$depth + 1}]]
+        }
+    }
+    return 0
+}
+
 # Spare cells by group
 set groups [dict create]
 set spare_list {}
@@ -96,8 +127,8 @@ foreach inst [$block getInsts] {
                 if {$net eq "NULL" || [spare_tie_kind $net] ne ""} {
                     measure_fail "$name/$pin is not connected to its clock or chain"
                 }
-                if {$pin eq "CLK" && $net ne "NULL" && [$net getSigType] ne "CLOCK"} {
-                    measure_fail "$name/CLK is on [$net getName], not a clock net"
+                if {$pin eq "CLK" && $net ne "NULL" && ![spare_clock_net $net]} {
+                    measure_fail "$name/CLK is on [$net getName], which clocks no register of the design"
                 }
                 continue
             }

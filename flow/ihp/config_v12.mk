@@ -14,10 +14,15 @@ export POST_GLOBAL_PLACE_TCL = $(MEMC_V12)/post_global_place.tcl
 # A tie cell drives at most 8 tied pins (the kit's fanout limit), all within 30 um of the group's first pin in x
 # and in y
 export MEMC_TIE_LOADS = 8
+# The memories' halo, for the hooks after global placement (the flow drops MACRO_PLACE_HALO from that stage)
+export MEMC_MACRO_HALO = $(MACRO_PLACE_HALO)
 export MEMC_TIE_REACH = 30
 # Spare cell groups on a grid of at most 145 um pitch, so that every standard-cell place lies within 150 um of one
 # (at 150 um pitch one place at the west edge lay 150.4 um from a group)
 export MEMC_SPARE_PITCH = 145
+# Row places still farther than this from every group (near memories) get a group of their own; sign-off's own
+# check (scripts/check_spares.tcl) allows 150 um after legalization
+export MEMC_SPARE_REACH = 135
 
 # After the tree: its buffers sized for their loads, to this slew at the slow corner, then release 1.0's steps. The
 # tree builder itself is run as in release 1.0, where it chose sg13g2_buf_16 for every buffer. On release 1.0's

@@ -2,7 +2,8 @@
 # cells stands at every point of a grid over the core whose pitch is at most MEMC_SPARE_PITCH um in x and in y, so
 # that every place of the standard-cell area lies within about that pitch (Manhattan) of a group. A point that falls
 # on a memory, its halo, a fence or a placement blockage (the channel mouths) moves to the nearest place just
-# outside it; a moved point within half a pitch of another group is dropped. The gates' inputs are tied low and
+# outside it; a moved point within half a pitch of another group is dropped. Where a place of the rows then lies
+# farther than MEMC_SPARE_REACH um from every group, a group goes there too. The gates' inputs are tied low and
 # their outputs unconnected. The scan flop is an ordinary register of clk: its clock pin is on the clock port's net,
 # so that the tree builder balances it with the others; its data input is tied low and its reset high; its scan
 # input and enable are left to the scan stitching, which puts it in a chain like every other scan flop, so that
@@ -38,7 +39,7 @@ set clock_net [$clock_bterm getNet]
 
 # Boxes that no spare group may stand on: memories with halos, fence regions
 set ::spare_blocked {}
-lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+lassign $::env(MEMC_MACRO_HALO) halo_x halo_y
 set halo_x [ord::microns_to_dbu $halo_x]
 set halo_y [ord::microns_to_dbu $halo_y]
 foreach inst [$::spare_block getInsts] {
@@ -128,6 +129,50 @@ for {set j 0} {$j < $rows} {incr j} {
         lappend points [list $x $y]
     }
 }
+
+# Places of the standard-cell rows farther than the reach from every group get a group of their own, the farthest
+# first, until none is left; the rows are sampled every 20 um along every fourth row
+set reach [ord::microns_to_dbu $::env(MEMC_SPARE_REACH)]
+set samples {}
+set row_index 0
+foreach row [$::spare_block getRows] {
+    if {[incr row_index] % 4 != 0} {
+        continue
+    }
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set x [$box xMin]} {$x <= [$box xMax]} {incr x [ord::microns_to_dbu 20.0]} {
+        if {[spare_free $x $y $core 0]} {
+            lappend samples [list $x $y]
+        }
+    }
+}
+set added 0
+while {$added < 100} {
+    set worst 0
+    set worst_point ""
+    foreach sample $samples {
+        lassign $sample x y
+        set nearest ""
+        foreach point $points {
+            set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set worst_point $sample
+        }
+    }
+    if {$worst <= $reach} {
+        break
+    }
+    lappend points $worst_point
+    incr added
+}
+puts [format "memc spare cells: %d groups added where a row place lay over %.0f um from every group" $added \
+    [ord::dbu_to_microns $reach]]
 
 # The cells of each group, side by side around its point; each input tied low by a tie cell of its own
 set group_index 0

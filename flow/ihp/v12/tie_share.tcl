@@ -20,7 +20,7 @@ proc tie_error {message} {
 
 # Memories with their halos
 set ::tie_keepouts {}
-lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+lassign $::env(MEMC_MACRO_HALO) halo_x halo_y
 set halo_x [ord::microns_to_dbu $halo_x]
 set halo_y [ord::microns_to_dbu $halo_y]
 foreach inst [$::tie_block getInsts] {
