@@ -339,17 +339,20 @@ Proposal:
   pins (9,435 of the design, 3,363 of spare cells), a mean of 17.9 um and at most 75 um from tie cell to pin after
   legalization. Each tie net is a few tens of um long; a tie cell's output is a diffusion, so the nets carry no
   antenna risk once the path to the tie cell is built, which the flow's antenna repair and check cover.
-- Clock tree. The tree builder runs as in release 1.0. Right after it, ``flow/ihp/v12/clock_size.tcl`` gives every
-  buffer of the tree (the dummy loads aside) the smallest size of ``sg13g2_buf_2`` to ``sg13g2_buf_16`` whose
-  loads' clock pins see at most 0.13 ns of slew at the slow corner (about 0.085 ns at typical), from the leaves up.
-  Tried on release 1.0's tree: 1,139 ``sg13g2_buf_2``, 738 ``sg13g2_buf_4`` and 3 ``sg13g2_buf_8`` for 1,880
-  buffers; the mean clock arrival at the slow corner fell from 2.77 to 1.82 ns and the latest from 3.25 to 2.04 ns,
-  since the small buffers load the nets above them less; worst setup on estimated parasitics rose from +0.28 to
-  +0.35 ns and hold fell from +0.05 to -0.04 ns before repair. Release 1.0's steps after the tree follow (memory
-  clock advance, the shift-mode clock multiplexer, port budgets and repair, chain heads), with its clock-pin slew
-  step at 0.18 ns at the slow corner (about 0.12 ns at typical; sign-off allows 0.15 at typical). The insertion
-  delay, and with it the Liberty view that the chip sees, changes; it is stated per corner in the release record.
-  Port budgets count from the mean clock arrival, so they stay.
+- Clock tree. The tree builder runs with release 1.0's arguments but without dummy loads. Right after it,
+  ``flow/ihp/v12/clock_size.tcl`` sizes every buffer of the tree, level by level from the leaves up, to the smallest
+  of ``sg13g2_buf_2`` to ``sg13g2_buf_16`` whose loads' clock pins see at most 0.13 ns of slew at the slow corner
+  (about 0.085 ns at typical), with the parasitics estimated again after each level; buffers above the leaves keep
+  ``sg13g2_buf_8`` at least, since they drive the tree's long wires and set most of its insertion delay. Tried on
+  release 1.2's own tree (trial t7, ``runs/t7-place-cts.rst``): the clock network's power in the timer (typical
+  corner, the clocks' own activity) falls from 31.6 to 14.8 mW and the mean clock arrival at the slow corner stays
+  within 0.06 ns of the tree builder's (2.871 against 2.817 ns, estimated from placement); with ``sg13g2_buf_4`` as
+  the least size above the leaves the power is 12.7 mW but the clock comes 0.68 ns later. Release 1.0's steps after
+  the tree follow (memory clock advance, the shift-mode clock multiplexer, port budgets and repair, chain heads),
+  with its clock-pin slew step at 0.18 ns at the slow corner (about 0.12 ns at typical; sign-off allows 0.15 at
+  typical). A first form of the sizing read the slew with the parasitics of the changed buffers' nets dropped,
+  which reads them too fast; it put almost every buffer at ``sg13g2_buf_2`` and the clock 1 ns later than it
+  reported.
 - Spare cells. After global placement and before scan stitching, ``flow/ihp/v12/spare_cells.tcl`` places a group
   of spare cells at every point of a grid of at most 145 um pitch over the core (18 x 11 points); a point on a
   memory, a halo, a fence or a placement blockage (the channel mouths) moves to the nearest place outside them, or
@@ -365,11 +368,11 @@ Proposal:
   Manhattan; 150.4 um at 150 um pitch, hence 145), and lists every spare cell for the hand-off.
 - Pins: every signal pin is placed where release 1.0's routed database has it, ahead of global placement
   (``flow/ihp/v12/pins.tcl``, design review R23), since the pin placer would follow the new placement.
-- Clock arrival: the smaller buffers bring the clock earlier, and the chip's tree is balanced to the block's. After
-  sizing, buffers at each clock port bring the mean arrival of its registers back to the tree builder's within
-  0.03 ns at the slow corner, and goals hold each clock's mean arrival within 0.15 ns of release 1.1's at every
-  corner (design review R24). The tree builder's dummy loads, which balance leaf loads for a tree of one size, are
-  left out.
+- Clock arrival: the chip's tree is balanced to the block's. Where the sizing brings a clock earlier, buffers at its
+  port bring the mean arrival of its registers back to the tree builder's (within 0.03 ns at the slow corner,
+  unless a buffer would overshoot by more), and goals hold each clock's mean arrival within 0.15 ns of release
+  1.1's at every corner (design review R24). The tree builder's dummy loads, which balance leaf loads for a tree of
+  one size, are left out.
 - Hold cells and repair buffers: the same repair settings as release 1.0 (hold margin 0.05 ns, slew and
   capacitance to 80% of the limits); their number follows from the new tree and placement.
 - The repair rounds on the routed database (``flow/ihp/v12/eco.tcl``, from release 1.0's ``flow/ihp/eco.tcl``)

@@ -34,6 +34,9 @@ if find "$src" -name '*.rej' -o -name '*.orig' | grep -q .; then
   echo "eco1_source: a patch left rejects" >&2
   exit 1
 fi
+# Every file of the copy dated as the archive dates them, patched files too, so that a flow that reads the copy
+# (release 1.2's) is made again when the content changes and not when the copy is only made again
+find "$src" -type f -exec touch -h -d @0 {} +
 mkdir -p "$src/build"
 python3 - "$src" "$out/design.json" <<'PY'
 import json

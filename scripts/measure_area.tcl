@@ -35,6 +35,7 @@ set classes {
     ties      "tie cells"
     antenna   "antenna diodes"
     eco       "functional ECO of release 1.1"
+    spare     "spare cells of release 1.2"
     removed   "buffers removed"
     other     "other cells"
 }
@@ -55,6 +56,9 @@ set classes {
 #   wire<N>, max_cap<N>, fanout<N>, load_slew<N>     repair_design
 #   rebuffer<N>                                      repair_timing
 #   ANTENNA_<N> (sg13g2_antennanp)                   antenna repair after global routing
+#   memc_clock_root_*                                release 1.2's buffers at the clock ports (flow/ihp/v12)
+#   memc_spare_*                                     release 1.2's spare cells (flow/ihp/v12/spare_cells.tcl); its
+#                                                    shared tie cells, memc_tie_*, are tie cells by master
 #   memc_eco1_*, u_curblk.full_q[1]                  the functional ECO of release 1.1 (flow/ihp/eco1.tcl): its
 #                                                    inverters and fillers, and the register that it renames from
 #                                                    $_DFF_PN0_ to $_DFF_PN1_
@@ -82,6 +86,7 @@ set rules {
     clock    name memc_macro_clock_*
     clock    name memc_clock_slew_buffer_*
     clock    name memc_port_tap_buffer_*
+    clock    name memc_clock_root_*
     clock    master sg13g2_slgcp*
     hold     name hold*
     hold     master sg13g2_dlygate*
@@ -100,6 +105,7 @@ set rules {
     eco      name memc_eco1_*
     eco      name u_curblk.full_q*1*_DFF_PN1_
     eco      name u_curblk.full_q*1*_DFF_PN0_
+    spare    name memc_spare_*
 }
 # Removed cells that no rule classes: buffers and inverters go to 'buffers removed', the rest to 'other'
 set removable_masters {sg13g2_buf_* sg13g2_inv_*}

@@ -33,6 +33,7 @@ export MEMC_SPARE_REACH = 135
 # typical).
 export POST_CTS_TCL = $(MEMC_V12)/post_cts.tcl
 export MEMC_CLOCK_SIZE_SLEW = 0.13
+export MEMC_CLOCK_SIZE_UPPER_MIN = sg13g2_buf_8
 # Buffers at the clock ports bring the mean clock arrival back to the tree builder's within this (ns, slow corner)
 export MEMC_CLOCK_ROOT_BUFFER = sg13g2_buf_8
 export MEMC_CLOCK_ARRIVAL_TOLERANCE = 0.03

@@ -1,10 +1,10 @@
-# Clock tree buffers sized for their loads, right after the tree is built. The tree builder gives each buffer one
-# size from its list; here every buffer of the tree (the dummy loads clkload* aside) takes the smallest size of
-# sg13g2_buf_2 to sg13g2_buf_16, never a larger one than it has, whose loads' clock pins see at most
-# MEMC_CLOCK_SIZE_SLEW ns of slew at the slow corner, with the parasitics estimated from placement. The buffers are
-# sized from the leaves up, so that each sees the input load of the sized buffers below it. Release 1.0's tree had
-# sg13g2_buf_16 everywhere; the clock network took 30.6 mW of 102.1 (runs/m1-measure.rst). Then the clock arrival
-# is brought back to the tree builder's by buffers at the clock ports (below).
+# Clock tree buffers sized for their loads, right after the tree is built. The tree builder gives every buffer one
+# size (sg13g2_buf_16 in release 1.0's tree); here, level by level from the leaves up, every buffer of the tree (not
+# the clock ports' buffers below) takes the smallest size of sg13g2_buf_2 to sg13g2_buf_16, never a larger one than it
+# has, whose loads' clock pins see at most MEMC_CLOCK_SIZE_SLEW ns of slew at the slow corner, with the parasitics
+# estimated from placement; buffers above the leaves take MEMC_CLOCK_SIZE_UPPER_MIN at least. The clock network took
+# 30.6 mW of 102.1 in release 1.1, 29.7 of them in sg13g2_buf_16 (runs/m1-measure.rst). Then buffers at the clock
+# ports bring the mean clock arrival back to the tree builder's where the sizing made it earlier (below).
 
 source [file join [file dirname [info script]] .. clock_slew.tcl]
 set ::memc_size_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -118,37 +118,93 @@ foreach clock {clk pclk} {
     dict set memc_size_before $clock [memc_size_mean $clock]
 }
 
-set buffers [lsort -integer -decreasing -index 1 [memc_size_tree]]
+# Buffers by level, the deepest first. A leaf (a buffer that drives register or memory clock pins) may take any size;
+# a buffer above the leaves takes MEMC_CLOCK_SIZE_UPPER_MIN at least, since those drive the tree's long wires and set
+# most of its insertion delay. All buffers of a level take their smallest allowed size at once; the parasitics are
+# estimated again (a changed cell leaves its nets without parasitics until then, which reads them too fast), and a
+# buffer whose loads see more than the target slew takes the next size up, until none does or it is back at the size
+# that it had.
+proc memc_size_is_leaf {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            set master [[$load getInst] getMaster]
+            if {[$load isInputSignal] && ([$master isBlock] || ([$master isSequential] && \
+                    ![string match sg13g2_slgcp* [$master getName]] && ![string match sg13g2_lgcp* [$master getName]]))} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+set buffers [memc_size_tree]
 if {[llength $buffers] == 0} {
     error "memc clock sizing: no buffer in the clock trees"
 }
+set upper_min [lsearch -exact $::memc_size_masters $::env(MEMC_CLOCK_SIZE_UPPER_MIN)]
+if {$upper_min < 0} {
+    error "memc clock sizing: MEMC_CLOCK_SIZE_UPPER_MIN $::env(MEMC_CLOCK_SIZE_UPPER_MIN) is not one of $::memc_size_masters"
+}
+set by_level [dict create]
+set original [dict create]
+foreach entry $buffers {
+    lassign $entry inst level
+    dict lappend by_level $level $inst
+    dict set original [$inst getName] [lsearch -exact $::memc_size_masters [[$inst getMaster] getName]]
+}
 set before [dict create]
+foreach entry $buffers {
+    dict incr before [[[lindex $entry 0] getMaster] getName]
+}
+proc memc_size_set {inst index} {
+    replace_cell [get_cells [string map {\\ {}} [$inst getName]]] [lindex $::memc_size_masters $index]
+}
+set estimates 0
+foreach level [lsort -integer -decreasing [dict keys $by_level]] {
+    set insts [dict get $by_level $level]
+    set size [dict create]
+    foreach inst $insts {
+        set limit [dict get $original [$inst getName]]
+        set smallest [expr {[memc_size_is_leaf $inst] ? 0 : min($upper_min, $limit)}]
+        dict set size [$inst getName] $smallest
+        if {$smallest != $limit} {
+            memc_size_set $inst $smallest
+        }
+    }
+    estimate_parasitics -placement
+    incr estimates
+    for {set round 0} {$round < 4} {incr round} {
+        set raised 0
+        foreach inst $insts {
+            set index [dict get $size [$inst getName]]
+            if {$index >= [dict get $original [$inst getName]]} {
+                continue
+            }
+            if {[memc_size_load_slew $inst] > $::memc_size_target} {
+                dict set size [$inst getName] [expr {$index + 1}]
+                memc_size_set $inst [expr {$index + 1}]
+                incr raised
+            }
+        }
+        if {$raised == 0} {
+            break
+        }
+        estimate_parasitics -placement
+        incr estimates
+    }
+}
 set after [dict create]
 set changed 0
 foreach entry $buffers {
     set inst [lindex $entry 0]
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    dict incr before $master
-    set limit [lsearch -exact $::memc_size_masters $master]
-    set chosen $master
-    for {set i 0} {$i < $limit} {incr i} {
-        set candidate [lindex $::memc_size_masters $i]
-        replace_cell [get_cells [string map {\\ {}} $name]] $candidate
-        if {[memc_size_load_slew $inst] <= $::memc_size_target} {
-            set chosen $candidate
-            break
-        }
-    }
-    if {$chosen ne [[$inst getMaster] getName]} {
-        replace_cell [get_cells [string map {\\ {}} $name]] $chosen
-    }
-    if {$chosen ne $master} {
+    dict incr after [[$inst getMaster] getName]
+    if {[lsearch -exact $::memc_size_masters [[$inst getMaster] getName]] != [dict get $original [$inst getName]]} {
         incr changed
     }
-    dict incr after $chosen
 }
-puts "memc clock sizing: [llength $buffers] tree buffers, $changed resized for $::memc_size_target ns at the slow corner"
+puts "memc clock sizing: [llength $buffers] tree buffers in [dict size $by_level] levels, $changed resized for $::memc_size_target ns at the slow corner ($estimates estimates)"
 puts "memc clock sizing: before [lsort -stride 2 -index 0 $before]; after [lsort -stride 2 -index 0 $after]"
 memc_report_clock_slew slow
 
@@ -175,26 +231,63 @@ proc memc_size_root_buffer {clock index} {
             $iterm connect $tree_net
         }
     }
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set core [$block getCoreArea]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-    $inst setLocation $x $y
+    # Beside the loads that it takes over (the tree's first buffers, or the buffer added before it), so that the
+    # wire from the pin stays on the port's own drive
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
+    foreach iterm [$tree_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            set sum_x [expr {$sum_x + $load_x}]
+            set sum_y [expr {$sum_y + $load_y}]
+            incr loads
+        }
+    }
+    if {$loads == 0} {
+        error "memc clock sizing: the clock port $clock drives no cell"
+    }
+    $inst setLocation [expr {round($sum_x / $loads)}] [expr {round($sum_y / $loads)}]
     $inst setPlacementStatus PLACED
+}
+# Takes a root buffer out again: its loads go back to the port's net
+proc memc_size_undo_root_buffer {clock index} {
+    set block [ord::get_db_block]
+    set port_net [[$block findBTerm $clock] getNet]
+    set inst [$block findInst memc_clock_root_${clock}_$index]
+    set tree_net [$block findNet memc_clock_root_${clock}_${index}_net]
+    foreach iterm [$tree_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $port_net
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $tree_net
 }
 foreach clock {clk pclk} {
     set target [dict get $memc_size_before $clock]
     set mean [memc_size_mean $clock]
+    puts [format "memc clock sizing: %s mean arrival %.3f ns at the slow corner after sizing" $clock $mean]
     set added 0
     while {$mean < $target - $::env(MEMC_CLOCK_ARRIVAL_TOLERANCE) && $added < 16} {
         memc_size_root_buffer $clock $added
-        incr added
         estimate_parasitics -placement
-        set mean [memc_size_mean $clock]
+        set later [memc_size_mean $clock]
+        # A buffer that leaves the clock further from the target, late, than it was early goes again
+        if {$later - $target > $target - $mean} {
+            memc_size_undo_root_buffer $clock $added
+            estimate_parasitics -placement
+            puts [format "memc clock sizing: %s root buffer %d would bring the mean arrival to %.3f ns; left out" \
+                $clock $added $later]
+            break
+        }
+        set mean $later
+        incr added
     }
     puts [format "memc clock sizing: %s mean arrival %.3f ns at the slow corner with the tree builder's buffers, %.3f ns sized, with %d root buffers" \
         $clock $target $mean $added]
-    if {$mean < $target - $::env(MEMC_CLOCK_ARRIVAL_TOLERANCE)} {
+    if {$added >= 16 && $mean < $target - $::env(MEMC_CLOCK_ARRIVAL_TOLERANCE)} {
         error "memc clock sizing: $clock arrives [format %.3f [expr {$target - $mean}]] ns early after 16 root buffers"
     }
 }

@@ -4,15 +4,16 @@
 # holds at most MEMC_TIE_LOADS pins (the kit's fanout limit is 8) that lie within MEMC_TIE_REACH um of its first pin
 # in x and in y. A group of standard-cell pins never has a memory or its halo inside the box of its pins, so that no
 # tie net runs round or across a memory; memory pins are grouped only with pins of the same memory, in order along
-# its edge. The old tie cells and their nets go. Fails if a tied pin is left without a tie cell, a group is over the
-# bound, or a tie cell drives anything but tied pins.
+# its edge. A tie cell does not stand in a fence region (the luma windows' read-data registers), where legalization
+# would move it far: it goes just outside the fence's edge. The old tie cells and their nets go. Fails if a tied pin
+# is left without a tie cell, a group is over the bound, or a tie cell drives anything but tied pins.
 
 set ::tie_block [ord::get_db_block]
 set ::tie_loads_max $::env(MEMC_TIE_LOADS)
 set ::tie_reach [ord::microns_to_dbu $::env(MEMC_TIE_REACH)]
 set ::tie_grid [ord::microns_to_dbu 10.0]
 # The flow sources this file inside a procedure
-global tie_block tie_loads_max tie_reach tie_grid tie_keepouts
+global tie_block tie_loads_max tie_reach tie_grid tie_keepouts tie_fences
 
 proc tie_error {message} {
     error "memc tie sharing: $message"
@@ -32,6 +33,33 @@ foreach inst [$::tie_block getInsts] {
 }
 if {[llength $::tie_keepouts] == 0} {
     tie_error "no memory in the block"
+}
+# Fence regions, which hold only their own registers: a tie cell whose place falls in one stands just outside it
+set ::tie_fences {}
+foreach region [$::tie_block getRegions] {
+    foreach box [$region getBoundaries] {
+        lappend ::tie_fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# A place outside every fence: the nearest point just beyond the edge of a fence that holds it
+proc tie_outside_fences {x y} {
+    set step [ord::microns_to_dbu 2.0]
+    foreach fence $::tie_fences {
+        lassign $fence x0 y0 x1 y1
+        if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+            continue
+        }
+        set best ""
+        foreach choice [list [list [expr {$x - $x0}] [expr {$x0 - $step}] $y] [list [expr {$x1 - $x}] [expr {$x1 + $step}] $y] \
+                [list [expr {$y - $y0}] $x [expr {$y0 - $step}]] [list [expr {$y1 - $y}] $x [expr {$y1 + $step}]]] {
+            if {$best eq "" || [lindex $choice 0] < [lindex $best 0]} {
+                set best $choice
+            }
+        }
+        return [lrange $best 1 2]
+    }
+    return [list $x $y]
 }
 
 # True where the box of the points overlaps a memory or its halo
@@ -214,7 +242,7 @@ foreach {kind master_name port} {high sg13g2_tiehi L_HI low sg13g2_tielo L_LO} {
             $iterm disconnect
             $iterm connect $net
         }
-        lassign [tie_middle $group] x y
+        lassign [tie_outside_fences {*}[tie_middle $group]] x y
         $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
         $inst setPlacementStatus PLACED
         incr count
