@@ -329,7 +329,8 @@ scripts are release 1.0's and ``[frozen]`` compares the layer).
      - A point on a memory, halo, fence or placement blockage (the channel mouths) moves to the nearest place
        outside all of them, and is dropped within half a pitch of another group.
      - global routing overflow, ``scripts/check_spares.tcl`` (every row place within 150 um of a group)
-     - open until release 1.2's global routing
+     - trial t7: no overflow in global routing, every row place within 147.2 um of a group; open until release
+       1.2's routing and sign-off
    * - R29
      - The non-default-rule misses come from the flow's own detailed routing, not the repair rounds: the
        router's first pass on release 1.0's ``5_2_route.odb`` finds 157, on the final database 90, all at clock
@@ -345,7 +346,8 @@ scripts are release 1.0's and ``[frozen]`` compares the layer).
      - minor
      - ``CTS_ARGS`` repeats release 1.0's arguments in full.
      - the tree builder's log, fanout of the tree's nets at most 8
-     - open until release 1.2's tree
+     - trial t7's log shows the tree builder called with every argument of release 1.0 and
+       ``-dont_use_dummy_load``; the fanout of the tree's nets is judged at sign-off (open until then)
    * - R31
      - A tree of mixed buffer sizes balanced at one corner drifts at others; the memory clock advance (0.35 ns
        asked, 0.27 ns reached in release 1.1) and the gated branches may move against the flops.
@@ -358,7 +360,8 @@ scripts are release 1.0's and ``[frozen]`` compares the layer).
      - moderate
      - CI places release 1.2 only; releases 1.0 and 1.1 keep their lock, design and bench checks.
      - CI's time
-     - open
+     - a dry run of ``.ci/run`` on commit c8e006a with an empty HOME (6 threads) passed in 16 minutes; open until
+       CI runs it
    * - R33
      - The repair rounds take only pins over a limit, so a pin exactly at its limit (release 1.1: a flop output at
        300 of 300 fF) stays.

@@ -279,3 +279,36 @@ commit 044e9ae), ``eco1-before.png`` and ``eco1-after.png`` (run r5, variants ``
      - 1,009,086
      - ``eco1-route.rst``, ``s9-verdict.txt``, ``s9-slack.txt``, ``eco1-case.txt``, ``eco1-before.png``,
        ``eco1-after.png``
+   * - m1
+     - 81b4d35
+     - measurement of release 1.1 (r5's routed database, s9's power report) before release 1.2: power by group and
+       kind, clock tree, tie cells, hold cells and repair buffers by cause
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1,009,086
+     - ``m1-measure.rst``
+   * - d1 to d3
+     - 59eee57
+     - the detailed router's first pass on release 1.0's routed database read again: 90 violations at clock pins
+       against the Metal1 rails; 8 with the tree's rules at the default Metal1 spacing; 1 after one more routing
+     - -
+     - -
+     - -
+     - -
+     - 90 / 8 / 1 (router's first pass)
+     - -
+     - ``d1-ndr.rst``
+   * - t7 (v12 base)
+     - f2eb9da to c8e006a
+     - release 1.2 through placement, the clock tree (sized, three forms) and global routing: 201 spare groups,
+       2,115 tie cells, tree of 708 ``_2``, 556 ``_4``, 605 ``_8``, 21 ``_16``; placement checks pass
+     - +0.216 (global route, estimate)
+     - 0
+     - -0.035 (flow, 2 endpoints)
+     - 0
+     - -
+     - 906,552 (global route)
+     - ``t7-place-cts.rst``

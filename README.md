@@ -24,6 +24,11 @@ functional ECO on its routed database (run r5, `runs/eco1-route.rst`). Its two s
 `SIGNOFF PASS memc: 29 passed` (s8, release 1.0) and `SIGNOFF PASS memc_eco1: 30 passed` (s9, release 1.1), with
 `signoff/pending` empty, and the project's own checks passed. What is open is listed under Open items.
 
+**Release 1.2 is in progress and not signed off** (section Release 1.2): a new layout of release 1.1's function with
+shared tie cells, a clock tree sized for its loads and spare cells, as a drop-in for release 1.1. Its flow runs
+through global routing (trial t7) and is routing; its sign-off, `make signoff` with all three releases and its
+hand-off have not run.
+
 ## Targets and results
 
 Figures of release 1.1 from its sign-off s9 (`signoff run signoff/memc_eco1.toml --record -v` within `make
@@ -77,8 +82,15 @@ paths included (`make eco1-slack`, table in `runs/eco1-route.rst`); release 1.0'
   equivalent (`make prove-mutants`, outside CI and sign-off).
 - The DRC ran the kit's main rules only: the extra rules and density were not run, and the memories are black
   boxes in it (sign-off's notes). The integration notes say what the chip's fill must respect.
-- The block has no spare cells, so a change after masks needs all layers (integration notes, section Spare
-  cells); the next full rebuild can add them.
+- Releases 1.0 and 1.1 have no spare cells, so a change after masks needs all layers (integration notes, section
+  Spare cells); release 1.2 carries them and is not signed off.
+- Release 1.2 (section Release 1.2) is open as a whole: its routed layout, repair rounds, sign-off
+  (`signoff/memc_v12.toml`, goals set before its first full run: `power_mw` at most 90.0, `cell_area_um2` at most
+  940,000, each clock's mean arrival within 0.15 ns of release 1.1's), its own checks (`make v12-checks`,
+  `make v12-power`, `make v12-ndr-check`), `make signoff` with all three releases and its time, `make handoff` of
+  release 1.2, and `signoff run --release` on releases 1.1 and 1.2 have not run. Design review rows R22 to R35 stay
+  open until they have. The flow of release 1.2 is dated by file time: an edit of its settings makes it start again
+  from synthesis.
 - Margins: setup at slow +0.056 ns; one flop output at its 300 fF limit at slow; slew at `vs` input 0.589 ns
   against 0.595, in both releases.
 - Flow against sign-off on port paths, release 1.0: its ECO chooses the constraints' reference register for the
@@ -97,7 +109,7 @@ Tools the project needs: the machine's `signoff` command (the sign-off, which th
 
 | command | what it does |
 |---|---|
-| `make test` | model tests; sign-off of lock, design, bench, coverage and mutants of release 1.0 and of design, bench, coverage and mutants of release 1.1; the flow through placement with its checks and the early sign-off. This is what CI runs. |
+| `make test` | model tests; sign-off of lock, design, bench, coverage and mutants of release 1.0, of design, bench, coverage and mutants of release 1.1, and of design and bench of release 1.2; release 1.2's flow through placement with its placement, floorplan and spare-cell checks and its early sign-off. This is what CI runs (a dry run on commit c8e006a with an empty HOME passed in 16 minutes at 6 threads). |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench`, `make xcheck` | the testbench on the RTL; the four-state reset check in Icarus |
 | `make synth place cts grt route finish` | the IHP flow up to that stage, into `build/memc/` (`NUM_CORES`, default 4) |
@@ -110,10 +122,49 @@ Tools the project needs: the machine's `signoff` command (the sign-off, which th
 | `make eco1-checks`, `make eco1-handoff` | release 1.1's own checks (four-state reset, cross-kit with its own sky130 reference, measurements, scan flush); its hand-off views into `build/handoff-eco1/` |
 | `make eco1-case`, `make eco1-prove` | case `nofirst` of design review R17 on release 1.0's RTL (must stop) and release 1.1's (must pass); the formal proof that no block is lost (release 1.1 passes, release 1.0 fails) |
 | `make eco1-720p` | the 720p workload on release 1.1's RTL |
+| `make v12-synth` ... `make v12-finish`, `make v12-eco`, `make v12` | release 1.2's flow on release 1.1's sources into `build/v12/` (`flow/v12.mk`, `flow/ihp/config_v12.mk`, `flow/ihp/v12/`): the stages, the repair rounds on the routed database, or all |
+| `make v12-place-checks`, `make v12-checks`, `make v12-ndr-check`, `make v12-power` | release 1.2's own checks: placement, floorplan, spare and tie cells on the placed database; four-state reset, cross-kit, measurements, scan flush, spare cells and the router's first pass on the final database; after its sign-off, power by group and the clock network's bound |
 | `make handoff` | release 1.0's views for chip integration into `build/handoff/` (GDS, abstract, Liberty per corner, netlists, SPEF per corner, SDC per mode) and their check |
 | `make bench-720p` | three full 720p frames from reset through the RTL bench, outside CI (about 5 minutes) |
 
 `build/` is a scratch folder; every result can be rebuilt from the committed files.
+
+## Release 1.2 (in progress, not signed off)
+
+Release 1.2 is to be a new layout of release 1.1's function that drops into the chip where release 1.1 sits (same
+outline, ports, pin shapes and order, TopMetal1 straps and feed points), draws less power, holds fewer cells and
+carries spare cells. It changes no RTL: its sources are release 1.1's (`scripts/eco1_source.sh`), and its synthesis
+equals release 1.1's netlist but for the source paths in attributes. The plan (section Release 1.2) gives the
+proposal, the targets and what measurement m1 of release 1.1 (`runs/m1-measure.rst`) says they need; an
+independent review before the first run added design review rows R22 to R35.
+
+What it changes, and why (each tried in trial t7, `runs/t7-place-cts.rst`, commits f2eb9da to c8e006a):
+
+- Tie cells: release 1.1 has one for every tied pin (9,435 cells, 68,475 um2). Release 1.2 groups the tied pins by
+  place, at most eight to a tie cell (the kit's fanout limit), never across a memory: 2,115 tie cells for 12,651
+  tied pins, spare cells' included, 15,335 um2; the farthest tied pin 142.4 um from its tie cell (release 1.1:
+  159.5).
+- Clock tree: release 1.1's 1,865 tree buffers are all `sg13g2_buf_16`; the clock network takes 30.6 of 102.1 mW.
+  Release 1.2 sizes every buffer by its load, level by level, with `sg13g2_buf_8` at least above the leaves, and
+  leaves out the tree builder's dummy loads: 708 `sg13g2_buf_2`, 556 `_4`, 605 `_8`, 21 `_16`; the mean clock
+  arrival at the slow corner stays within 0.06 ns of the tree builder's. At global routing the clock network's
+  power in the timer (typical corner, the clocks' own activity, global-route parasitics) is 16.5 mW against
+  32.2 mW for release 1.0's database read the same way; sign-off's figure with the workload comes with the routed
+  block.
+- Spare cells: 201 groups of two inverters, two NAND2, two NOR2, a multiplexer, a buffer and a scan flop on a grid
+  of at most 145 um, every standard-cell place within 147.2 um of a group (at most 150). The gates' inputs are tied
+  low and they are `dont_touch`; the flops are ordinary registers of `clk` in the scan chains (8,202 flops in eight
+  chains), so that a metal change that uses one keeps its scan (design review R22).
+- Pins are placed where release 1.0 has them, ahead of global placement (design review R23).
+- The clock tree's non-default rules keep the default Metal1 spacing: read again, release 1.0's wiring showed the
+  detailed router 90 spacing errors between clock pins and the Metal1 rails, the cause of release 1.1's 33 extra
+  rerouted clock nets (`runs/d1-ndr.rst`).
+- The repair rounds read the constraints after the parasitics and make port taps from leaf clock nets only (trial
+  t3's findings).
+
+State (trial t7): placement checks, spare and tie checks and the early sign-off pass; global routing has no
+overflow; setup at global routing +0.216 ns (flow's estimate; release 1.0 read +0.013 at the same stage), hold -0.035
+ns at two endpoints before the repair rounds; standard cells 906,552 um2 at global routing (release 1.0: 999,170).
 
 ## Release 1.1
 
