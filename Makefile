@@ -1,6 +1,7 @@
 # MEMC block: model, bench, flow and sign-off
 
 PYTHON ?= /usr/bin/python3
+comma := ,
 SIGNOFF ?= signoff
 NUM_CORES ?= 4
 
@@ -64,33 +65,82 @@ test: model-test
 
 ci: test
 
-# Full sign-off from a clean build. Release 1.0: the flow, its ECO on the routed database, the sky130 reference, the
-# placement and floorplan checks on the placed database, the sign-off command and the project's own checks, then the
-# hand-off views. Release 1.1: the functional ECO on release 1.0's routed database (flow/eco1.mk), its sign-off
-# configuration (signoff/memc_eco1.toml), its slack by kind of check, its own checks, the case of design review R17
-# on both RTLs and its proof (flow/eco1.mk), and its hand-off views (flow/eco1_checks.mk). Each step after the ECO
-# runs whatever the ones before gave, and the target fails if any failed. SIGNOFF_ARGS goes to both sign-off runs
-# (--record to renew runs/signoff.csv).
+# Full sign-off from a clean build of all three releases, in two phases of parallel lanes, each lane with NUM_CORES
+# threads (two lanes in the first phase, three in the second). Every lane runs whatever the ones before gave, writes
+# its failed steps and its time to build/signoff-lanes, and the target fails if any step failed.
+#   build-10   release 1.0: the flow, its ECO rounds on the routed database, the sky130 reference
+#   build-12   release 1.1's sources (the patched copy), their synthesis (files.synth of releases 1.1 and 1.2) and
+#              sky130 reference, then release 1.2's flow and repair rounds (flow/v12.mk)
+#   lane-10    release 1.0: placement and floorplan checks, sign-off (signoff/memc.toml), the sky130 reference's
+#              sign-off, four-state reset and cross-kit checks, measurements and scan flush, hand-off views
+#   lane-11    release 1.1: the functional ECO on release 1.0's routed database, its sign-off
+#              (signoff/memc_eco1.toml), its slack against sign-off's, its own checks, the case of design review R17
+#              on both RTLs and its proof, its hand-off views
+#   lane-12    release 1.2: its sign-off (signoff/memc_v12.toml, whose frozen start is release 1.0's routed
+#              database), its own checks, its clock network's power from the sign-off report, its hand-off views
+# SIGNOFF_ARGS goes to the three sign-off runs (--record to renew runs/signoff.csv).
 SIGNOFF_ARGS ?=
+SIGNOFF_LANES_DIR = $(MEMC_ROOT)/build/signoff-lanes
+# A step of a lane: runs the command, and on failure adds the step's name to the lane's list
+lane_step = $(1) || echo "$(2)" >> $(SIGNOFF_LANES_DIR)/$(3).failed
+.PHONY: signoff signoff-build-10 signoff-build-12 signoff-lane-10 signoff-lane-11 signoff-lane-12
 signoff:
-	$(MAKE) finish
-	$(MAKE) eco
-	$(MAKE) sky130
-	@failed=""; \
-	$(MAKE) flow-check floorplan-check || failed="$$failed placement-checks"; \
-	$(SIGNOFF) run signoff/memc.toml $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
-	$(SIGNOFF) run signoff/memc_sky130.toml --only design,bench,size,goals --out build/signoff-sky130 \
-		|| failed="$$failed sky130-sign-off"; \
-	$(MAKE) xcheck crosskit || failed="$$failed xcheck-crosskit"; \
-	$(MAKE) measure scan-flush MEASURE_ODB=$(MEMC_WORK)/results/ihp-sg13g2/memc/eco/6_final.odb \
-		AREA_SECOND_ODB=$(MEMC_WORK)/results/ihp-sg13g2/memc/base/6_final.odb \
-		SCAN_NETLIST=$(MEMC_WORK)/results/ihp-sg13g2/memc/eco/6_final.v || failed="$$failed measure"; \
-	$(MAKE) handoff || failed="$$failed handoff"; \
-	$(MAKE) eco1 || failed="$$failed eco1"; \
-	$(SIGNOFF) run signoff/memc_eco1.toml $(SIGNOFF_ARGS) || failed="$$failed sign-off-eco1"; \
-	$(MAKE) eco1-slack || failed="$$failed eco1-slack"; \
-	$(MAKE) eco1-checks || failed="$$failed eco1-checks"; \
-	$(MAKE) eco1-case eco1-prove || failed="$$failed eco1-case-prove"; \
-	$(MAKE) eco1-handoff || failed="$$failed eco1-handoff"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	rm -rf $(SIGNOFF_LANES_DIR)
+	mkdir -p $(SIGNOFF_LANES_DIR)
+	-$(MAKE) --no-print-directory -j2 signoff-build-10 signoff-build-12
+	-$(MAKE) --no-print-directory -j3 signoff-lane-10 signoff-lane-11 signoff-lane-12
+	@cat $(SIGNOFF_LANES_DIR)/*.time; \
+	failed=$$(cat $(SIGNOFF_LANES_DIR)/*.failed 2>/dev/null | tr '\n' ' '); \
+	for part in build-10 build-12 lane-10 lane-11 lane-12; do \
+		test -f $(SIGNOFF_LANES_DIR)/$$part.time || failed="$$failed $$part-did-not-end"; \
+	done; \
+	if [ -n "$$(echo $$failed)" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
+
+signoff-build-10:
+	@start=$$(date +%s); \
+	$(call lane_step,$(MAKE) finish,finish,build-10); \
+	$(call lane_step,$(MAKE) eco,eco,build-10); \
+	$(call lane_step,$(MAKE) sky130,sky130,build-10); \
+	echo "build-10 (release 1.0 flow, ECO rounds, sky130 reference): $$(( ($$(date +%s) - start) / 60 )) min" \
+		> $(SIGNOFF_LANES_DIR)/build-10.time
+
+signoff-build-12:
+	@start=$$(date +%s); \
+	$(call lane_step,$(MAKE) eco1-synth && $(MAKE) --no-print-directory -C $(ECO1_SRC) sky130 NUM_CORES=$(NUM_CORES),sources-1.1,build-12); \
+	$(call lane_step,$(MAKE) v12,v12-flow,build-12); \
+	echo "build-12 (release 1.1's sources, synthesis and sky130 reference, release 1.2 flow and repair rounds): $$(( ($$(date +%s) - start) / 60 )) min" \
+		> $(SIGNOFF_LANES_DIR)/build-12.time
+
+signoff-lane-10:
+	@start=$$(date +%s); \
+	$(call lane_step,$(MAKE) flow-check floorplan-check,placement-checks,lane-10); \
+	$(call lane_step,$(SIGNOFF) run signoff/memc.toml $(SIGNOFF_ARGS),sign-off,lane-10); \
+	$(call lane_step,$(SIGNOFF) run signoff/memc_sky130.toml --only design$(comma)bench$(comma)size$(comma)goals --out build/signoff-sky130,sky130-sign-off,lane-10); \
+	$(call lane_step,$(MAKE) xcheck crosskit,xcheck-crosskit,lane-10); \
+	$(call lane_step,$(MAKE) measure scan-flush MEASURE_ODB=$(MEMC_WORK)/results/ihp-sg13g2/memc/eco/6_final.odb \
+		AREA_SECOND_ODB=$(MEMC_WORK)/results/ihp-sg13g2/memc/base/6_final.odb \
+		SCAN_NETLIST=$(MEMC_WORK)/results/ihp-sg13g2/memc/eco/6_final.v,measure,lane-10); \
+	$(call lane_step,$(MAKE) handoff HANDOFF_RELEASE=1.0,handoff,lane-10); \
+	echo "lane-10 (release 1.0 sign-off, checks, hand-off): $$(( ($$(date +%s) - start) / 60 )) min" \
+		> $(SIGNOFF_LANES_DIR)/lane-10.time
+
+signoff-lane-11:
+	@start=$$(date +%s); \
+	$(call lane_step,$(MAKE) eco1,eco1,lane-11); \
+	$(call lane_step,$(SIGNOFF) run signoff/memc_eco1.toml $(SIGNOFF_ARGS),sign-off-eco1,lane-11); \
+	$(call lane_step,$(MAKE) eco1-slack,eco1-slack,lane-11); \
+	$(call lane_step,SCAN_OUT=$(MEMC_ROOT)/build/verif-eco1/scan $(MAKE) eco1-checks,eco1-checks,lane-11); \
+	$(call lane_step,$(MAKE) eco1-case eco1-prove,eco1-case-prove,lane-11); \
+	$(call lane_step,$(MAKE) eco1-handoff,eco1-handoff,lane-11); \
+	echo "lane-11 (release 1.1 ECO, sign-off, checks, hand-off): $$(( ($$(date +%s) - start) / 60 )) min" \
+		> $(SIGNOFF_LANES_DIR)/lane-11.time
+
+signoff-lane-12:
+	@start=$$(date +%s); \
+	$(call lane_step,$(SIGNOFF) run signoff/memc_v12.toml $(SIGNOFF_ARGS),sign-off-v12,lane-12); \
+	$(call lane_step,$(MAKE) v12-checks,v12-checks,lane-12); \
+	$(call lane_step,$(MAKE) v12-power,v12-power,lane-12); \
+	$(call lane_step,$(MAKE) handoff HANDOFF_RELEASE=1.2,handoff-v12,lane-12); \
+	echo "lane-12 (release 1.2 sign-off, checks, clock power, hand-off): $$(( ($$(date +%s) - start) / 60 )) min" \
+		> $(SIGNOFF_LANES_DIR)/lane-12.time

@@ -80,7 +80,7 @@ eco1-measure:
 	@$(eco1_measure)
 
 eco1-handoff:
-	$(MAKE) --no-print-directory -C $(MEMC_ROOT) handoff HANDOFF_VARIANT=eco1 HANDOFF_DIR=$(ECO1_HANDOFF_DIR) \
+	$(MAKE) --no-print-directory -C $(MEMC_ROOT) handoff-release HANDOFF_VARIANT=eco1 HANDOFF_DIR=$(ECO1_HANDOFF_DIR) \
 		HANDOFF_SIGNOFF_CONFIG=$(ECO1_HANDOFF_CONFIG)
 
 eco1-720p:

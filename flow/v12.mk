@@ -86,7 +86,7 @@ v12_crosskit = $(call eco1_copy,v12-crosskit) && \
 	CROSSKIT_OUT=$(V12_CHECKS)/crosskit IHP_NETLIST=$(V12_FINAL_NETLIST) \
 		SKY130_NETLIST=$(ECO1_SRC)/build/memc_sky130/memc.v $(ECO1_SRC)/scripts/crosskit.sh $(ECO1_CROSSKIT_RUNS)
 v12_measure = $(call eco1_copy,v12-measure) && \
-	$(MAKE) --no-print-directory -C $(ECO1_SRC) measure NUM_CORES=$(NUM_CORES) MEASURE_OUT=$(V12_CHECKS)/measure \
+	SCAN_OUT=$(V12_CHECKS)/scan $(MAKE) --no-print-directory -C $(ECO1_SRC) measure NUM_CORES=$(NUM_CORES) MEASURE_OUT=$(V12_CHECKS)/measure \
 		MEASURE_ODB=$(V12_FINAL_ODB) AREA_SYNTH_ODB=$(V12_RESULTS)/base/1_synth.odb \
 		SCAN_NETLIST=$(V12_FINAL_NETLIST) SCAN_CHAINS=$(V12_CHAINS)
 v12_spares = NUM_CORES=$(NUM_CORES) scripts/check_spares.tcl -list $(V12_CHECKS)/spare_cells.txt $(V12_FINAL_ODB)

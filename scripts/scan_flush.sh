@@ -2,14 +2,15 @@
 # Scan chain flush test of a memc netlist, with cells modelled from the kit's Liberty:
 #   scripts/scan_flush.sh [NETLIST [CHAIN_REPORT]]
 # NETLIST (or SCAN_NETLIST) defaults to the final netlist of the flow, else its newest netlist after synthesis;
-# CHAIN_REPORT (or SCAN_CHAINS) to the flow's scan_chains.txt. Prints SCAN PASS or SCAN FAIL.
+# CHAIN_REPORT (or SCAN_CHAINS) to the flow's scan_chains.txt. Prints SCAN PASS or SCAN FAIL. Its work goes to
+# build/measure/scan, or SCAN_OUT.
 set -u
 cd "$(dirname "$0")/.."
 root=$(pwd)
 
 results=${MEMC_RESULTS:-build/memc/results/ihp-sg13g2/memc/base}
 reports=${MEMC_REPORTS:-build/memc/reports/ihp-sg13g2/memc/base}
-out=build/measure/scan
+out=${SCAN_OUT:-build/measure/scan}
 pdk=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 liberty=$pdk/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 sram=$pdk/sg13g2_sram/verilog

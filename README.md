@@ -116,7 +116,7 @@ Tools the project needs: the machine's `signoff` command (the sign-off, which th
 | `make eco` | repair of the routed database in four rounds, each on sign-off's extraction of the round before: long nets, clock pins and late port registers, then setup and hold twice, then hold in shift; the last is the variant that is signed off |
 | `make measure`, `make scan-flush` | utilization, clocks, hold cells per channel, cells by unit, standard-cell area growth by cause; the scan chain flush |
 | `make sky130`, `make crosskit` | the sky130 reference synthesis and area summary; the cross-kit comparison |
-| `make signoff` | release 1.0: the whole flow to GDS, the full sign-off (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the sky130 reference, the placement and floorplan checks, the own checks and the hand-off views; then release 1.1: its ECO, its full sign-off, its slack against sign-off's, its own checks, the R17 case and proof, its hand-off views. Every step after release 1.0's ECO runs, and the target fails if one failed |
+| `make signoff` | all three releases from a clean build, in parallel lanes of `NUM_CORES` threads each (two while the layouts are built, three after): release 1.0's flow, ECO rounds, sign-off (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), sky130 reference, checks and hand-off; release 1.1's ECO, sign-off, slack against sign-off, checks, R17 case and proof, hand-off; release 1.2's flow, repair rounds, sign-off, checks, clock power and hand-off. Every step runs whatever the others gave; it prints the time of each part and fails if a step failed. This form has not had a full run yet. |
 | `make eco1-src`, `make eco1` | release 1.1's sources (`eco/*.patch` applied to a copy in `build/eco1/src`); its functional ECO on release 1.0's routed database, as the variant `eco1` |
 | `make eco1-slack` | the worst slack of every kind of check, mode and corner as the flow reads it, before and after the ECO, against both sign-off runs (fails beyond 20 ps) |
 | `make eco1-checks`, `make eco1-handoff` | release 1.1's own checks (four-state reset, cross-kit with its own sky130 reference, measurements, scan flush); its hand-off views into `build/handoff-eco1/` |
@@ -124,7 +124,7 @@ Tools the project needs: the machine's `signoff` command (the sign-off, which th
 | `make eco1-720p` | the 720p workload on release 1.1's RTL |
 | `make v12-synth` ... `make v12-finish`, `make v12-eco`, `make v12` | release 1.2's flow on release 1.1's sources into `build/v12/` (`flow/v12.mk`, `flow/ihp/config_v12.mk`, `flow/ihp/v12/`): the stages, the repair rounds on the routed database, or all |
 | `make v12-place-checks`, `make v12-checks`, `make v12-ndr-check`, `make v12-power` | release 1.2's own checks: placement, floorplan, spare and tie cells on the placed database; four-state reset, cross-kit, measurements, scan flush, spare cells and the router's first pass on the final database; after its sign-off, power by group and the clock network's bound |
-| `make handoff` | release 1.0's views for chip integration into `build/handoff/` (GDS, abstract, Liberty per corner, netlists, SPEF per corner, SDC per mode) and their check |
+| `make handoff` | release 1.2's views for chip integration into `build/handoff-v12/` (GDS, abstract, Liberty per corner, netlists, SPEF per corner, SDC per mode, with the spare cell list and the scan chain report) and their check; `HANDOFF_RELEASE=1.0` or `1.1` writes an older release's views into `build/handoff/` or `build/handoff-eco1/` |
 | `make bench-720p` | three full 720p frames from reset through the RTL bench, outside CI (about 5 minutes) |
 
 `build/` is a scratch folder; every result can be rebuilt from the committed files.
