@@ -38,15 +38,15 @@ the memory columns inside (``flow/ihp/pins.tcl``); within its stretch the pin pl
 logic it serves. On the signed-off database (run r4, variant ``eco``; its pins are those of run r3, the same
 floorplan), pin centres:
 
-=====  ======  =======================================  ===================  ======================  ====  ==========
-edge   layer   ports                                    stretch (um)         pins placed (um)        pins  pitch (um)
-=====  ======  =======================================  ===================  ======================  ====  ==========
-north  Metal2  ``vin_*``                                30.1 to 774.6        30.24 to 774.24         66    0.96 min.
-north  Metal2  ``s_tile_*``                             814.6 to 1,674.2     815.52 to 1,673.76      259   0.96 min.
-north  Metal2  ``vout_*``                               1,714.2 to 2,458.7   1,715.04 to 1,777.44    66    0.96
-east   Metal3  ``pix_*``                                11.3 to 81.3         30.66 to 78.54          34    0.84 min.
-south  Metal2  ``clk``, ``pclk``, ``rst_n``, ``scan_*`` 814.6 to 1,674.2     814.56 to 1,673.76      21    0.96 min.
-=====  ======  =======================================  ===================  ======================  ====  ==========
+=====  ======  ========================================  ===================  ======================  ====  ==========
+edge   layer   ports                                     stretch (um)         pins placed (um)        pins  pitch (um)
+=====  ======  ========================================  ===================  ======================  ====  ==========
+north  Metal2  ``vin_*``                                 30.1 to 774.6        30.24 to 774.24         66    0.96 min.
+north  Metal2  ``s_tile_*``                              814.6 to 1,674.2     815.52 to 1,673.76      259   0.96 min.
+north  Metal2  ``vout_*``                                1,714.2 to 2,458.7   1,715.04 to 1,777.44    66    0.96
+east   Metal3  ``pix_*``                                 11.3 to 81.3         30.66 to 78.54          34    0.84 min.
+south  Metal2  ``clk``, ``pclk``, ``rst_n``, ``scan_*``  814.6 to 1,674.2     814.56 to 1,673.76      21    0.96 min.
+=====  ======  ========================================  ===================  ======================  ====  ==========
 
 Positions along the north and south edges are x, along the east edge y. The abstract (``lef/memc.lef`` of the
 hand-off) carries every pin's shape; read back into a fresh OpenROAD session (``make handoff-check``, run r4) it
@@ -289,10 +289,30 @@ The chip's fill is therefore the block's fill too. It must:
 Spare cells
 -----------
 
-The block has no spare cells: every cell serves the function, the clock tree, the scan chains or the repair of
-timing and wires, and the free sites hold filler cells only. A logic change after the masks are made therefore
-cannot be made in the metal layers alone. A new cell, or a cell of another type, changes the base layers, so the
-only change possible is an ECO on all layers, as release 1.1's was (two inverters in place of filler cells, beside a
-register that stores its inverse). This is a known limit of releases 1.0 and 1.1. The next full rebuild of the
-block, from synthesis on, can add spare cells spread over the core, so that a later fix can be made in the metal
-layers.
+Releases 1.0 and 1.1 have no spare cells: every cell serves the function, the clock tree, the scan chains or the
+repair of timing and wires, and the free sites hold filler cells only. A logic change after the masks are made
+therefore cannot be made in the metal layers alone in them; a new cell, or a cell of another type, changes the base
+layers, so the only change possible is an ECO on all layers, as release 1.1's was (two inverters in place of filler
+cells, beside a register that stores its inverse).
+
+Release 1.2 (not signed off; plan, section Release 1.2) carries 201 groups of spare cells, each of two
+``sg13g2_inv_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one ``sg13g2_mux2_1``, one ``sg13g2_buf_2`` and
+one scan flop ``sg13g2_sdfrbpq_1``, named ``memc_spare_<group>_<cell>_<k>``, on a grid of at most 145 um, so that
+every standard-cell place of the core lies within 150 um (Manhattan) of a group. Their list, with type, name and
+place, is ``spare_cells.txt`` of release 1.2's hand-off. A metal-only change uses them so:
+
+- a gate: its inputs are tied low through the block's shared tie cells (``memc_tie_low_*``, at most eight pins a
+  cell): disconnect the input from its tie net in Metal1 to Metal5 and connect it to the new signal; its output is
+  unconnected and is connected to the new load. The tie cell stays, whether it keeps loads or not;
+- a flop: it is an ordinary register of ``clk``, already on a leaf of the clock tree and in a scan chain (the chain
+  report of the hand-off lists it), with its data input tied low and its reset tied high. A change connects its data
+  input and, if the register needs the reset, its reset pin to the reset net of its domain; its output already drives
+  the next link of its chain, and the new loads are added to that net. Its clock and scan connections stay as they
+  are, so the chip's test patterns keep the chain order;
+- wires: only the nets that the change touches are routed again. The clock tree's non-default rule keeps the
+  default spacing on Metal1 in release 1.2; on its routed base the detailed router, run again, still finds 14 places
+  on Metal2 that it would reroute (``runs/d1-ndr.rst``), so a change can reroute a few clock-tree nets besides its
+  own until that is closed;
+- timing: the change is signed off as release 1.1's ECO was, with the block's own sign-off and a goal on the cells
+  and nets that it may touch.
+

@@ -29,3 +29,10 @@ default rule anyway. Release 1.2 therefore gives the tree's rules the default Me
 90 violations that a later router run would clear on release 1.0's wiring. The few that remain on Metal2 come back
 after a write and a read even where the router cleared them (d3). Release 1.2's own check (``make v12-ndr-check``)
 runs the first pass on its final database and lists what it finds.
+
+Release 1.2's routed base (trial t8, ``make v12-ndr-check`` on ``base/6_final.odb`` of ``build/v12`` before the
+repair rounds, commit 857de8e): 14 violations, all ``Metal Spacing`` on Metal2, at clock-tree nets with the rule
+(``clknet_0_u_curblk.u_gate_quarter0.gclk``, ``clknet_1_1_3_clk_regs``, ``clknet_2_2_0_u_interp.pipe_clk`` and
+others) and four signal nets beside them (among them a tie net): the check fails. Release 1.0's routed base read 157
+the same way (design review R29). With the default Metal1 spacing, what remains is the Metal2 kind that d2 found.
+
