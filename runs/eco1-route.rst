@@ -1,5 +1,5 @@
 Run r5: release 1.0 rebuilt, and release 1.1's functional ECO for design review R17 (sign-off s8 and s9)
-=======================================================================================================
+========================================================================================================
 
 Made by ``make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -v"`` in a fresh clone of the repository at commit
 5d78333, beside the locked limits, with ``build/`` empty at the start (a link to an empty folder). Nothing in the

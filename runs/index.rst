@@ -6,7 +6,8 @@ constraints and 5% derates; hold at the fast corner. A dash means the stage did 
 ``p1-placed.png`` (run p1, commit 42b8b56), ``r1-routed.png`` (run r1, variant ``eco``, commit f38e952),
 ``r2-routed.png`` (run r2, variant ``eco``, commit 0f0cf49) ``r3-routed.png`` (run r3, variant ``eco``, ECO of commit 436be9e) ``r4-routed.png`` (run r4, variant ``eco``,
 commit 044e9ae), ``eco1-before.png`` and ``eco1-after.png`` (run r5, variants ``eco`` and ``eco1``, commit
-5d78333: the region of release 1.1's ECO), and ``r5-routed.png`` (run r5, variant ``eco1``, commit 5d78333).
+5d78333: the region of release 1.1's ECO), ``r5-routed.png`` (run r5, variant ``eco1``, commit 5d78333), and ``t8-routed.png`` (trial t8, release 1.2 not
+signed off, variant ``eco`` of ``build/v12``, flow of commit c96d5fb).
 
 .. list-table::
    :header-rows: 1
@@ -312,3 +313,14 @@ commit 044e9ae), ``eco1-before.png`` and ``eco1-after.png`` (run r5, variants ``
      - -
      - 906,552 (global route)
      - ``t7-place-cts.rst``
+   * - t8 (v12 eco)
+     - c8e006a (flow), 857de8e (rounds)
+     - release 1.2 routed (0 router violations) and repaired in four rounds; not signed off; router's first pass on
+       the routed base 14 violations; one tied pin 152.7 um from its tie cell
+     - +0.095 (flow, as sign-off reads)
+     - 0
+     - +0.052 (fast, flow)
+     - 0
+     - -
+     - 916,671
+     - ``t8-route.rst``, ``t8-routed.png``

@@ -90,7 +90,7 @@ eco_func         -0.337 -> -0.626          -0.134 -> +0.118 (slow)        setup 
                                            -0.043 -> +0.045 (fast)        (functional mode); 928 nets routed
 eco_func2        -0.626 -> +0.053          +0.118 -> +0.118 (slow)        setup on 1 endpoint by 3 resizes, 1
                                            +0.045 -> +0.051 (fast)        hold buffer; 21 nets routed
-eco (shift)      shift mode                -0.101 -> +0.118 (slow)        hold in shift; 3 vout_ port buffers
+eco (shift)      shift mode                -0.101 -> +0.118 (slow)        hold in shift; 3 ``vout_`` port buffers
                                            -0.105 -> +0.051 (fast)        a size up, 1 buffer at a memory
                                                                           output; 38 nets routed
 ===============  ========================  =============================  ====================================

@@ -40,4 +40,56 @@ round       result
 eco_nets    setup -0.417 / +1.713 / +2.066, hold -0.295 / -0.212 / -0.169; 16 port taps (registers
             more than 0.3 ns after the mean of 2.525 ns), 78 long nets, 766 nets routed again, 111
             antenna diodes
+eco_func    setup +0.095 / +1.706 / +2.062, hold -0.068 / +0.004 / -0.015; 3 more port taps, 2
+            cells resized for setup, 240 hold buffers, 1,107 nets routed again, 18 antenna diodes
+eco_func2   setup +0.095 / +1.706 / +2.062, hold +0.026 / -0.057 / -0.093; no port register over
+            0.3 ns late (mean 2.578 ns), 31 hold buffers, 127 nets routed again, 10 antenna diodes
+eco         shift mode: hold -0.077 / -0.063 / -0.093 before, +0.074 / +0.071 / +0.052 after; 5 hold
+            buffers, 41 nets routed again, 1 antenna diode
 ==========  ====================================================================================
+
+Release 1.0's rounds in run r4 went from setup -0.347 to +0.119 ns in eco_func and left hold at +0.127 / +0.080 /
++0.051 ns after eco_func2 (``runs/t3-eco.rst``).
+
+Final database (variant ``eco``)
+--------------------------------
+
+Worst slack in the functional mode as sign-off reads it (``flow/ihp/eco1_slack.tcl`` on ``eco/6_final.odb`` with
+the last round's extraction, the constraints read after the parasitics; ns, slow / typical / fast): setup +0.095 /
++1.706 / +2.062 (``b3.u_macro/A_DIN[42]`` at slow), hold +0.074 / +0.071 / +0.052, recovery +2.822 / +3.283 / +3.525,
+removal +1.059 / +0.606 / +0.354, output setup +1.791 / +2.128 / +2.327, output hold +0.375 / +0.245 / +0.142.
+Release 1.1 (sign-off s9): setup +0.056 / +1.758 / +2.087, hold +0.127 / +0.081 / +0.050.
+
+Standard-cell area by cause (``scripts/measure_area.tcl`` from release 1.2's synthesis, 707,797 um2): 916,671 um2,
++208,874 um2; release 1.1's is 1,009,086 um2 (run r4's table, ``runs/r4-area.txt``, and the ECO's 10.9 um2):
+
+=========================================  ================  ================
+cause                                      release 1.1       release 1.2
+=========================================  ================  ================
+scan flops, chain ports and lockup latch   8,019 / 116,390   8,018 / 116,383
+clock tree and clock gates                 2,465 / 94,209    1,916 / 30,482
+hold cells                                 1,713 / 27,964    1,598 / 26,153
+slew, capacitance and fanout repair        6,701 / 60,601    6,683 / 59,032
+port buffers                               351 / 2,556       351 / 2,555
+tie cells                                  9,432 / 68,454    2,113 / 15,335
+antenna diodes                             237 / 1,290       271 / 1,475
+spare cells                                -                 1,809 / 26,987
+resizing and timing repair                 10 / 49           20 / 96
+synthesis buffers removed                  -9,415 / -69,649  -9,411 / -69,624
+=========================================  ================  ================
+
+(cells / um2.) With the memories' 991,813 um2 the core is 50.1% full (the project's rule: 52 +-2 points).
+
+``scripts/check_spares.tcl`` on the final database: every group whole, every spare input tied or on its clock or
+chain, outputs only on their chain's links (through hold and repair buffers), every row place within 147.2 um of a
+group; but one tied pin, ``u_tile_rx.beat_data[95]``'s reset, lies 152.7 um from its tie cell (at most 150), which
+legalization after the clock tree moved away from the group (142.4 um at placement): the check fails. A first run of
+the check also failed 63 spare flops whose outputs reach the next link of their chain through hold or long-net
+buffers; the check now follows buffers and delay cells.
+
+Picture: ``t8-routed.png`` (``make picture-routed MEMC_WORK=build/v12 FLOW_VARIANT=eco`` on this database, commit
+c96d5fb's flow).
+
+Not run: sign-off of this database (``signoff/memc_v12.toml``), its power with the workload, release 1.2's own
+checks but the ones named here, and ``make signoff``.
+

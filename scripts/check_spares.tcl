@@ -7,7 +7,7 @@ MEMC_MEASURE_ARGS="$*" exec openroad -threads "${NUM_CORES:-4}" -no_splash -exit
 # Spare cells: every group (memc_spare_<group>_<cell>_<k>, flow/ihp/v12/spare_cells.tcl) holds its full set of
 # cells; each spare gate's inputs are tied low and its outputs unconnected, and it is dont_touch; each spare flop has
 # its clock on a clock net, its scan input and enable connected (the chains), its reset tied high, its data input
-# tied low, and its output only on the next link of its chain; and every
+# tied low, and its output only on the next link of its chain (through hold and repair buffers); and every
 # standard-cell place of the core (row sites sampled every 10 um, outside memories and their halos of -halo um,
 # default 20, the flow's MACRO_PLACE_HALO) lies within
 # -reach um (default 150, Manhattan) of a group's middle. Tie cells: each drives at most 8 pins, all inputs, and no
@@ -102,6 +102,28 @@ proc spare_clock_net {net {depth 0}} {
     return 0
 }
 
+# Input pins that a net reaches through buffers and delay cells (hold and repair cells on a scan chain's link)
+proc spare_final_loads {net {depth 0}} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {$depth < 20 && [regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]] && \
+                ![string match scan_out_buffer_* [$inst getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend loads {*}[spare_final_loads [$output getNet] [expr {$depth + 1}]]
+                }
+            }
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
 # Spare cells by group
 set groups [dict create]
 set spare_list {}
@@ -142,10 +164,7 @@ foreach inst [$block getInsts] {
                 measure_fail "$name/$pin drives [$net getName]"
                 continue
             }
-            foreach load [$net getITerms] {
-                if {$load eq $iterm} {
-                    continue
-                }
+            foreach load [spare_final_loads $net] {
                 set load_name [[$load getInst] getName]
                 if {[[$load getMTerm] getName] ne "SCD" && ![string match scan_out_buffer_* $load_name] && \
                         ![string match scan_lockup* $load_name]} {

@@ -25,9 +25,8 @@ functional ECO on its routed database (run r5, `runs/eco1-route.rst`). Its two s
 `signoff/pending` empty, and the project's own checks passed. What is open is listed under Open items.
 
 **Release 1.2 is in progress and not signed off** (section Release 1.2): a new layout of release 1.1's function with
-shared tie cells, a clock tree sized for its loads and spare cells, as a drop-in for release 1.1. Its flow runs
-through global routing (trial t7) and is routing; its sign-off, `make signoff` with all three releases and its
-hand-off have not run.
+shared tie cells, a clock tree sized for its loads and spare cells, as a drop-in for release 1.1. Its layout is
+routed and repaired (trial t8); its sign-off, `make signoff` with all three releases and its hand-off have not run.
 
 ## Targets and results
 
@@ -162,9 +161,16 @@ What it changes, and why (each tried in trial t7, `runs/t7-place-cts.rst`, commi
 - The repair rounds read the constraints after the parasitics and make port taps from leaf clock nets only (trial
   t3's findings).
 
-State (trial t7): placement checks, spare and tie checks and the early sign-off pass; global routing has no
-overflow; setup at global routing +0.216 ns (flow's estimate; release 1.0 read +0.013 at the same stage), hold -0.035
-ns at two endpoints before the repair rounds; standard cells 906,552 um2 at global routing (release 1.0: 999,170).
+State (trial t8, `runs/t8-route.rst`, picture `runs/t8-routed.png`): routed with no router violation, the four
+repair rounds done. As the flow reads it with sign-off's kind of extraction (not signed off): setup +0.095 /
++1.706 / +2.062 ns and hold +0.074 / +0.071 / +0.052 ns at slow / typical / fast in the functional mode (release
+1.1: +0.056 and +0.050 at their worst), shift hold +0.074 / +0.071 / +0.052; standard cells 916,671 um2 (release
+1.1: 1,009,086), 50.1% of the core with the memories; clock tree 1,916 cells and 30,482 um2 (94,209), tie cells
+2,113 and 15,335 um2 (68,454), spare cells 26,987 um2; the clock network's power in the timer (typical corner, the
+clocks' own activity) is half of release 1.0's read the same way (15.5 against 31.2 mW on the routed bases).
+Failing or open: the router's first pass on the routed base finds 14 violations (release 1.0's: 157), so a later
+change would still reroute a few clock-tree nets; one tied pin lies 152.7 um from its tie cell against the
+check's 150; sign-off, the workload power, the remaining own checks, hand-off and `make signoff` have not run.
 
 ## Release 1.1
 
