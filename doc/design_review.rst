@@ -339,7 +339,8 @@ scripts are release 1.0's and ``[frozen]`` compares the layer).
      - The tree's rules keep the default Metal1 spacing (``flow/ihp/v12/global_route.tcl``; records
        ``runs/d1-ndr.rst``).
      - ``make v12-ndr-check`` (the router's first pass on the final database, no violation)
-     - open until release 1.2's routing
+     - trial t8: 14 violations on the routed base, none on the final database after the repair rounds (check
+       passes); open until release 1.2's sign-off run
    * - R30
      - The flow passes only a buffer list to the tree builder; other options need ``CTS_ARGS``, which replaces
        every argument, so cluster size, diameter and distance could be lost.

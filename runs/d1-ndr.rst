@@ -36,3 +36,8 @@ repair rounds, commit 857de8e): 14 violations, all ``Metal Spacing`` on Metal2, 
 others) and four signal nets beside them (among them a tie net): the check fails. Release 1.0's routed base read 157
 the same way (design review R29). With the default Metal1 spacing, what remains is the Metal2 kind that d2 found.
 
+Release 1.2's final database (trial t8, variant ``eco``, after the four repair rounds, whose detailed routing passes
+cleared those places): ``make v12-ndr-check`` passes, ``NDR CHECK PASS: the router's first pass on
+.../eco/6_final.odb finds no violation``. A later change on this database should reroute only the nets it touches;
+a trial change that shows it has not been made.
+

@@ -90,6 +90,9 @@ buffers; the check now follows buffers and delay cells.
 Picture: ``t8-routed.png`` (``make picture-routed MEMC_WORK=build/v12 FLOW_VARIANT=eco`` on this database, commit
 c96d5fb's flow).
 
+The detailed router's first pass on the final database read again (``make v12-ndr-check``): no violation, where the
+routed base read 14 (``runs/d1-ndr.rst``).
+
 Not run: sign-off of this database (``signoff/memc_v12.toml``), its power with the workload, release 1.2's own
 checks but the ones named here, and ``make signoff``.
 

@@ -168,9 +168,9 @@ repair rounds done. As the flow reads it with sign-off's kind of extraction (not
 1.1: 1,009,086), 50.1% of the core with the memories; clock tree 1,916 cells and 30,482 um2 (94,209), tie cells
 2,113 and 15,335 um2 (68,454), spare cells 26,987 um2; the clock network's power in the timer (typical corner, the
 clocks' own activity) is half of release 1.0's read the same way (15.5 against 31.2 mW on the routed bases).
-Failing or open: the router's first pass on the routed base finds 14 violations (release 1.0's: 157), so a later
-change would still reroute a few clock-tree nets; one tied pin lies 152.7 um from its tie cell against the
-check's 150; sign-off, the workload power, the remaining own checks, hand-off and `make signoff` have not run.
+The detailed router's first pass on the final database, read again, finds no violation (release 1.1's start
+read 90), so a later change should reroute only the nets that it touches (`make v12-ndr-check`). Failing or open:
+one tied pin lies 152.7 um from its tie cell against the check's 150; sign-off, the workload power, the remaining own checks, hand-off and `make signoff` have not run.
 
 ## Release 1.1
 
