@@ -93,6 +93,33 @@ c96d5fb's flow).
 The detailed router's first pass on the final database read again (``make v12-ndr-check``): no violation, where the
 routed base read 14 (``runs/d1-ndr.rst``).
 
-Not run: sign-off of this database (``signoff/memc_v12.toml``), its power with the workload, release 1.2's own
-checks but the ones named here, and ``make signoff``.
+Sign-off trial s10
+------------------
+
+``signoff run signoff/memc_v12.toml -v`` on this database in the repository (beside the locked limits; no
+``--record``), commit 0648fab's configuration, 11:45 onwards. Power with the workload (``case=workload``, mode
+``func``, typical corner, 100% of 174,946 pins annotated): 87.19 mW (goal at most 90.0; release 1.1, s9: 102.06).
+By group, from that run's power report (``make measure-power`` with the clock network's bound, ``CLOCK_POWER_MAX_MW=
+18.35``: ``clock network 15.026 mW, bound 18.350 mW: pass``), mW:
+
+=============  ===========  ===========
+group          release 1.1  release 1.2
+=============  ===========  ===========
+memories       34.188       34.179
+clock network  30.585       15.026
+registers      28.106       28.908
+combinational  9.178        9.072
+total          102.057      87.185
+internal       82.677       69.697
+switching      19.363       17.474
+leakage        0.016        0.014
+=============  ===========  ===========
+
+The clock network is 49.1% of release 1.1's (its 1,936 cells: 625 ``sg13g2_buf_8`` 7.36 mW, 704 ``_2`` 3.51 mW, 560
+``_4`` 2.79 mW, 27 ``_16`` 1.31 mW, the clock gates and the multiplexer); the registers gain 0.80 mW with the 201
+spare flops. Checks passed by 12:00: lock, design, bench, coverage, mutants, gatesim (24 of 24), slack (42 of 42),
+clocks (13 of 13), corners, frozen (5 of 5: ports, pins, pin order, outline, the TopMetal1 layer), grid, routing,
+macros, power, rtl, ir, constrained, exceptions, sdc.
+
+Not run: ``make signoff``, release 1.2's own checks but the ones named here, its hand-off.
 
