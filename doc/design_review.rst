@@ -295,7 +295,8 @@ scripts are release 1.0's and ``[frozen]`` compares the layer).
        at the slow corner (``flow/ihp/v12/clock_size.tcl``); goals hold each clock's mean arrival within 0.15 ns
        of release 1.1's at every corner.
      - goals ``clock_arrival_*_func_*`` of ``signoff/memc_v12.toml``
-     - open until release 1.2's sign-off
+     - open: sign-off trial s10 read ``clk`` 0.247 ns later than release 1.1 at slow (2.578 against at most 2.48),
+       within the goal at typical and fast; ``pclk`` within 0.02 ns
    * - R25
      - Smaller leaf buffers alone leave the clock network at about 19.6 mW and the block at about 91 mW, over both
        power targets.
@@ -303,7 +304,8 @@ scripts are release 1.0's and ``[frozen]`` compares the layer).
      - Every buffer of the tree is sized by its load (plan), and the tree builder's dummy loads are left out
        (1.29 mW and 8,976 um2 in release 1.1).
      - goal ``power_mw``, ``make v12-power`` (clock network at most 18.35 mW)
-     - open until release 1.2's sign-off
+     - sign-off trial s10: 87.19 mW (goal met), clock network 15.03 mW by ``make measure-power`` (bound met);
+       open until release 1.2 is signed off
    * - R26
      - The first draft's tie count (about 1,100) was the place-blind bound; in 30 um squares the pins need about
        2,350 ties (51,400 um2 saved, not 60,000), and the draft did not say how memory pins are grouped or count the

@@ -121,5 +121,27 @@ spare flops. Checks passed by 12:00: lock, design, bench, coverage, mutants, gat
 clocks (13 of 13), corners, frozen (5 of 5: ports, pins, pin order, outline, the TopMetal1 layer), grid, routing,
 macros, power, rtl, ir, constrained, exceptions, sdc.
 
+Verdict (12:08; excerpt ``s10-verdict.txt``): ``SIGNOFF FAIL memc_v12 (not signed off): 29 passed; failed: goals,
+record; not applicable: rebuilt, levels, faults``.
+
+- goals: 16 of 17. ``clock_arrival_clk_func_slow_1p08V_125C_ns`` 2.578 ns against at most 2.48 (release 1.1's
+  2.330 + 0.15): the sized tree brings ``clk`` 0.247 ns later than release 1.1 at slow, 0.104 at typical (1.590,
+  goal 1.486 +- 0.15) and 0.027 at fast (1.051); ``pclk`` within 0.02 ns at every corner. The flow held the mean to
+  the tree builder's on estimated parasitics (2.874 against 2.817 ns); extracted, the small buffers' longer wires
+  read later. Met: ``power_mw`` 87.19 (at most 90.0), ``cell_area_um2`` 916,670 (at most 940,000), the clock arrival
+  goals but one.
+- record: no row for ``memc_v12`` in ``runs/signoff.csv``, since the run was not made with ``--record``.
+- Passed: equivalence (8,001 of 8,001 registers), structure, crossings, frozen (ports, pins, pin order, outline,
+  TopMetal1), LVS, DRC (main rules; extra rules and density not run, memories black boxes), antennas, IR 0.073%
+  at 87.19 mW, slack (setup +0.095 / +1.702 / +2.062, hold +0.074 / +0.071 / +0.052 ns; shift hold +0.074 / +0.071 /
+  +0.052), electrical (closest: ``u_win_prev.shift1_q[0]`` Q 297.8 of 300 fF, ``b0.u_macro/A_ADDR[3]`` 0.590 of
+  0.595 ns at slow), clocks (port skew 0.493 ns of 0.5 at a spare flop, ``memc_spare_2_sdfrbpq_1_0``, 0.493 ns
+  before the mean; clock slew 134 ps of 150, at a spare flop), gatesim 24 of 24, coverage, mutants, power, placement.
+
+Two weak points come from the spare flops: each stands alone at its group, so its leaf of the tree is long and its
+clock comes early with a slow edge; one is among the port registers (next to a chain's end) and sets the port skew
+at 0.493 ns. Fixes for the next run: the clock arrival (stronger buffers on the trunk, or root buffers sized on
+extracted timing), and the spare flops on leaves of their own near their group or out of the port registers' set.
+
 Not run: ``make signoff``, release 1.2's own checks but the ones named here, its hand-off.
 
