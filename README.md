@@ -169,8 +169,15 @@ repair rounds done. As the flow reads it with sign-off's kind of extraction (not
 2,113 and 15,335 um2 (68,454), spare cells 26,987 um2; the clock network's power in the timer (typical corner, the
 clocks' own activity) is half of release 1.0's read the same way (15.5 against 31.2 mW on the routed bases).
 The detailed router's first pass on the final database, read again, finds no violation (release 1.1's start
-read 90), so a later change should reroute only the nets that it touches (`make v12-ndr-check`). Failing or open:
-one tied pin lies 152.7 um from its tie cell against the check's 150; sign-off, the workload power, the remaining own checks, hand-off and `make signoff` have not run.
+read 90), so a later change should reroute only the nets that it touches (`make v12-ndr-check`). A first sign-off run
+on it (trial s10, `runs/s10-verdict.txt`, no `--record`) reads `SIGNOFF FAIL memc_v12: 29 passed; failed: goals,
+record`: power 87.19 mW with the workload (goal 90.0; release 1.1 102.06), clock network 15.03 mW (release 1.1
+30.59; the bound of 18.35 is met by `make measure-power`), standard cells 916,670 um2 (goal 940,000), and frozen
+ports, pins, pin order, outline and TopMetal1, equivalence, LVS, DRC, slack and electrical pass; the goal on
+`clk`'s arrival at slow fails (2.578 ns against at most 2.48, 0.247 ns later than release 1.1), and the run had no
+`--record`. Port skew reads 0.493 of 0.5 ns, at a spare flop. Failing or open besides: one tied pin lies 152.7 um
+from its tie cell against the check's 150; the remaining own checks, the hand-off, `--release` runs and `make
+signoff` have not run.
 
 ## Release 1.1
 
