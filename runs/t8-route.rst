@@ -145,3 +145,38 @@ extracted timing), and the spare flops on leaves of their own near their group o
 
 Not run: ``make signoff``, release 1.2's own checks but the ones named here, its hand-off.
 
+Release 1.1 against release 1.2
+-------------------------------
+
+Release 1.1 from sign-off s9 (run r5, commit 5d78333) and measurement m1; release 1.2 from sign-off trial s10 on
+trial t8's database (not signed off; configuration of commit 0648fab) and ``make measure-power`` on its report.
+Slow / typical / fast where three figures are given; standard-cell area by cause is in the table above.
+
+===========================================  ============================  ==============================================
+figure                                       release 1.1                   release 1.2 (trial t8, s10)
+===========================================  ============================  ==============================================
+power, workload, typical                     102.06 mW                     87.19 mW
+power by kind: internal, switching, leakage  82.68, 19.36, 0.016 mW        69.70, 17.47, 0.014 mW
+memories, clock network                      34.19, 30.59 mW               34.18, 15.03 mW
+registers, combinational                     28.11, 9.18 mW                28.91, 9.07 mW
+standard-cell area                           1,009,086 um2                 916,671 um2
+cells placed                                 57,136                        50,980
+tie cells                                    9,435, 68,475 um2, one a pin  2,115, 15,335 um2, at most 8 pins
+clock tree buffers                           1,865 ``_16``, 27 ``_8``      27 ``_16``, 625 ``_8``, 560 ``_4``, 704 ``_2``
+dummy loads                                  573                           none
+clock tree area class                        94,209 um2 (r4's table)       30,482 um2
+mean ``clk`` arrival                         2.330 / 1.486 / 1.025 ns      2.578 / 1.590 / 1.051 ns
+mean ``pclk`` arrival                        0.952 / 0.605 / 0.406 ns      0.968 / 0.601 / 0.393 ns
+clock skew (sign-off)                        1.011 ns                      1.236 ns
+hold cells                                   1,713, 27,964 um2             1,598, 26,153 um2
+setup ``func``                               +0.056 / +1.758 / +2.087 ns   +0.095 / +1.702 / +2.062 ns
+hold ``func``                                +0.127 / +0.081 / +0.050 ns   +0.074 / +0.071 / +0.052 ns
+hold ``shift``                               +0.127 / +0.081 / +0.050 ns   +0.074 / +0.071 / +0.052 ns
+port skew ``clk``, slow                      0.411 ns                      0.493 ns (a spare flop)
+clock slew, typical                          87 ps                         134 ps (a spare flop)
+IR drop                                      0.088%                        0.073%
+utilization with memories                    52.56%                        50.13%
+===========================================  ============================  ==============================================
+
+Insertion-delay spread per corner is given by sign-off only as one clock skew figure; ``scripts/measure_clocks.tcl``
+was not run on release 1.2's final database.
