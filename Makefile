@@ -78,8 +78,11 @@ ci: test
 #              on both RTLs and its proof, its hand-off views
 #   lane-12    release 1.2: its sign-off (signoff/memc_v12.toml, whose frozen start is release 1.0's routed
 #              database), its own checks, its clock network's power from the sign-off report, its hand-off views
-# SIGNOFF_ARGS goes to the three sign-off runs (--record to renew runs/signoff.csv).
-SIGNOFF_ARGS ?=
+# SIGNOFF_ARGS goes to the three sign-off runs, which apply the release bars (nothing may be open) unless it is set
+# otherwise; SIGNOFF_ARGS_12 goes to release 1.2's alone (--record writes its row of runs/signoff.csv, and with
+# SIGNOFF_ARGS=--record all three renew theirs). Each sign-off run takes NUM_CORES cores.
+SIGNOFF_ARGS ?= --release
+SIGNOFF_ARGS_12 ?=
 SIGNOFF_LANES_DIR = $(MEMC_ROOT)/build/signoff-lanes
 # A step of a lane: runs the command, and on failure adds the step's name to the lane's list
 lane_step = $(1) || echo "$(2)" >> $(SIGNOFF_LANES_DIR)/$(3).failed
@@ -115,8 +118,8 @@ signoff-build-12:
 signoff-lane-10:
 	@start=$$(date +%s); \
 	$(call lane_step,$(MAKE) flow-check floorplan-check,placement-checks,lane-10); \
-	$(call lane_step,$(SIGNOFF) run signoff/memc.toml $(SIGNOFF_ARGS),sign-off,lane-10); \
-	$(call lane_step,$(SIGNOFF) run signoff/memc_sky130.toml --only design$(comma)bench$(comma)size$(comma)goals --out build/signoff-sky130,sky130-sign-off,lane-10); \
+	$(call lane_step,$(SIGNOFF) run signoff/memc.toml -j $(NUM_CORES) $(SIGNOFF_ARGS),sign-off,lane-10); \
+	$(call lane_step,$(SIGNOFF) run signoff/memc_sky130.toml -j $(NUM_CORES) --only design$(comma)bench$(comma)size$(comma)goals --out build/signoff-sky130,sky130-sign-off,lane-10); \
 	$(call lane_step,$(MAKE) xcheck crosskit,xcheck-crosskit,lane-10); \
 	$(call lane_step,$(MAKE) measure scan-flush MEASURE_ODB=$(MEMC_WORK)/results/ihp-sg13g2/memc/eco/6_final.odb \
 		AREA_SECOND_ODB=$(MEMC_WORK)/results/ihp-sg13g2/memc/base/6_final.odb \
@@ -128,7 +131,7 @@ signoff-lane-10:
 signoff-lane-11:
 	@start=$$(date +%s); \
 	$(call lane_step,$(MAKE) eco1,eco1,lane-11); \
-	$(call lane_step,$(SIGNOFF) run signoff/memc_eco1.toml $(SIGNOFF_ARGS),sign-off-eco1,lane-11); \
+	$(call lane_step,$(SIGNOFF) run signoff/memc_eco1.toml -j $(NUM_CORES) $(SIGNOFF_ARGS),sign-off-eco1,lane-11); \
 	$(call lane_step,$(MAKE) eco1-slack,eco1-slack,lane-11); \
 	$(call lane_step,SCAN_OUT=$(MEMC_ROOT)/build/verif-eco1/scan $(MAKE) eco1-checks,eco1-checks,lane-11); \
 	$(call lane_step,$(MAKE) eco1-case eco1-prove,eco1-case-prove,lane-11); \
@@ -138,7 +141,7 @@ signoff-lane-11:
 
 signoff-lane-12:
 	@start=$$(date +%s); \
-	$(call lane_step,$(SIGNOFF) run signoff/memc_v12.toml $(SIGNOFF_ARGS),sign-off-v12,lane-12); \
+	$(call lane_step,$(SIGNOFF) run signoff/memc_v12.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_12),sign-off-v12,lane-12); \
 	$(call lane_step,$(MAKE) v12-checks,v12-checks,lane-12); \
 	$(call lane_step,$(MAKE) v12-power,v12-power,lane-12); \
 	$(call lane_step,$(MAKE) handoff HANDOFF_RELEASE=1.2,handoff-v12,lane-12); \

@@ -34,9 +34,23 @@ export MEMC_SPARE_REACH = 135
 export POST_CTS_TCL = $(MEMC_V12)/post_cts.tcl
 export MEMC_CLOCK_SIZE_SLEW = 0.13
 export MEMC_CLOCK_SIZE_UPPER_MIN = sg13g2_buf_8
-# Buffers at the clock ports bring the mean clock arrival back to the tree builder's within this (ns, slow corner)
+# Buffers at the clock ports bring each clock's mean arrival at the slow corner, as the sizing step estimates it from
+# placement, up to this (ns), within the tolerance. Release 1.1's signed-off arrivals are clk 2.330 and pclk 0.952 ns
+# (sign-off s9); in trial t8 the step's estimate read clk 0.296 ns and pclk 0.055 ns later than sign-off s10 did
+# after extraction (2.874 against 2.578, 1.025 against 0.970), so the targets are release 1.1's plus those.
 export MEMC_CLOCK_ROOT_BUFFER = sg13g2_buf_8
+export MEMC_CLOCK_ARRIVAL_SLOW = clk 2.63 pclk 1.01
 export MEMC_CLOCK_ARRIVAL_TOLERANCE = 0.03
+# The tree builder's buffer distance. In trial t8 (100 um, as in release 1.0) a register's clock came through 13
+# sg13g2_buf_8 above its leaf, 8 of them driving one buffer each about 100 um on (0.12 to 0.13 ns apiece at the slow
+# corner), and clk's mean arrival was 0.248 ns later than release 1.1's (sign-off s10). At 200 um a trunk buffer
+# drives about twice the wire, well within the sizing's slew target, with about half the buffers in a row.
+export CTS_BUF_DISTANCE = 200
+# Spare flops: held apart from the tree builder and hung after it on the nearest leaf net of clk with fewer loads than
+# this, within this reach (um)
+export PRE_CTS_TCL = $(MEMC_V12)/pre_cts.tcl
+export MEMC_SPARE_CLOCK_LOADS = 8
+export MEMC_SPARE_CLOCK_REACH = 150
 # The tree builder's dummy loads (573 cells, 8,976 um2 and 1.29 mW in release 1.1) balance leaf loads for a tree of
 # one buffer size, which the sizing undoes; they are left out. CTS_ARGS replaces the flow's own arguments, so those of
 # release 1.0 are repeated.
@@ -54,5 +68,5 @@ MEMC_ECO_SCRIPT = $(MEMC_V12)/eco.tcl
 
 # Restart from the stage whose hook changed
 $(MEMC_RESULTS)/3_3_place_gp.odb: $(MEMC_V12)/pins.tcl $(MEMC_V12)/pins_release10.tcl $(MEMC_V12)/post_global_place.tcl $(MEMC_V12)/spare_cells.tcl $(MEMC_V12)/tie_share.tcl
-$(MEMC_RESULTS)/4_1_cts.odb: $(MEMC_V12)/post_cts.tcl $(MEMC_V12)/clock_size.tcl
+$(MEMC_RESULTS)/4_1_cts.odb: $(MEMC_V12)/pre_cts.tcl $(MEMC_V12)/post_cts.tcl $(MEMC_V12)/spare_clocks.tcl $(MEMC_V12)/clock_size.tcl
 $(MEMC_RESULTS)/5_1_grt.odb: $(MEMC_V12)/global_route.tcl

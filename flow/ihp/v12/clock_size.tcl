@@ -4,7 +4,7 @@
 # has, whose loads' clock pins see at most MEMC_CLOCK_SIZE_SLEW ns of slew at the slow corner, with the parasitics
 # estimated from placement; buffers above the leaves take MEMC_CLOCK_SIZE_UPPER_MIN at least. The clock network took
 # 30.6 mW of 102.1 in release 1.1, 29.7 of them in sg13g2_buf_16 (runs/m1-measure.rst). Then buffers at the clock
-# ports bring the mean clock arrival back to the tree builder's where the sizing made it earlier (below).
+# ports bring the mean clock arrival up to MEMC_CLOCK_ARRIVAL_SLOW where it is earlier (below).
 
 source [file join [file dirname [info script]] .. clock_slew.tcl]
 set ::memc_size_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -208,9 +208,10 @@ puts "memc clock sizing: [llength $buffers] tree buffers in [dict size $by_level
 puts "memc clock sizing: before [lsort -stride 2 -index 0 $before]; after [lsort -stride 2 -index 0 $after]"
 memc_report_clock_slew slow
 
-# The smaller buffers load the nets above them less, so the clock comes earlier; the chip's tree is balanced to the
-# block's clock arrival, so buffers between each clock port and its tree bring the mean arrival of its registers
-# back to what it was with the tree builder's buffers, within MEMC_CLOCK_ARRIVAL_TOLERANCE ns
+# The chip's tree is balanced to the block's clock arrival, so buffers between each clock port and its tree bring
+# the mean arrival of its registers up to MEMC_CLOCK_ARRIVAL_SLOW (clock and ns at the slow corner, as estimated
+# here from placement), within MEMC_CLOCK_ARRIVAL_TOLERANCE ns. A tree that comes later than that is reported; no
+# step here makes it earlier.
 proc memc_size_root_buffer {clock index} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $clock]
@@ -265,8 +266,12 @@ proc memc_size_undo_root_buffer {clock index} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $tree_net
 }
+set arrival_targets $::env(MEMC_CLOCK_ARRIVAL_SLOW)
 foreach clock {clk pclk} {
-    set target [dict get $memc_size_before $clock]
+    if {![dict exists $arrival_targets $clock]} {
+        error "memc clock sizing: MEMC_CLOCK_ARRIVAL_SLOW gives no arrival for $clock"
+    }
+    set target [dict get $arrival_targets $clock]
     set mean [memc_size_mean $clock]
     puts [format "memc clock sizing: %s mean arrival %.3f ns at the slow corner after sizing" $clock $mean]
     set added 0
@@ -285,8 +290,11 @@ foreach clock {clk pclk} {
         set mean $later
         incr added
     }
-    puts [format "memc clock sizing: %s mean arrival %.3f ns at the slow corner with the tree builder's buffers, %.3f ns sized, with %d root buffers" \
-        $clock $target $mean $added]
+    puts [format "memc clock sizing: %s mean arrival %.3f ns at the slow corner with the tree builder's buffers, %.3f ns sized, with %d root buffers (target %.3f ns)" \
+        $clock [dict get $memc_size_before $clock] $mean $added $target]
+    if {$mean > $target + $::env(MEMC_CLOCK_ARRIVAL_TOLERANCE)} {
+        puts [format "memc clock sizing: %s mean arrival %.3f ns later than the target" $clock [expr {$mean - $target}]]
+    }
     if {$added >= 16 && $mean < $target - $::env(MEMC_CLOCK_ARRIVAL_TOLERANCE)} {
         error "memc clock sizing: $clock arrives [format %.3f [expr {$target - $mean}]] ns early after 16 root buffers"
     }

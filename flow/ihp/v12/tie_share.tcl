@@ -4,9 +4,12 @@
 # holds at most MEMC_TIE_LOADS pins (the kit's fanout limit is 8) that lie within MEMC_TIE_REACH um of its first pin
 # in x and in y. A group of standard-cell pins never has a memory or its halo inside the box of its pins, so that no
 # tie net runs round or across a memory; memory pins are grouped only with pins of the same memory, in order along
-# its edge. A tie cell does not stand in a fence region (the luma windows' read-data registers), where legalization
-# would move it far: it goes just outside the fence's edge. The old tie cells and their nets go. Fails if a tied pin
-# is left without a tie cell, a group is over the bound, or a tie cell drives anything but tied pins.
+# its edge. The pins of cells in a fence region (the luma windows' read-data registers) are grouped apart from the
+# others, and their tie cell joins the fence's group, so that legalization keeps it inside the fence beside them; any
+# other tie cell does not stand in a fence, where legalization would move it far: it goes just outside the fence's
+# edge (in trial t8 a group of pins on both sides of a fence's edge had its tie cell put outside, and legalization
+# after the tree took it to 152.7 um from one pin). The old tie cells and their nets go. Fails if a tied pin is left
+# without a tie cell, a group is over the bound, or a tie cell drives anything but tied pins.
 
 set ::tie_block [ord::get_db_block]
 set ::tie_loads_max $::env(MEMC_TIE_LOADS)
@@ -77,6 +80,15 @@ proc tie_box_blocked {points} {
         }
     }
     return 0
+}
+
+# Name of the fence group of a tied pin's cell; empty outside the fences
+proc tie_fence_group {iterm} {
+    set group [[$iterm getInst] getGroup]
+    if {$group eq "NULL"} {
+        return ""
+    }
+    return [$group getName]
 }
 
 # Middle of a group of points: the median in x and in y
@@ -226,7 +238,17 @@ foreach {kind master_name port} {high sg13g2_tiehi L_HI low sg13g2_tielo L_LO} {
         }
     }
     set pins [expr {[llength $cell_points] + [llength $memory_points]}]
-    set groups [concat [tie_group_cells $cell_points] [tie_group_memory $memory_points]]
+    # Pins in each fence are grouped apart from the others
+    set by_fence [dict create]
+    foreach point $cell_points {
+        dict lappend by_fence [tie_fence_group [lindex $point 0]] $point
+    }
+    set groups {}
+    foreach fence [lsort [dict keys $by_fence]] {
+        set groups [concat $groups [tie_group_cells [dict get $by_fence $fence]]]
+    }
+    set groups [concat $groups [tie_group_memory $memory_points]]
+    set fenced 0
     # New tie cells, one a group, each on a net of its own
     set count 0
     set grouped 0
@@ -242,7 +264,18 @@ foreach {kind master_name port} {high sg13g2_tiehi L_HI low sg13g2_tielo L_LO} {
             $iterm disconnect
             $iterm connect $net
         }
-        lassign [tie_outside_fences {*}[tie_middle $group]] x y
+        set fence [tie_fence_group [lindex $group 0 0]]
+        if {$fence ne ""} {
+            set fence_group [$::tie_block findGroup $fence]
+            if {$fence_group eq "NULL"} {
+                tie_error "no group $fence"
+            }
+            $fence_group addInst $inst
+            lassign [tie_middle $group] x y
+            incr fenced
+        } else {
+            lassign [tie_outside_fences {*}[tie_middle $group]] x y
+        }
         $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
         $inst setPlacementStatus PLACED
         incr count
@@ -268,8 +301,8 @@ foreach {kind master_name port} {high sg13g2_tiehi L_HI low sg13g2_tielo L_LO} {
             odb::dbInst_destroy $inst
         }
     }
-    puts [format "memc tie sharing: %s: %d tied pins (%d on memories), %d tie cells for %d, at most %d pins a cell; %d tie cells on ports kept" \
-        $kind $pins [llength $memory_points] $count [llength $old_ties] $largest [llength $port_ties]]
+    puts [format "memc tie sharing: %s: %d tied pins (%d on memories), %d tie cells for %d (%d in fences), at most %d pins a cell; %d tie cells on ports kept" \
+        $kind $pins [llength $memory_points] $count [llength $old_ties] $fenced $largest [llength $port_ties]]
     incr total_before [expr {[llength $old_ties] + [llength $port_ties]}]
     incr total_after [expr {$count + [llength $port_ties]}]
 }
