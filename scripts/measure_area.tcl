@@ -57,6 +57,7 @@ set classes {
 #   rebuffer<N>                                      repair_timing
 #   ANTENNA_<N> (sg13g2_antennanp)                   antenna repair after global routing
 #   memc_clock_root_*                                release 1.2's buffers at the clock ports (flow/ihp/v12)
+#   memc_clock_spare_leaf_*                          release 1.2's leaf buffers of spare flops far from registers
 #   memc_spare_*                                     release 1.2's spare cells (flow/ihp/v12/spare_cells.tcl); its
 #                                                    shared tie cells, memc_tie_*, are tie cells by master
 #   memc_eco1_*, u_curblk.full_q[1]                  the functional ECO of release 1.1 (flow/ihp/eco1.tcl): its
@@ -87,6 +88,7 @@ set rules {
     clock    name memc_clock_slew_buffer_*
     clock    name memc_port_tap_buffer_*
     clock    name memc_clock_root_*
+    clock    name memc_clock_spare_leaf_*
     clock    master sg13g2_slgcp*
     hold     name hold*
     hold     master sg13g2_dlygate*

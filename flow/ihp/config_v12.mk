@@ -47,12 +47,11 @@ export MEMC_CLOCK_ARRIVAL_TOLERANCE = 0.03
 # drives about twice the wire, well within the sizing's slew target, with about half the buffers in a row.
 export CTS_BUF_DISTANCE = 200
 # Spare flops: held apart from the tree builder and hung after it on the nearest leaf net of clk with fewer loads than
-# this, within this reach (um). The spare groups cover every row place, also where no register stands: in trial t9
-# one spare flop lay 195.8 um from the nearest register (150 um of reach stopped the tree stage). A leaf net with one
-# flop so far off gets that much more wire, which the sizing after it and the clock-pin slew step hold to their slew.
+# this, within this reach (um), the spare groups' own pitch; farther from every register (in trial t9 one spare flop
+# lay 366 um from the nearest), a spare flop gets a leaf buffer of its own (flow/ihp/v12/spare_clocks.tcl)
 export PRE_CTS_TCL = $(MEMC_V12)/pre_cts.tcl
 export MEMC_SPARE_CLOCK_LOADS = 8
-export MEMC_SPARE_CLOCK_REACH = 300
+export MEMC_SPARE_CLOCK_REACH = 150
 # The tree builder's dummy loads (573 cells, 8,976 um2 and 1.29 mW in release 1.1) balance leaf loads for a tree of
 # one buffer size, which the sizing undoes; they are left out. CTS_ARGS replaces the flow's own arguments, so those of
 # release 1.0 are repeated.
