@@ -102,6 +102,29 @@ proc spare_clock_net {net {depth 0}} {
     return 0
 }
 
+# Where a clock net comes from, through buffers and inverters: the clock port, or the clock gate or other cell that
+# drives the first net above them
+proc spare_clock_source {net {depth 0}} {
+    foreach bterm [$net getBTerms] {
+        return "port [$bterm getName]"
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {$depth > 40 || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            return "[[$inst getMaster] getName] [$inst getName]"
+        }
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                return [spare_clock_source [$input getNet] [expr {$depth + 1}]]
+            }
+        }
+    }
+    return "none"
+}
+
 # Input pins that a net reaches through buffers and delay cells (hold and repair cells on a scan chain's link)
 proc spare_final_loads {net {depth 0}} {
     set loads {}
@@ -138,7 +161,11 @@ foreach inst [$block getInsts] {
     }
     dict lappend groups $group $inst
     lassign [$inst getLocation] x y
-    lappend spare_list [format "%-18s %-28s %10.2f %10.2f" $master $name [measure_um $x] [measure_um $y]]
+    set clock_source ""
+    if {$cell eq "sdfrbpq_1" && [[$inst findITerm CLK] getNet] ne "NULL"} {
+        set clock_source "  clock from [spare_clock_source [[$inst findITerm CLK] getNet]]"
+    }
+    lappend spare_list [format "%-18s %-28s %10.2f %10.2f%s" $master $name [measure_um $x] [measure_um $y] $clock_source]
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
         set net [$iterm getNet]
@@ -294,7 +321,8 @@ puts [format "tie cells: %d, by number of loads: %s; the farthest tied pin %.1f 
 if {$list_file ne ""} {
     file mkdir [file dirname $list_file]
     set stream [open $list_file w]
-    puts $stream "# Spare cells of [file tail $given]: master, name, place of the lower left corner in um"
+    puts $stream "# Spare cells of [file tail $given]: master, name, place of the lower left corner in um; for a flop, where"
+    puts $stream "# its clock comes from through the tree's buffers (the clock port, or the clock gate whose branch it is on)"
     foreach line [lsort -dictionary -index 1 $spare_list] {
         puts $stream $line
     }
