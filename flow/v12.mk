@@ -23,11 +23,15 @@ v12-synth: eco1-src
 v12-floorplan v12-place v12-cts v12-grt v12-route v12-finish: v12-synth
 	TMPDIR=/tmp $(MAKE) --no-print-directory -f $(MEMC_ROOT)/Makefile v12-stage V12_STAGE=$(subst v12-,,$@)
 
+# A stage after the tree first makes the tree and the hold repair in shift that follows it (flow/ihp/config.mk,
+# memc-shift-hold), which the flow's own later stages pass over: they take the tree stage's database as it is
+V12_AFTER_CTS = $(filter grt route finish,$(V12_STAGE))
 .PHONY: v12-stage
 v12-stage:
 	@test -n "$(strip $(V12_RTL_FILES))" || { echo "v12: no sources in $(V12_DESIGN_JSON)"; exit 1; }
-	$(V12_ORFS) FLOW_VARIANT=base $(V12_STAGE)
-	if [ "$(V12_STAGE)" = cts ]; then $(V12_ORFS) FLOW_VARIANT=base memc-shift-hold; fi
+	$(V12_ORFS) FLOW_VARIANT=base $(if $(V12_AFTER_CTS),cts,$(V12_STAGE))
+	$(if $(filter cts $(V12_AFTER_CTS),$(V12_STAGE)),$(V12_ORFS) FLOW_VARIANT=base memc-shift-hold)
+	$(if $(V12_AFTER_CTS),$(V12_ORFS) FLOW_VARIANT=base $(V12_STAGE))
 
 # Repair rounds on the routed base variant, as for release 1.0 (flow/flow.mk), with release 1.2's script
 v12-eco: $(V12_RESULTS)/eco/6_final.odb
