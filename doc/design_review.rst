@@ -271,9 +271,13 @@ scripts are release 1.0's and ``[frozen]`` compares the layer).
        since the nearest leaf of the tree is often at the kit's fanout limit (238 of 505 ``clk_regs`` clusters at
        eight sinks in release 1.0).
      - serious
-     - The spare flops are ordinary registers of ``clk``: clock pin on the clock port's net before the tree is
-       built, so that the tree builder balances them; data input tied low, reset tied high; scan stitching takes
-       them into the chains, so the chains test them and a metal change that uses one keeps its scan.
+     - The spare flops are ordinary registers of ``clk``: data input tied low, reset tied high; scan stitching
+       takes them into the chains, so the chains test them and a metal change that uses one keeps its scan. First
+       form: clock pin on the clock port's net before the tree is built, so that the tree builder balances them; in
+       trial t8 it clustered them among themselves (13 leaf nets of spare flops alone), and sign-off trial s10 read
+       its worst clock slew (134 ps) and port skew (0.493 ns) at spare flops. Second form (``runs/t9-tree.rst``):
+       held apart from the tree builder and hung after it on the nearest leaf net of ``clk`` with room within 150
+       um (free-running first, gated otherwise), or on a leaf buffer of their own where no register is that near.
      - placement check on release 1.2's placed database, ``signoff run --early``, sign-off (equivalence,
        structure, crossings, clocks), scan flush through release 1.2's chains, ``scripts/check_spares.tcl``
      - open until release 1.2's sign-off
@@ -291,9 +295,12 @@ scripts are release 1.0's and ``[frozen]`` compares the layer).
        arrival (release 1.1: ``clk`` 2.330 / 1.486 / 1.025 ns, ``pclk`` 0.952 / 0.605 / 0.406 ns at slow /
        typical / fast); the plan only recorded the change.
      - serious
-     - After sizing, buffers at each clock port bring the mean arrival back to the tree builder's within 0.03 ns
-       at the slow corner (``flow/ihp/v12/clock_size.tcl``); goals hold each clock's mean arrival within 0.15 ns
-       of release 1.1's at every corner.
+     - After sizing, buffers at each clock port bring the mean arrival up to a target within 0.03 ns at the slow
+       corner (``flow/ihp/v12/clock_size.tcl``); goals hold each clock's mean arrival within 0.15 ns of release
+       1.1's at every corner. First form: the target was the tree builder's own arrival, which sign-off trial s10
+       read 0.247 ns late at slow. Second form (``runs/t9-tree.rst``): the tree builder's buffer distance 200 um
+       in place of 100 (a shallower trunk), and a target of release 1.1's arrival plus trial t8's difference
+       between the sizing step's estimate and sign-off.
      - goals ``clock_arrival_*_func_*`` of ``signoff/memc_v12.toml``
      - open: sign-off trial s10 read ``clk`` 0.247 ns later than release 1.1 at slow (2.578 against at most 2.48),
        within the goal at typical and fast; ``pclk`` within 0.02 ns

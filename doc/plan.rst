@@ -337,7 +337,10 @@ Proposal:
   stands at the median of its pins before legalization; the old tie cells go; a tie cell that drives an output
   port stays. Tried on release 1.0's placed database with the spare cells below: 2,188 tie cells for 12,798 tied
   pins (9,435 of the design, 3,363 of spare cells), a mean of 17.9 um and at most 75 um from tie cell to pin after
-  legalization. Each tie net is a few tens of um long; a tie cell's output is a diffusion, so the nets carry no
+  legalization. The pins of cells in a fence are grouped apart and their tie cell joins the fence, and the pins are
+  grouped on legal places, after a legalization (trials t8 to t10, ``runs/t9-tree.rst``: grouped on the global
+  placer's places, registers that legalization moved out of a fence ended 148.2 to 152.7 um from their tie cell;
+  on legal places the farthest is 64.0 um after placement). Each tie net is a few tens of um long; a tie cell's output is a diffusion, so the nets carry no
   antenna risk once the path to the tie cell is built, which the flow's antenna repair and check cover.
 - Clock tree. The tree builder runs with release 1.0's arguments but without dummy loads. Right after it,
   ``flow/ihp/v12/clock_size.tcl`` sizes every buffer of the tree, level by level from the leaves up, to the smallest
@@ -359,8 +362,8 @@ Proposal:
   is dropped if that lies within half a pitch of another group. A group is two ``sg13g2_inv_2``, two
   ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one ``sg13g2_mux2_1``, one ``sg13g2_buf_2`` and one scan flop
   ``sg13g2_sdfrbpq_1``. The gates' inputs are tied low through the shared tie cells and their outputs unconnected;
-  they are ``dont_touch``. The flop is an ordinary register of ``clk`` (design review R22): its clock pin is on the
-  clock port's net before the tree is built, its data input tied low and its reset high, and the scan stitching
+  they are ``dont_touch``. The flop is an ordinary register of ``clk`` (design review R22): its clock pin is on a
+  leaf net of the tree (spare flop clocks, below), its data input tied low and its reset high, and the scan stitching
   takes it into a chain, so the chains test it and a metal change that uses it keeps its scan; it is not
   ``dont_touch``, since that stops the tree builder. Tried on release 1.0's placed database at 150 um pitch: 177
   groups, 1,593 cells (134.3 um2 a group). ``scripts/check_spares.tcl`` checks each group, its ties, clock, chain
@@ -368,11 +371,22 @@ Proposal:
   Manhattan; 150.4 um at 150 um pitch, hence 145), and lists every spare cell for the hand-off.
 - Pins: every signal pin is placed where release 1.0's routed database has it, ahead of global placement
   (``flow/ihp/v12/pins.tcl``, design review R23), since the pin placer would follow the new placement.
-- Clock arrival: the chip's tree is balanced to the block's. Where the sizing brings a clock earlier, buffers at its
-  port bring the mean arrival of its registers back to the tree builder's (within 0.03 ns at the slow corner,
-  unless a buffer would overshoot by more), and goals hold each clock's mean arrival within 0.15 ns of release
-  1.1's at every corner (design review R24). The tree builder's dummy loads, which balance leaf loads for a tree of
-  one size, are left out.
+- Clock arrival: the chip's tree is balanced to the block's, and goals hold each clock's mean arrival within 0.15
+  ns of release 1.1's at every corner (design review R24). The tree builder's dummy loads, which balance leaf loads
+  for a tree of one size, are left out. First form: where the sizing brought a clock earlier, buffers at its port
+  brought the mean arrival back to the tree builder's; sign-off trial s10 read clk 0.247 ns later than release 1.1
+  at slow (2.578 ns against at most 2.48), from a trunk of ``sg13g2_buf_8`` about 100 um apart (``runs/t9-tree.rst``).
+  Second form: the tree builder's buffer distance is 200 um, and buffers at the port bring each clock's mean arrival
+  at the slow corner, as the sizing step estimates it, up to release 1.1's plus trial t8's difference between that
+  estimate and sign-off (clk 2.63, pclk 1.01 ns; within 0.03 ns, unless a buffer would overshoot by more). Trial t10:
+  1,790 tree buffers in 30 levels (t8: 1,890 in 35), clk 2.645 ns by the sizing step's estimate with one root
+  buffer.
+- Spare flop clocks: the spare flops are held apart from the tree builder, which in trial t8 clustered them among
+  themselves (13 leaf nets of spare flops alone, where s10 read its worst clock slew and port skew), and hung after
+  it on the nearest leaf net of clk with fewer than 8 loads within 150 um, a free-running one first, a gated one
+  otherwise; a spare flop with neither gets a leaf buffer of its own beside it, fed from the nearest net of the
+  free-running tree that drives leaf buffers. Trial t10: 169 on leaf nets (25 gated), 32 on leaf buffers of their
+  own. The hand-off's spare list names each spare flop's clock source.
 - Hold cells and repair buffers: the same repair settings as release 1.0 (hold margin 0.05 ns, slew and
   capacitance to 80% of the limits); their number follows from the new tree and placement.
 - The repair rounds on the routed database (``flow/ihp/v12/eco.tcl``, from release 1.0's ``flow/ihp/eco.tcl``)

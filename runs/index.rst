@@ -324,3 +324,16 @@ signed off, variant ``eco`` of ``build/v12``, flow of commit c96d5fb).
      - -
      - 916,671
      - ``t8-route.rst``, ``t8-routed.png``
+   * - t9, t10 (v12 base)
+     - 29d60ce to 4781504
+     - release 1.2 through the tree stage after trial t8's misses: tree builder's buffer distance 200 um, root
+       buffers to a stated arrival, spare flops on leaf nets after the tree, tie cells grouped on legal places; t9
+       stopped twice on spare flops without a leaf net in reach; t10: 1,790 tree buffers in 30 levels, clk 2.645 ns
+       (sizing step's estimate), farthest tied pin 64.0 um
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``t9-tree.rst``
