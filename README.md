@@ -92,6 +92,11 @@ paths included (`make eco1-slack`, table in `runs/eco1-route.rst`); release 1.0'
   from synthesis.
 - Margins: setup at slow +0.056 ns; one flop output at its 300 fF limit at slow; slew at `vs` input 0.589 ns
   against 0.595, in both releases.
+- Release 1.0's `make finish` (and so `make signoff`, and runs r4 and r5) goes from the tree stage's database to
+  global routing without the hold repair in shift after the tree (`memc-shift-hold` in `flow/ihp/config.mk`), which
+  only `make cts` runs; the repair rounds' last round repairs hold in shift, and sign-off passed. `make cts` and
+  `make finish` therefore build different layouts; release 1.0's targets stay as its signed-off runs were built.
+  Release 1.2's `make v12` runs the tree stage and that repair before its later stages.
 - Flow against sign-off on port paths, release 1.0: its ECO chooses the constraints' reference register for the
   mean clock arrival before reading the parasitics, and so reads the input path from `vout_ready` 63 ps better
   than sign-off (+0.119 against +0.056 ns, run r4). Release 1.1's ECO reads the constraints after the parasitics
