@@ -79,12 +79,18 @@ ci: test
 #   lane-12    release 1.2: its sign-off (signoff/memc_v12.toml, whose frozen start is release 1.0's routed
 #              database), its own checks, its clock network's power from the sign-off report, its hand-off views
 # SIGNOFF_ARGS goes to the three sign-off runs, which apply the release bars (nothing may be open) unless it is set
-# otherwise; SIGNOFF_ARGS_12 goes to release 1.2's alone (--record writes its row of runs/signoff.csv, and with
-# SIGNOFF_ARGS=--record all three renew theirs). Each sign-off run takes NUM_CORES cores.
+# otherwise (SIGNOFF_ARGS=--record renews the three rows of runs/signoff.csv); SIGNOFF_ARGS_12 goes to release
+# 1.2's alone. The release bars compare the run's figures with its row, and the sign-off refuses --record with
+# --release: a configuration's first row is written by a run of its own (signoff run signoff/memc_v12.toml --record
+# on a build of the same thread count). Each sign-off run takes NUM_CORES cores.
 SIGNOFF_ARGS ?= --release
 SIGNOFF_ARGS_12 ?=
 SIGNOFF_LANES_DIR = $(MEMC_ROOT)/build/signoff-lanes
-# A step of a lane: runs the command, and on failure adds the step's name to the lane's list
+# A step of a lane: runs the command, and on failure adds the step's name to the lane's list. The lanes run side by
+# side under make -j, but the steps within a lane run one make at a time (-j1): the flow's own makefile, given job
+# slots, starts its synthesis and floorplan recipes twice at once (a clean run of this target at commit 2a4aaa6
+# failed so in its first minutes: a missing floorplan constraint file, and two syntheses writing one memory list)
+LANE_MAKE = $(MAKE) -j1
 lane_step = $(1) || echo "$(2)" >> $(SIGNOFF_LANES_DIR)/$(3).failed
 .PHONY: signoff signoff-build-10 signoff-build-12 signoff-lane-10 signoff-lane-11 signoff-lane-12
 signoff:
@@ -102,48 +108,48 @@ signoff:
 
 signoff-build-10:
 	@start=$$(date +%s); \
-	$(call lane_step,$(MAKE) finish,finish,build-10); \
-	$(call lane_step,$(MAKE) eco,eco,build-10); \
-	$(call lane_step,$(MAKE) sky130,sky130,build-10); \
+	$(call lane_step,$(LANE_MAKE) finish,finish,build-10); \
+	$(call lane_step,$(LANE_MAKE) eco,eco,build-10); \
+	$(call lane_step,$(LANE_MAKE) sky130,sky130,build-10); \
 	echo "build-10 (release 1.0 flow, ECO rounds, sky130 reference): $$(( ($$(date +%s) - start) / 60 )) min" \
 		> $(SIGNOFF_LANES_DIR)/build-10.time
 
 signoff-build-12:
 	@start=$$(date +%s); \
-	$(call lane_step,$(MAKE) eco1-synth && $(MAKE) --no-print-directory -C $(ECO1_SRC) sky130 NUM_CORES=$(NUM_CORES),sources-1.1,build-12); \
-	$(call lane_step,$(MAKE) v12,v12-flow,build-12); \
+	$(call lane_step,$(LANE_MAKE) eco1-synth && $(LANE_MAKE) --no-print-directory -C $(ECO1_SRC) sky130 NUM_CORES=$(NUM_CORES),sources-1.1,build-12); \
+	$(call lane_step,$(LANE_MAKE) v12,v12-flow,build-12); \
 	echo "build-12 (release 1.1's sources, synthesis and sky130 reference, release 1.2 flow and repair rounds): $$(( ($$(date +%s) - start) / 60 )) min" \
 		> $(SIGNOFF_LANES_DIR)/build-12.time
 
 signoff-lane-10:
 	@start=$$(date +%s); \
-	$(call lane_step,$(MAKE) flow-check floorplan-check,placement-checks,lane-10); \
+	$(call lane_step,$(LANE_MAKE) flow-check floorplan-check,placement-checks,lane-10); \
 	$(call lane_step,$(SIGNOFF) run signoff/memc.toml -j $(NUM_CORES) $(SIGNOFF_ARGS),sign-off,lane-10); \
 	$(call lane_step,$(SIGNOFF) run signoff/memc_sky130.toml -j $(NUM_CORES) --only design$(comma)bench$(comma)size$(comma)goals --out build/signoff-sky130,sky130-sign-off,lane-10); \
-	$(call lane_step,$(MAKE) xcheck crosskit,xcheck-crosskit,lane-10); \
-	$(call lane_step,$(MAKE) measure scan-flush MEASURE_ODB=$(MEMC_WORK)/results/ihp-sg13g2/memc/eco/6_final.odb \
+	$(call lane_step,$(LANE_MAKE) xcheck crosskit,xcheck-crosskit,lane-10); \
+	$(call lane_step,$(LANE_MAKE) measure scan-flush MEASURE_ODB=$(MEMC_WORK)/results/ihp-sg13g2/memc/eco/6_final.odb \
 		AREA_SECOND_ODB=$(MEMC_WORK)/results/ihp-sg13g2/memc/base/6_final.odb \
 		SCAN_NETLIST=$(MEMC_WORK)/results/ihp-sg13g2/memc/eco/6_final.v,measure,lane-10); \
-	$(call lane_step,$(MAKE) handoff HANDOFF_RELEASE=1.0,handoff,lane-10); \
+	$(call lane_step,$(LANE_MAKE) handoff HANDOFF_RELEASE=1.0,handoff,lane-10); \
 	echo "lane-10 (release 1.0 sign-off, checks, hand-off): $$(( ($$(date +%s) - start) / 60 )) min" \
 		> $(SIGNOFF_LANES_DIR)/lane-10.time
 
 signoff-lane-11:
 	@start=$$(date +%s); \
-	$(call lane_step,$(MAKE) eco1,eco1,lane-11); \
+	$(call lane_step,$(LANE_MAKE) eco1,eco1,lane-11); \
 	$(call lane_step,$(SIGNOFF) run signoff/memc_eco1.toml -j $(NUM_CORES) $(SIGNOFF_ARGS),sign-off-eco1,lane-11); \
-	$(call lane_step,$(MAKE) eco1-slack,eco1-slack,lane-11); \
-	$(call lane_step,SCAN_OUT=$(MEMC_ROOT)/build/verif-eco1/scan $(MAKE) eco1-checks,eco1-checks,lane-11); \
-	$(call lane_step,$(MAKE) eco1-case eco1-prove,eco1-case-prove,lane-11); \
-	$(call lane_step,$(MAKE) eco1-handoff,eco1-handoff,lane-11); \
+	$(call lane_step,$(LANE_MAKE) eco1-slack,eco1-slack,lane-11); \
+	$(call lane_step,SCAN_OUT=$(MEMC_ROOT)/build/verif-eco1/scan $(LANE_MAKE) eco1-checks,eco1-checks,lane-11); \
+	$(call lane_step,$(LANE_MAKE) eco1-case eco1-prove,eco1-case-prove,lane-11); \
+	$(call lane_step,$(LANE_MAKE) eco1-handoff,eco1-handoff,lane-11); \
 	echo "lane-11 (release 1.1 ECO, sign-off, checks, hand-off): $$(( ($$(date +%s) - start) / 60 )) min" \
 		> $(SIGNOFF_LANES_DIR)/lane-11.time
 
 signoff-lane-12:
 	@start=$$(date +%s); \
 	$(call lane_step,$(SIGNOFF) run signoff/memc_v12.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_12),sign-off-v12,lane-12); \
-	$(call lane_step,$(MAKE) v12-checks,v12-checks,lane-12); \
-	$(call lane_step,$(MAKE) v12-power,v12-power,lane-12); \
-	$(call lane_step,$(MAKE) handoff HANDOFF_RELEASE=1.2,handoff-v12,lane-12); \
+	$(call lane_step,$(LANE_MAKE) v12-checks,v12-checks,lane-12); \
+	$(call lane_step,$(LANE_MAKE) v12-power,v12-power,lane-12); \
+	$(call lane_step,$(LANE_MAKE) handoff HANDOFF_RELEASE=1.2,handoff-v12,lane-12); \
 	echo "lane-12 (release 1.2 sign-off, checks, clock power, hand-off): $$(( ($$(date +%s) - start) / 60 )) min" \
 		> $(SIGNOFF_LANES_DIR)/lane-12.time
