@@ -19,7 +19,7 @@ include flow/v12.mk
 
 # Reference model and its cases
 model-test:
-	$(PYTHON) -m pytest -q model
+	$(PYTHON) -m pytest -q model scripts/test_spef_open_nets.py
 
 cases:
 	$(PYTHON) model/gen_cases.py

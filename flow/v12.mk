@@ -36,7 +36,10 @@ v12-stage:
 # Repair rounds on the routed base variant, as for release 1.0 (flow/flow.mk), with release 1.2's script
 v12-eco: $(V12_RESULTS)/eco/6_final.odb
 
-$(V12_RESULTS)/eco_nets/6_1_fill.odb: $(V12_RESULTS)/base/6_final.odb
+# The first round is made again when the rounds' scripts change, and the later rounds follow it
+V12_ECO_SCRIPTS = $(MEMC_ROOT)/flow/ihp/v12/eco.tcl $(MEMC_ROOT)/flow/ihp/v12/port_taps.tcl \
+	$(MEMC_ROOT)/scripts/spef_open_nets.py
+$(V12_RESULTS)/eco_nets/6_1_fill.odb: $(V12_RESULTS)/base/6_final.odb $(V12_ECO_SCRIPTS)
 	$(V12_ORFS) FLOW_VARIANT=eco_nets MEMC_ECO_STEPS=nets MEMC_ECO_INPUT=$< memc-eco
 
 $(V12_RESULTS)/eco_func/6_1_fill.odb: $(V12_RESULTS)/eco_nets/6_1_fill.odb

@@ -1,7 +1,8 @@
 # Repair rounds of release 1.2, from release 1.0's (flow/ihp/eco.tcl), with two changes found in trial t3
 # (runs/t3-eco.rst): the constraints are read after the parasitics and the parasitics again after them, as sign-off
 # reads them (the constraints choose the register of mean clock arrival when they are read), and port taps come only
-# from leaf nets of the tree (flow/ihp/v12/port_taps.tcl).
+# from leaf nets of the tree (flow/ihp/v12/port_taps.tcl); and one found in run r6: nets that the extraction reads
+# open are routed again.
 #
 # Repair on a routed database with the parasitics that sign-off reads: the fill comes out, cells go in, the nets
 # whose pins changed or moved are routed again, and the fill goes back. The result is the fill stage's database of
@@ -65,6 +66,32 @@ foreach net [$block getNets] {
 
 remove_fillers
 global_route -start_incremental
+
+# Nets that the extraction before the round reads open (a pin without a resistor path to the others,
+# scripts/spef_open_nets.py): the detailed router left one tie net of run r6's routed base so, a path of its wire
+# beginning on another's shape without a junction, and sign-off's extraction read it open. Their pins are taken
+# off and put back, so that the global router routes them again, and they lose their wires below.
+set reroute {}
+set open_script [file join [file dirname [info script]] .. .. .. scripts spef_open_nets.py]
+set open_spef [file join $::env(RESULTS_DIR) parasitics_before typ.spef]
+foreach name [split [exec -ignorestderr python3 $open_script $open_spef] "\n"] {
+    if {$name eq ""} {
+        continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "memc eco: open net $name of $open_spef is not in the database"
+    }
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
+        $iterm disconnect
+    }
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    dict set reroute $name 1
+}
+puts "memc eco: [dict size $reroute] nets open in the extraction before the round"
 if {$steps in {nets timing}} {
     memc_repair_port_taps clk $::env(MEMC_PORT_SKEW_TARGET)
     memc_repair_clock_slew typ $::env(MEMC_CLOCK_SLEW_TARGET)
@@ -93,7 +120,8 @@ foreach net [$block getNets] {
         continue
     }
     set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [memc_net_pins $net]} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [memc_net_pins $net]
+            && ![dict exists $reroute $name]} {
         continue
     }
     set wire [$net getWire]
@@ -134,6 +162,9 @@ write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 # Slack on the repaired layout, extracted as sign-off extracts it, after the database is written (extraction drops
 # the router's patches)
 memc_write_spef [file join $::env(RESULTS_DIR) parasitics_after]
+set open_after [exec -ignorestderr python3 $open_script [file join $::env(RESULTS_DIR) parasitics_after typ.spef]]
+puts "memc eco: [llength [split [string trim $open_after] "\n"]] nets open in the extraction after the round\
+    ([string map {"\n" " "} [string trim $open_after]])"
 memc_read_spef [file join $::env(RESULTS_DIR) parasitics_after]
 if {$steps eq "shift"} {
     uplevel #0 [list source $::env(MEMC_SHIFT_SDC)]

@@ -5,7 +5,10 @@
 source [file join [file dirname [info script]] .. port_taps.tcl]
 rename memc_tap_tree memc_tap_tree_all
 
-# Leaf nets of the tree below a net: nets whose loads are all register clock pins
+# Leaf nets of the tree below a net: nets whose loads are all register clock pins. A clock gate is sequential in
+# the Liberty but starts a gated branch: a net of the free-running tree that feeds clock gates arrives about 0.8 ns
+# before the registers, and taps fed from such nets in run r6 made a vector input register 0.518 ns early at
+# sign-off (port skew over 0.5 ns). Antenna diodes on a leaf net are no loads.
 proc memc_tap_tree {root} {
     set leaves {}
     foreach net [memc_tap_tree_all $root] {
@@ -15,9 +18,12 @@ proc memc_tap_tree {root} {
             if {[$iterm getIoType] ne "INPUT"} {
                 continue
             }
-            incr loads
             set master [[$iterm getInst] getMaster]
-            if {[$master isBlock] || ![$master isSequential]} {
+            if {[string match sg13g2_antenna* [$master getName]]} {
+                continue
+            }
+            incr loads
+            if {[$master isBlock] || ![$master isSequential] || [regexp {^sg13g2_s?lgcp_} [$master getName]]} {
                 set leaf 0
             }
         }

@@ -113,14 +113,14 @@ Tools the project needs: the machine's `signoff` command (the sign-off, which th
 
 | command | what it does |
 |---|---|
-| `make test` | model tests; sign-off of lock, design, bench, coverage and mutants of release 1.0, of design, bench, coverage and mutants of release 1.1, and of design and bench of release 1.2; release 1.2's flow through placement with its placement, floorplan and spare-cell checks and its early sign-off. This is what CI runs (a dry run on commit c8e006a with an empty HOME passed in 16 minutes at 6 threads). |
+| `make test` | model tests; sign-off of lock, design, bench, coverage and mutants of release 1.0, of design, bench, coverage and mutants of release 1.1, and of design and bench of release 1.2; release 1.2's flow through placement with its placement, floorplan and spare-cell checks and its early sign-off. This is what CI runs (a dry run of `.ci/run` on commit 2a4aaa6 with an empty HOME and 6 threads in place of 8 passed in 16 minutes). |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench`, `make xcheck` | the testbench on the RTL; the four-state reset check in Icarus |
 | `make synth place cts grt route finish` | the IHP flow up to that stage, into `build/memc/` (`NUM_CORES`, default 4) |
 | `make eco` | repair of the routed database in four rounds, each on sign-off's extraction of the round before: long nets, clock pins and late port registers, then setup and hold twice, then hold in shift; the last is the variant that is signed off |
 | `make measure`, `make scan-flush` | utilization, clocks, hold cells per channel, cells by unit, standard-cell area growth by cause; the scan chain flush |
 | `make sky130`, `make crosskit` | the sky130 reference synthesis and area summary; the cross-kit comparison |
-| `make signoff` | all three releases from a clean build, in parallel lanes of `NUM_CORES` threads each (two while the layouts are built, three after): release 1.0's flow, ECO rounds, sign-off (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), sky130 reference, checks and hand-off; release 1.1's ECO, sign-off, slack against sign-off, checks, R17 case and proof, hand-off; release 1.2's flow, repair rounds, sign-off, checks, clock power and hand-off. Every step runs whatever the others gave; it prints the time of each part and fails if a step failed. This form has not had a full run yet. |
+| `make signoff` | all three releases from a clean build, in parallel lanes of `NUM_CORES` threads each (two while the layouts are built, three after): release 1.0's flow, ECO rounds, sign-off (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), sky130 reference, checks and hand-off; release 1.1's ECO, sign-off, slack against sign-off, checks, R17 case and proof, hand-off; release 1.2's flow, repair rounds, sign-off, checks, clock power and hand-off. Every step runs whatever the others gave; it prints the time of each part and fails if a step failed. Its first clean run (commit 2a4aaa6) failed in its first minutes, since the flow's makefile ran recipes twice under the lanes' job slots; the steps of a lane now run one make at a time (commit fd6d757). This form has not had a full run yet. |
 | `make eco1-src`, `make eco1` | release 1.1's sources (`eco/*.patch` applied to a copy in `build/eco1/src`); its functional ECO on release 1.0's routed database, as the variant `eco1` |
 | `make eco1-slack` | the worst slack of every kind of check, mode and corner as the flow reads it, before and after the ECO, against both sign-off runs (fails beyond 20 ps) |
 | `make eco1-checks`, `make eco1-handoff` | release 1.1's own checks (four-state reset, cross-kit with its own sky130 reference, measurements, scan flush); its hand-off views into `build/handoff-eco1/` |
