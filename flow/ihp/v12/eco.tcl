@@ -1,8 +1,9 @@
 # Repair rounds of release 1.2, from release 1.0's (flow/ihp/eco.tcl), with two changes found in trial t3
 # (runs/t3-eco.rst): the constraints are read after the parasitics and the parasitics again after them, as sign-off
-# reads them (the constraints choose the register of mean clock arrival when they are read), and a port tap whose
-# register ends early is made again (flow/ihp/v12/port_taps.tcl, with its other change from run r6); and one found in
-# run r6: nets that the extraction reads open are routed again.
+# reads them (the constraints choose the register of mean clock arrival when they are read), and port taps come only
+# from nets whose loads are all sequential cells, with a tap whose register ends early made again
+# (flow/ihp/v12/port_taps.tcl, with its other change from run r6); and one found in run r6: nets that the extraction
+# reads open are routed again.
 #
 # Repair on a routed database with the parasitics that sign-off reads: the fill comes out, cells go in, the nets
 # whose pins changed or moved are routed again, and the fill goes back. The result is the fill stage's database of

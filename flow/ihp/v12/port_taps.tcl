@@ -1,20 +1,51 @@
-# Port taps of release 1.2: those of release 1.0 (flow/ihp/port_taps.tcl), fed from any buffered net of the tree as
-# there, with two changes from run r6 of release 1.2's sized tree (runs/r6-route.rst).
+# Port taps of release 1.2: those of release 1.0 (flow/ihp/port_taps.tcl), fed only from nets of the tree whose loads
+# are all sequential cells (the leaf nets, and the nets of the free-running tree that feed clock gates), with two
+# changes from run r6 of release 1.2's sized tree (runs/r6-route.rst).
 #
 # - A tap is made only when its expected arrival lies nearer the mean than the group's latest register by at least
 #   0.05 ns; otherwise the group stays and the round says so.
 # - A register on a tap net whose clock arrives more than the limit early or late is tapped again in the next round,
 #   and a tap buffer left without loads goes. The taps' delay model (the source net's arrival, the wire and one
-#   buffer) misread a tap fed from a net of the free-running tree that feeds clock gates by 0.19 ns, and its
-#   register came 0.518 ns early at sign-off (port skew over 0.5 ns; trial t3 saw 0.55 ns on release 1.0). Each
-#   round reads the arrivals on the extraction of the round before, so a tap that ends early is moved in the next.
+#   buffer) misread a tap fed from a net that feeds clock gates by 0.19 ns, and its register came 0.518 ns early at
+#   sign-off (port skew over 0.5 ns; trial t3 saw 0.55 ns from an upper net on release 1.0). Each round reads the
+#   arrivals on the extraction of the round before, so a tap that ends early is moved in the next.
 #
-# Two other feeds failed in run r6. Leaf nets alone: a tap adds a buffer after the leaf's own, and the leaf nets
-# with room near the late registers gave expected arrivals 0.27 to 0.64 ns after the mean. Nets that feed no clock
-# gate: the taps then hang on the upper nets of the balanced tree of the registers, whose loads they delay, and the
-# mean rose from 2.254 to 2.345 ns with 158 port registers over 0.3 ns late after the first round, against 125
-# before it.
+# Other feeds failed in run r6. Leaf nets of flip-flops alone: a tap adds a buffer after the leaf's own, and the leaf
+# nets with room near the late registers gave expected arrivals 0.27 to 0.64 ns after the mean. Any net but those
+# that feed clock gates: the taps then hang on the upper nets of the registers' balanced tree, whose loads they
+# delay, and the mean rose from 2.254 to 2.345 ns with 158 port registers over 0.3 ns late after the first round,
+# against 125 before it.
 source [file join [file dirname [info script]] .. port_taps.tcl]
+rename memc_tap_tree memc_tap_tree_all
+
+# Nets of the tree below a net whose loads are all sequential cells; antenna diodes are no loads
+proc memc_tap_tree {root} {
+    set feeds {}
+    foreach net [memc_tap_tree_all $root] {
+        set loads 0
+        set sequential 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[string match sg13g2_antenna* [$master getName]]} {
+                continue
+            }
+            incr loads
+            if {[$master isBlock] || ![$master isSequential]} {
+                set sequential 0
+            }
+        }
+        if {$sequential && $loads > 0} {
+            lappend feeds $net
+        }
+    }
+    if {[llength $feeds] == 0} {
+        error "memc port taps: no net below [$root getName] whose loads are all sequential"
+    }
+    return $feeds
+}
 
 # Improvement that a tap must bring over the group's latest register, ns
 set ::memc_tap_min_gain 0.05
