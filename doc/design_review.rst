@@ -280,7 +280,9 @@ scripts are release 1.0's and ``[frozen]`` compares the layer).
        um (free-running first, gated otherwise), or on a leaf buffer of their own where no register is that near.
      - placement check on release 1.2's placed database, ``signoff run --early``, sign-off (equivalence,
        structure, crossings, clocks), scan flush through release 1.2's chains, ``scripts/check_spares.tcl``
-     - open until release 1.2's sign-off
+     - closed by run r6 (attempt r6e): sign-off s12 passes equivalence, structure, crossings and clocks; the scan flush
+       passes through release 1.2's eight chains and ``scripts/check_spares.tcl`` passes (``make v12-checks``); port
+       skew 0.474 ns at slow at a spare flop, 0.026 ns under the limit
    * - R23
      - The flow's pin placer puts each pin near its logic, and release 1.1's synthesis numbers its cells anew, so a
        new layout would move pins; ``[frozen]`` would find it only at the end.
@@ -289,7 +291,8 @@ scripts are release 1.0's and ``[frozen]`` compares the layer).
        (``flow/ihp/v12/pins.tcl``, from ``pins_release10.tcl`` that ``scripts/write_pins.tcl`` wrote).
      - the hook's own check (every port placed from the file), ``[frozen]`` ports, pins and pin order, the
        hand-off LEF against release 1.1's
-     - open until release 1.2's sign-off
+     - closed by sign-off s12: frozen ports, pins, pin order, outline and TopMetal1 pass against release 1.0's routed
+       database; the hand-off LEF (446 signal pins) was not compared with release 1.1's file
    * - R24
      - Smaller clock buffers bring the clock earlier, while the chip's tree is balanced to the block's clock
        arrival (release 1.1: ``clk`` 2.330 / 1.486 / 1.025 ns, ``pclk`` 0.952 / 0.605 / 0.406 ns at slow /
@@ -302,8 +305,8 @@ scripts are release 1.0's and ``[frozen]`` compares the layer).
        in place of 100 (a shallower trunk), and a target of release 1.1's arrival plus trial t8's difference
        between the sizing step's estimate and sign-off.
      - goals ``clock_arrival_*_func_*`` of ``signoff/memc_v12.toml``
-     - open: sign-off trial s10 read ``clk`` 0.247 ns later than release 1.1 at slow (2.578 against at most 2.48),
-       within the goal at typical and fast; ``pclk`` within 0.02 ns
+     - closed by sign-off s12 (run r6): ``clk`` 2.304 / 1.419 / 0.929 ns and ``pclk`` 0.894 / 0.551 / 0.357 ns at slow
+       / typical / fast, all 12 goals met
    * - R25
      - Smaller leaf buffers alone leave the clock network at about 19.6 mW and the block at about 91 mW, over both
        power targets.
@@ -311,8 +314,7 @@ scripts are release 1.0's and ``[frozen]`` compares the layer).
      - Every buffer of the tree is sized by its load (plan), and the tree builder's dummy loads are left out
        (1.29 mW and 8,976 um2 in release 1.1).
      - goal ``power_mw``, ``make v12-power`` (clock network at most 18.35 mW)
-     - sign-off trial s10: 87.19 mW (goal met), clock network 15.03 mW by ``make measure-power`` (bound met);
-       open until release 1.2 is signed off
+     - closed by sign-off s12: 86.21 mW (goal 90.0); clock network 13.99 mW by ``make v12-power`` (bound 18.35)
    * - R26
      - The first draft's tie count (about 1,100) was the place-blind bound; in 30 um squares the pins need about
        2,350 ties (51,400 um2 saved, not 60,000), and the draft did not say how memory pins are grouped or count the
@@ -321,7 +323,8 @@ scripts are release 1.0's and ``[frozen]`` compares the layer).
      - Grouping by nearest pins within 30 um (2,188 ties with the spare cells on release 1.0's placement), memory
        pins only with pins of the same memory along its edge, spare cells and their ties counted (plan).
      - goal ``cell_area_um2``, ``scripts/check_spares.tcl`` (at most eight loads a tie, distance)
-     - open until release 1.2's sign-off
+     - closed by sign-off s12: ``cell_area_um2`` 922,610 (goal 940,000); 2,129 tie cells, at most eight loads, the
+       farthest tied pin 72.3 um from its cell (``scripts/check_spares.tcl`` in the hand-off of run r6)
    * - R27
      - Tie cells on ports (``scan_out``, ``vout_data[63:52]``) merged with others would put several ports on one
        net, and the scan stitching unties ``scan_out`` only while its net holds nothing else; the draft placed the
@@ -330,7 +333,8 @@ scripts are release 1.0's and ``[frozen]`` compares the layer).
      - Order after global placement: fences, spare cells, scan stitching, tie sharing; a tie cell on a port's net
        stays as it is.
      - the hook's messages in release 1.2's placement log, ``scripts/check_spares.tcl``, scan flush
-     - open until release 1.2's sign-off
+     - closed by run r6: the placement log keeps 12 tie cells on ports, ``scripts/check_spares.tcl`` and the scan flush
+       pass
    * - R28
      - Grid points on memories moved into the channels would add cells at window channel mouths that stand near
        their track supply (b2/b3: 483 guides against 469 tracks).
@@ -338,8 +342,7 @@ scripts are release 1.0's and ``[frozen]`` compares the layer).
      - A point on a memory, halo, fence or placement blockage (the channel mouths) moves to the nearest place
        outside all of them, and is dropped within half a pitch of another group.
      - global routing overflow, ``scripts/check_spares.tcl`` (every row place within 150 um of a group)
-     - trial t7: no overflow in global routing, every row place within 147.2 um of a group; open until release
-       1.2's routing and sign-off
+     - closed by run r6: no overflow in global routing, every standard-cell place within 147.1 um of a group
    * - R29
      - The non-default-rule misses come from the flow's own detailed routing, not the repair rounds: the
        router's first pass on release 1.0's ``5_2_route.odb`` finds 157, on the final database 90, all at clock
@@ -348,37 +351,40 @@ scripts are release 1.0's and ``[frozen]`` compares the layer).
      - The tree's rules keep the default Metal1 spacing (``flow/ihp/v12/global_route.tcl``; records
        ``runs/d1-ndr.rst``).
      - ``make v12-ndr-check`` (the router's first pass on the final database, no violation)
-     - trial t8: 14 violations on the routed base, none on the final database after the repair rounds (check
-       passes); open until release 1.2's sign-off run
+     - open: the router's first pass on run r6's final database finds 2 Metal2 spacing violations at the clock nets
+       ``clknet_0_u_cfg.int_clk`` and ``clknet_0_u_cfg.stream_clk`` (``make v12-ndr-check`` fails); trial t8's final
+       database read none
    * - R30
      - The flow passes only a buffer list to the tree builder; other options need ``CTS_ARGS``, which replaces
        every argument, so cluster size, diameter and distance could be lost.
      - minor
      - ``CTS_ARGS`` repeats release 1.0's arguments in full.
      - the tree builder's log, fanout of the tree's nets at most 8
-     - trial t7's log shows the tree builder called with every argument of release 1.0 and
-       ``-dont_use_dummy_load``; the fanout of the tree's nets is judged at sign-off (open until then)
+     - closed by run r6: the tree builder's log shows every argument of release 1.0 and ``-dont_use_dummy_load``; sign-off
+       s12's fanout check passes (at most 7 of 8)
    * - R31
      - A tree of mixed buffer sizes balanced at one corner drifts at others; the memory clock advance (0.35 ns
        asked, 0.27 ns reached in release 1.1) and the gated branches may move against the flops.
      - moderate
      - Report the memory advance and each clock's spread at slow and fast after the tree and at sign-off.
      - ``scripts/measure_clocks.tcl`` after the tree and on the final database; sign-off's clocks and timing
-     - open until release 1.2's sign-off
+     - reported for run r6 by ``make measure`` on the final database (one extraction read at each corner): memories'
+       clock minus flops -0.137 ns at slow, -0.019 at fast; flops' arrival 1.736 to 2.935 ns at slow; sign-off s12's
+       clocks and timing pass. The memory clock advance asked (0.35 ns) is not reached; open
    * - R32
      - CI's placement takes about 8 minutes; placing both release 1.0 and release 1.2 would pass 20 minutes.
      - moderate
      - CI places release 1.2 only; releases 1.0 and 1.1 keep their lock, design and bench checks.
      - CI's time
-     - a dry run of ``.ci/run`` on commit c8e006a with an empty HOME (6 threads) passed in 16 minutes; open until
-       CI runs it
+     - a dry run of ``.ci/run`` on commit 2a4aaa6 with an empty HOME (6 threads) passed in 16 minutes; open until CI
+       runs it
    * - R33
      - The repair rounds take only pins over a limit, so a pin exactly at its limit (release 1.1: a flop output at
        300 of 300 fF) stays.
      - minor
      - To be decided from release 1.2's first sign-off: a margin in the repair rounds' list of pins.
      - sign-off's electrical check, closest pin under its limit
-     - open
+     - open: sign-off s12 reads ``place21006/X`` at 299.8 of 300 fF at slow; no margin was added to the repair rounds
    * - R34
      - The configuration of release 1.2 must carry the supply feed points, inserted scan ports, allowances,
        crossings and port drivers of release 1.1's, and its synthesis must be release 1.1's.
@@ -386,7 +392,7 @@ scripts are release 1.0's and ``[frozen]`` compares the layer).
      - ``signoff/memc_v12.toml`` carries them; release 1.2's synthesis equals release 1.1's netlist but for the
        source paths in attributes (compared with those lines left out).
      - ``signoff validate``, sign-off
-     - open until release 1.2's sign-off
+     - closed by sign-off s12, which read and ran release 1.2's configuration
    * - R35
      - Scripts and targets default to release 1.0's folders (cross-kit, scan flush, hand-off), and the scan chain
        order changes, which the chip's test patterns need.
@@ -394,4 +400,5 @@ scripts are release 1.0's and ``[frozen]`` compares the layer).
      - Release 1.2's targets name its own databases, netlist and chain report (``flow/v12.mk``); the hand-off
        carries the chain report and the spare cell list.
      - ``make v12-checks``, the hand-off of release 1.2
-     - open
+     - open: ``make v12-checks`` ran on release 1.2's databases (all but the router's first pass passed) and the hand-off
+       carries the spare cell list, but not the scan chain report

@@ -6,8 +6,9 @@ constraints and 5% derates; hold at the fast corner. A dash means the stage did 
 ``p1-placed.png`` (run p1, commit 42b8b56), ``r1-routed.png`` (run r1, variant ``eco``, commit f38e952),
 ``r2-routed.png`` (run r2, variant ``eco``, commit 0f0cf49) ``r3-routed.png`` (run r3, variant ``eco``, ECO of commit 436be9e) ``r4-routed.png`` (run r4, variant ``eco``,
 commit 044e9ae), ``eco1-before.png`` and ``eco1-after.png`` (run r5, variants ``eco`` and ``eco1``, commit
-5d78333: the region of release 1.1's ECO), ``r5-routed.png`` (run r5, variant ``eco1``, commit 5d78333), and ``t8-routed.png`` (trial t8, release 1.2 not
-signed off, variant ``eco`` of ``build/v12``, flow of commit c96d5fb).
+5d78333: the region of release 1.1's ECO), ``r5-routed.png`` (run r5, variant ``eco1``, commit 5d78333), ``t8-routed.png`` (trial t8, release 1.2 not
+signed off, variant ``eco`` of ``build/v12``, flow of commit c96d5fb), and ``r6-routed.png`` (run r6, attempt r6e,
+release 1.2, variant ``eco`` of ``build/v12``, rounds of commit 365ce9d).
 
 .. list-table::
    :header-rows: 1
@@ -337,3 +338,27 @@ signed off, variant ``eco`` of ``build/v12``, flow of commit c96d5fb).
      - -
      - -
      - ``t9-tree.rst``
+   * - r6 (v12)
+     - fd6d757 (flow), 365ce9d (rounds)
+     - release 1.2 from an empty ``build/`` (132 minutes at 8 threads), no overflow, 0 router violations; repair
+       rounds in five attempts (r6a signed off as s11: an open tie net and port skew 0.518 ns; r6b to r6d stopped,
+       their port taps made registers later; r6e at 365ce9d); hand-off check passed
+     - +0.059 (sign-off s12)
+     - 0
+     - +0.050 (fast, s12)
+     - 0
+     - 0 (router)
+     - 922,608
+     - ``r6-route.rst``, ``r6-routed.png``, ``r6-handoff.txt``, ``s12-verdict.txt``
+   * - r7
+     - fd6d757
+     - releases 1.0 and 1.1 in the lanes of ``make signoff`` in a clean clone: build-10 99 min, lane-10 39 min,
+       lane-11 67 min, no step failed; ``SIGNOFF PASS memc: 30 passed`` and ``SIGNOFF PASS memc_eco1: 31 passed``
+       with ``--release``
+     - +0.056 (s9's figures)
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 1,009,086
+     - ``r6-route.rst`` (section Run r7)

@@ -27,3 +27,17 @@ memc_eco1,setup_slack_ns,0.056221
 memc_eco1,synth_cells,45631
 memc_eco1,timed_endpoints,35070
 memc_eco1,wire_length_um,3.81662e+06
+memc_v12,bench_block_cycles,82
+memc_v12,cell_area_um2,922608
+memc_v12,core_area_um2,3.80724e+06
+memc_v12,die_area_um2,3.89701e+06
+memc_v12,excepted_endpoints,50
+memc_v12,exceptions,12
+memc_v12,hold_slack_ns,0.050211
+memc_v12,max_delays_ns,10
+memc_v12,period_ns,8.333
+memc_v12,power_mw,86.2054
+memc_v12,setup_slack_ns,0.059042
+memc_v12,synth_cells,45631
+memc_v12,timed_endpoints,35472
+memc_v12,wire_length_um,3.84133e+06

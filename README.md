@@ -24,9 +24,12 @@ functional ECO on its routed database (run r5, `runs/eco1-route.rst`). Its two s
 `SIGNOFF PASS memc: 29 passed` (s8, release 1.0) and `SIGNOFF PASS memc_eco1: 30 passed` (s9, release 1.1), with
 `signoff/pending` empty, and the project's own checks passed. What is open is listed under Open items.
 
-**Release 1.2 is in progress and not signed off** (section Release 1.2): a new layout of release 1.1's function with
-shared tie cells, a clock tree sized for its loads and spare cells, as a drop-in for release 1.1. Its layout is
-routed and repaired (trial t8); its sign-off, `make signoff` with all three releases and its hand-off have not run.
+**Release 1.2 is signed off by its own sign-off run and not yet released** (section Release 1.2): a new layout of
+release 1.1's function with shared tie cells, a clock tree sized for its loads and spare cells, as a drop-in for
+release 1.1. Run r6 (commits fd6d757 and 365ce9d) built it from an empty `build/`, and sign-off s12 reads `SIGNOFF
+PASS memc_v12: 30 passed`; one own check fails (`make v12-ndr-check`, 2 places), and `make signoff` with all three
+releases from a clean checkout has not had a full run: its release 1.0 and 1.1 lanes passed in a clean clone (run
+r7), release 1.2's lane has not run in it.
 
 ## Targets and results
 
@@ -82,14 +85,16 @@ paths included (`make eco1-slack`, table in `runs/eco1-route.rst`); release 1.0'
 - The DRC ran the kit's main rules only: the extra rules and density were not run, and the memories are black
   boxes in it (sign-off's notes). The integration notes say what the chip's fill must respect.
 - Releases 1.0 and 1.1 have no spare cells, so a change after masks needs all layers (integration notes, section
-  Spare cells); release 1.2 carries them and is not signed off.
-- Release 1.2 (section Release 1.2) is open as a whole: its routed layout, repair rounds, sign-off
-  (`signoff/memc_v12.toml`, goals set before its first full run: `power_mw` at most 90.0, `cell_area_um2` at most
-  940,000, each clock's mean arrival within 0.15 ns of release 1.1's), its own checks (`make v12-checks`,
-  `make v12-power`, `make v12-ndr-check`), `make signoff` with all three releases and its time, `make handoff` of
-  release 1.2, and `signoff run --release` on releases 1.1 and 1.2 have not run. Design review rows R22 to R35 stay
-  open until they have. The flow of release 1.2 is dated by file time: an edit of its settings makes it start again
-  from synthesis.
+  Spare cells); release 1.2 carries them (sign-off s12 passed; not released).
+- Release 1.2 (section Release 1.2, `runs/r6-route.rst`): sign-off s12 passed on run r6's database, but `make
+  signoff` from a clean checkout has not run as a whole (its release 1.0 and 1.1 lanes passed in run r7, with
+  `signoff run --release` on both; release 1.2's lane, and `signoff run --release` on release 1.2, have not run), so
+  the release is not made. `make v12-ndr-check` fails: the router's first pass on the final database finds 2 Metal2
+  spacing violations at the clock nets `clknet_0_u_cfg.int_clk` and `clknet_0_u_cfg.stream_clk`, so a later change
+  there would reroute them. One pin stays at its capacitance limit (`place21006/X`, 299.8 of 300 fF at slow; design
+  review R33). Release 1.2 has 515 more hold cells than release 1.1 (2,228), from the sized tree's wider spread of
+  clock arrivals. Design review rows R22 to R35 say which are closed. The flow of release 1.2 is dated by file time:
+  an edit of its settings makes it start again from synthesis; the repair rounds follow their scripts.
 - Margins: setup at slow +0.056 ns; one flop output at its 300 fF limit at slow; slew at `vs` input 0.589 ns
   against 0.595, in both releases.
 - Release 1.0's `make finish` (and so `make signoff`, and runs r4 and r5) goes from the tree stage's database to
@@ -120,7 +125,7 @@ Tools the project needs: the machine's `signoff` command (the sign-off, which th
 | `make eco` | repair of the routed database in four rounds, each on sign-off's extraction of the round before: long nets, clock pins and late port registers, then setup and hold twice, then hold in shift; the last is the variant that is signed off |
 | `make measure`, `make scan-flush` | utilization, clocks, hold cells per channel, cells by unit, standard-cell area growth by cause; the scan chain flush |
 | `make sky130`, `make crosskit` | the sky130 reference synthesis and area summary; the cross-kit comparison |
-| `make signoff` | all three releases from a clean build, in parallel lanes of `NUM_CORES` threads each (two while the layouts are built, three after): release 1.0's flow, ECO rounds, sign-off (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), sky130 reference, checks and hand-off; release 1.1's ECO, sign-off, slack against sign-off, checks, R17 case and proof, hand-off; release 1.2's flow, repair rounds, sign-off, checks, clock power and hand-off. Every step runs whatever the others gave; it prints the time of each part and fails if a step failed. Its first clean run (commit 2a4aaa6) failed in its first minutes, since the flow's makefile ran recipes twice under the lanes' job slots; the steps of a lane now run one make at a time (commit fd6d757). This form has not had a full run yet. |
+| `make signoff` | all three releases from a clean build, in parallel lanes of `NUM_CORES` threads each (two while the layouts are built, three after): release 1.0's flow, ECO rounds, sign-off (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), sky130 reference, checks and hand-off; release 1.1's ECO, sign-off, slack against sign-off, checks, R17 case and proof, hand-off; release 1.2's flow, repair rounds, sign-off, checks, clock power and hand-off. Every step runs whatever the others gave; it prints the time of each part and fails if a step failed. Its first clean run (commit 2a4aaa6) failed in its first minutes, since the flow's makefile ran recipes twice under the lanes' job slots; the steps of a lane now run one make at a time (commit fd6d757). In a clean clone of fd6d757 (run r7) release 1.0's build took 99 minutes, and the lanes of releases 1.0 and 1.1 39 and 67 minutes, every step passing; release 1.2's build took 132 minutes alone (run r6). The whole target has not had a full run. |
 | `make eco1-src`, `make eco1` | release 1.1's sources (`eco/*.patch` applied to a copy in `build/eco1/src`); its functional ECO on release 1.0's routed database, as the variant `eco1` |
 | `make eco1-slack` | the worst slack of every kind of check, mode and corner as the flow reads it, before and after the ECO, against both sign-off runs (fails beyond 20 ps) |
 | `make eco1-checks`, `make eco1-handoff` | release 1.1's own checks (four-state reset, cross-kit with its own sky130 reference, measurements, scan flush); its hand-off views into `build/handoff-eco1/` |
@@ -128,12 +133,12 @@ Tools the project needs: the machine's `signoff` command (the sign-off, which th
 | `make eco1-720p` | the 720p workload on release 1.1's RTL |
 | `make v12-synth` ... `make v12-finish`, `make v12-eco`, `make v12` | release 1.2's flow on release 1.1's sources into `build/v12/` (`flow/v12.mk`, `flow/ihp/config_v12.mk`, `flow/ihp/v12/`): the stages, the repair rounds on the routed database, or all |
 | `make v12-place-checks`, `make v12-checks`, `make v12-ndr-check`, `make v12-power` | release 1.2's own checks: placement, floorplan, spare and tie cells on the placed database; four-state reset, cross-kit, measurements, scan flush, spare cells and the router's first pass on the final database; after its sign-off, power by group and the clock network's bound |
-| `make handoff` | release 1.2's views for chip integration into `build/handoff-v12/` (GDS, abstract, Liberty per corner, netlists, SPEF per corner, SDC per mode, with the spare cell list and the scan chain report) and their check; `HANDOFF_RELEASE=1.0` or `1.1` writes an older release's views into `build/handoff/` or `build/handoff-eco1/` |
+| `make handoff` | release 1.2's views for chip integration into `build/handoff-v12/` (GDS, abstract, Liberty per corner, netlists, SPEF per corner, SDC per mode, with the spare cell list; the scan chain report is not in it yet, design review R35) and their check; `HANDOFF_RELEASE=1.0` or `1.1` writes an older release's views into `build/handoff/` or `build/handoff-eco1/` |
 | `make bench-720p` | three full 720p frames from reset through the RTL bench, outside CI (about 5 minutes) |
 
 `build/` is a scratch folder; every result can be rebuilt from the committed files.
 
-## Release 1.2 (in progress, not signed off)
+## Release 1.2 (sign-off s12 passed; not released)
 
 Release 1.2 is to be a new layout of release 1.1's function that drops into the chip where release 1.1 sits (same
 outline, ports, pin shapes and order, TopMetal1 straps and feed points), draws less power, holds fewer cells and
@@ -166,23 +171,26 @@ What it changes, and why (each tried in trial t7, `runs/t7-place-cts.rst`, commi
 - The repair rounds read the constraints after the parasitics and make port taps from leaf clock nets only (trial
   t3's findings).
 
-State (trial t8, `runs/t8-route.rst`, picture `runs/t8-routed.png`): routed with no router violation, the four
-repair rounds done. As the flow reads it with sign-off's kind of extraction (not signed off): setup +0.095 /
-+1.706 / +2.062 ns and hold +0.074 / +0.071 / +0.052 ns at slow / typical / fast in the functional mode (release
-1.1: +0.056 and +0.050 at their worst), shift hold +0.074 / +0.071 / +0.052; standard cells 916,671 um2 (release
-1.1: 1,009,086), 50.1% of the core with the memories; clock tree 1,916 cells and 30,482 um2 (94,209), tie cells
-2,113 and 15,335 um2 (68,454), spare cells 26,987 um2; the clock network's power in the timer (typical corner, the
-clocks' own activity) is half of release 1.0's read the same way (15.5 against 31.2 mW on the routed bases).
-The detailed router's first pass on the final database, read again, finds no violation (release 1.1's start
-read 90), so a later change should reroute only the nets that it touches (`make v12-ndr-check`). A first sign-off run
-on it (trial s10, `runs/s10-verdict.txt`, no `--record`) reads `SIGNOFF FAIL memc_v12: 29 passed; failed: goals,
-record`: power 87.19 mW with the workload (goal 90.0; release 1.1 102.06), clock network 15.03 mW (release 1.1
-30.59; the bound of 18.35 is met by `make measure-power`), standard cells 916,670 um2 (goal 940,000), and frozen
-ports, pins, pin order, outline and TopMetal1, equivalence, LVS, DRC, slack and electrical pass; the goal on
-`clk`'s arrival at slow fails (2.578 ns against at most 2.48, 0.247 ns later than release 1.1), and the run had no
-`--record`. Port skew reads 0.493 of 0.5 ns, at a spare flop. Failing or open besides: one tied pin lies 152.7 um
-from its tie cell against the check's 150; the remaining own checks, the hand-off, `--release` runs and `make
-signoff` have not run.
+Trial t8 (`runs/t8-route.rst`) routed and repaired a first form; its sign-off trial s10 missed the goal on `clk`'s
+arrival at slow (2.578 ns against at most 2.48). Trials t9 and t10 (`runs/t9-tree.rst`) changed the tree stage:
+the tree builder's buffer distance 200 um, root buffers to a stated arrival, spare flops hung on leaf nets after the
+tree, tie cells grouped on legal places.
+
+State (run r6, `runs/r6-route.rst`, picture `runs/r6-routed.png`): `make v12 NUM_CORES=8` from an empty `build/` at
+commit fd6d757 built release 1.2 in 132 minutes: no global-routing overflow, no router violation, 3,835,385 um of
+wire. Its first sign-off (s11) failed on an open tie net (the detailed router's wire, which the extraction reads with
+one pin cut off) and on port skew (0.518 ns, a register whose port tap ended early). The repair rounds now route
+nets that the extraction reads open again and tap a register again when its tap ends early or late; after three
+attempts with other tap feeds that made port registers later (r6b, r6c, r6d, stopped), the rounds were made again
+from the same routed base at commit 365ce9d (r6e). Its sign-off s12 (`signoff run signoff/memc_v12.toml --record`)
+reads `SIGNOFF PASS memc_v12: 30 passed; not applicable: rebuilt, levels, faults, record` and wrote release 1.2's
+rows of `runs/signoff.csv`: power 86.21 mW (goal 90.0; release 1.1 102.06), clock network 13.99 mW (`make
+v12-power`, bound 18.35; release 1.1 30.59), standard cells 922,608 um2 (goal 940,000; release 1.1 1,009,086),
+setup +0.059 ns at slow, hold +0.050 ns at fast in both modes, `clk` arrival 2.304 / 1.419 / 0.929 ns (release
+1.1 2.330 / 1.486 / 1.025), port skew 0.474 ns, clock slew 133 ps, utilization 50.28%; the hand-off check passed.
+The before-and-after table is in `runs/r6-route.rst`. Open: the router's first pass on the final database finds 2
+spacing violations at clock nets (`make v12-ndr-check` fails, so `make v12-checks` fails), one pin at 299.8 of 300
+fF, and `make signoff` with all three releases has not had a full run.
 
 ## Release 1.1
 
