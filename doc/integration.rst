@@ -295,7 +295,7 @@ therefore cannot be made in the metal layers alone in them; a new cell, or a cel
 layers, so the only change possible is an ECO on all layers, as release 1.1's was (two inverters in place of filler
 cells, beside a register that stores its inverse).
 
-Release 1.2 (not signed off; plan, section Release 1.2) carries 201 groups of spare cells, each of two
+Release 1.2 (sign-off s12 of run r6 passed, not released; plan, section Release 1.2) carries 201 groups of spare cells, each of two
 ``sg13g2_inv_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one ``sg13g2_mux2_1``, one ``sg13g2_buf_2`` and
 one scan flop ``sg13g2_sdfrbpq_1``, named ``memc_spare_<group>_<cell>_<k>``, on a grid of at most 145 um, so that
 every standard-cell place of the core lies within 150 um (Manhattan) of a group. Their list, with type, name and
@@ -304,8 +304,8 @@ place, is ``spare_cells.txt`` of release 1.2's hand-off. A metal-only change use
 - a gate: its inputs are tied low through the block's shared tie cells (``memc_tie_low_*``, at most eight pins a
   cell): disconnect the input from its tie net in Metal1 to Metal5 and connect it to the new signal; its output is
   unconnected and is connected to the new load. The tie cell stays, whether it keeps loads or not;
-- a flop: it is an ordinary register of ``clk``, already on a leaf of the clock tree and in a scan chain (the chain
-  report of the hand-off lists it), with its data input tied low and its reset tied high. Its leaf is that of the
+- a flop: it is an ordinary register of ``clk``, already on a leaf of the clock tree and in a scan chain (the
+  flow's chain report ``scan_chains.txt`` lists it; it is not in the hand-off yet), with its data input tied low and its reset tied high. Its leaf is that of the
   registers nearest to it: most spare flops are on the free-running tree, some on a branch behind one of the
   block's clock gates (where no free-running leaf was within 150 um), and a spare flop far from every register on a
   leaf buffer of its own; ``spare_cells.txt`` names each spare flop's clock source (the clock port, or the clock
@@ -314,9 +314,10 @@ place, is ``spare_cells.txt`` of release 1.2's hand-off. A metal-only change use
   the next link of its chain, and the new loads are added to that net. Its clock and scan connections stay as they
   are, so the chip's test patterns keep the chain order;
 - wires: only the nets that the change touches are routed again. The clock tree's non-default rule keeps the
-  default spacing on Metal1 in release 1.2; on its routed base the detailed router, run again, still finds 14 places
-  on Metal2 that it would reroute (``runs/d1-ndr.rst``), so a change can reroute a few clock-tree nets besides its
-  own until that is closed;
+  default spacing on Metal1 in release 1.2; on run r6's final database the detailed router, run again, still finds 2
+  places on Metal2 that it would reroute, at the clock nets ``clknet_0_u_cfg.int_clk`` and
+  ``clknet_0_u_cfg.stream_clk`` (release 1.1's start: 90; ``runs/r6-route.rst``), so a change can reroute those
+  nets besides its own until that is closed;
 - timing: the change is signed off as release 1.1's ECO was, with the block's own sign-off and a goal on the cells
   and nets that it may touch.
 

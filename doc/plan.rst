@@ -303,18 +303,24 @@ the clock network.
 
 Targets, set before the first run (goals of ``signoff/memc_v12.toml`` and the project's own check):
 
-==================================  ===============  ==========================================================
-figure                              release 1.1      release 1.2
-==================================  ===============  ==========================================================
-power, workload, typical            102.06 mW        at most 90.0 mW (goal ``power_mw``)
-clock network power                 30.58 mW         at most 18.35 mW, 60% of release 1.1's figure, as
-                                                     ``scripts/measure_power.py`` reads it from the same report
-standard-cell area, spare cells in  1,009,086 um2    at most 940,000 um2 (goal ``cell_area_um2``)
-worst setup, slow                   +0.056 ns        +0.056 ns or better
-worst hold, fast                    +0.050 ns        +0.050 ns or better
-capacitance                         one pin at 300   no pin at its limit
-                                    of 300 fF
-==================================  ===============  ==========================================================
+==================================  ===============  =======================================  =====================
+figure                              release 1.1      release 1.2 target                       release 1.2, run r6
+                                                                                              (sign-off s12)
+==================================  ===============  =======================================  =====================
+power, workload, typical            102.06 mW        at most 90.0 mW (goal ``power_mw``)      86.21 mW
+clock network power                 30.58 mW         at most 18.35 mW, 60% of release 1.1's   13.99 mW
+                                                     figure, as ``scripts/measure_power.py``
+                                                     reads it from the same report
+standard-cell area, spare cells in  1,009,086 um2    at most 940,000 um2 (goal                922,608 um2
+                                                     ``cell_area_um2``)
+worst setup, slow                   +0.056 ns        +0.056 ns or better                      +0.059 ns
+worst hold, fast                    +0.050 ns        +0.050 ns or better                      +0.050 ns
+capacitance                         one pin at 300   no pin at its limit                      one pin at 299.8
+                                    of 300 fF                                                 of 300 fF (missed)
+==================================  ===============  =======================================  =====================
+
+Release 1.2's figures come from sign-off s12 of run r6 (``runs/r6-route.rst``, which holds the before-and-after
+table); utilization with the memories is 50.28%, within the project's 52 +-2 points.
 
 Every locked limit holds in both modes at every corner, as for release 1.1. Utilization at release 1.0's outline
 is expected to fall below the project's 52 +-2 points (about 930,000 um2 of cells and 991,813 of memories in

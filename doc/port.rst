@@ -13,7 +13,11 @@ item                                sky130 (sky130_fd_sc_hd, 85 MHz)       IHP S
 standard cells after synthesis      33,861                                 45,631 (36,214 logic cells, 8,001 flops)
 standard-cell area after synthesis  325,410.8 um2                          707,161.7 um2
 memory area                         3,526,651.8 um2                        991,813.3 um2
-standard cells routed               not laid out                           1,009,070 um2 (run r4, sign-off s6)
+standard cells routed               not laid out                           1,009,070 um2 (run r4, sign-off s6);
+                                                                           release 1.1 1,009,086 (s9); release 1.2
+                                                                           922,608 (run r6, sign-off s12)
+power, workload, typical            not laid out                           release 1.1 102.06 mW (s9); release 1.2
+                                                                           86.21 mW (s12)
 flip-flops                          8,022                                  8,001, all scan flops
 clock gates                         19                                     19
 window banks (8)                    two 1RW+1R 256x32 each, RW port        one 1P 256x64 each
@@ -33,7 +37,9 @@ the sum of the Liberty areas of the cells that Yosys mapped). The IHP synthesis 
 the flow's synthesis report, 1,698,975.02 um2, less the ten memories at their outlines (991,813.28 um2); the cell
 counts are sign-off's (``synth_cells``, ``logic_cells``, ``registers``). The routed area is sign-off s6's
 ``cell_area_um2``, standard cells only. The growth from 707,162 to 1,009,070 um2 is broken down by cause in the
-plan (section Outline).
+plan (section Outline). Release 1.1 is release 1.0's layout with one ECO (sign-off s9 of run r5); release 1.2 is
+a new layout of release 1.1's RTL with shared tie cells, a sized clock tree and spare cells (sign-off s12 of run
+r6, ``runs/r6-route.rst``), and its synthesis has release 1.1's 45,631 cells.
 
 Constraints that changed
 ------------------------
