@@ -400,5 +400,5 @@ scripts are release 1.0's and ``[frozen]`` compares the layer).
      - Release 1.2's targets name its own databases, netlist and chain report (``flow/v12.mk``); the hand-off
        carries the chain report and the spare cell list.
      - ``make v12-checks``, the hand-off of release 1.2
-     - open: ``make v12-checks`` ran on release 1.2's databases (all but the router's first pass passed) and the hand-off
-       carries the spare cell list, but not the scan chain report
+     - closed by run r6: ``make v12-checks`` ran on release 1.2's databases (all but the router's first pass
+       passed), and the hand-off carries the chain report (``test/scan_chains.txt``) and the spare cell list

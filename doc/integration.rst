@@ -305,7 +305,7 @@ place, is ``spare_cells.txt`` of release 1.2's hand-off. A metal-only change use
   cell): disconnect the input from its tie net in Metal1 to Metal5 and connect it to the new signal; its output is
   unconnected and is connected to the new load. The tie cell stays, whether it keeps loads or not;
 - a flop: it is an ordinary register of ``clk``, already on a leaf of the clock tree and in a scan chain (the
-  flow's chain report ``scan_chains.txt`` lists it; it is not in the hand-off yet), with its data input tied low and its reset tied high. Its leaf is that of the
+  chain report of the hand-off, ``test/scan_chains.txt``, lists it), with its data input tied low and its reset tied high. Its leaf is that of the
   registers nearest to it: most spare flops are on the free-running tree, some on a branch behind one of the
   block's clock gates (where no free-running leaf was within 150 um), and a spare flop far from every register on a
   leaf buffer of its own; ``spare_cells.txt`` names each spare flop's clock source (the clock port, or the clock

@@ -133,7 +133,7 @@ Tools the project needs: the machine's `signoff` command (the sign-off, which th
 | `make eco1-720p` | the 720p workload on release 1.1's RTL |
 | `make v12-synth` ... `make v12-finish`, `make v12-eco`, `make v12` | release 1.2's flow on release 1.1's sources into `build/v12/` (`flow/v12.mk`, `flow/ihp/config_v12.mk`, `flow/ihp/v12/`): the stages, the repair rounds on the routed database, or all |
 | `make v12-place-checks`, `make v12-checks`, `make v12-ndr-check`, `make v12-power` | release 1.2's own checks: placement, floorplan, spare and tie cells on the placed database; four-state reset, cross-kit, measurements, scan flush, spare cells and the router's first pass on the final database; after its sign-off, power by group and the clock network's bound |
-| `make handoff` | release 1.2's views for chip integration into `build/handoff-v12/` (GDS, abstract, Liberty per corner, netlists, SPEF per corner, SDC per mode, with the spare cell list; the scan chain report is not in it yet, design review R35) and their check; `HANDOFF_RELEASE=1.0` or `1.1` writes an older release's views into `build/handoff/` or `build/handoff-eco1/` |
+| `make handoff` | release 1.2's views for chip integration into `build/handoff-v12/` (GDS, abstract, Liberty per corner, netlists, SPEF per corner, SDC per mode, with the spare cell list and the scan chain report) and their check; `HANDOFF_RELEASE=1.0` or `1.1` writes an older release's views into `build/handoff/` or `build/handoff-eco1/` |
 | `make bench-720p` | three full 720p frames from reset through the RTL bench, outside CI (about 5 minutes) |
 
 `build/` is a scratch folder; every result can be rebuilt from the committed files.
