@@ -304,15 +304,15 @@ place, is ``spare_cells.txt`` of release 1.2's hand-off. A metal-only change use
 - a gate: its inputs are tied low through the block's shared tie cells (``memc_tie_low_*``, at most eight pins a
   cell): disconnect the input from its tie net in Metal1 to Metal5 and connect it to the new signal; its output is
   unconnected and is connected to the new load. The tie cell stays, whether it keeps loads or not;
-- a flop: it is an ordinary register of ``clk``, already on a leaf of the clock tree and in a scan chain (the
-  chain report of the hand-off, ``test/scan_chains.txt``, lists it), with its data input tied low and its reset tied high. Its leaf is that of the
-  registers nearest to it: most spare flops are on the free-running tree, some on a branch behind one of the
-  block's clock gates (where no free-running leaf was within 150 um), and a spare flop far from every register on a
-  leaf buffer of its own; ``spare_cells.txt`` names each spare flop's clock source (the clock port, or the clock
-  gate whose branch it is on). A flop behind a clock gate runs only while the gate is enabled, and in shift. A change connects its data
-  input and, if the register needs the reset, its reset pin to the reset net of its domain; its output already drives
-  the next link of its chain, and the new loads are added to that net. Its clock and scan connections stay as they
-  are, so the chip's test patterns keep the chain order;
+- a flop: it is an ordinary register of ``clk``, already on a leaf of the clock tree and in a scan chain (the chain
+  report of the hand-off, ``test/scan_chains.txt``, lists it), with its data input tied low and its reset tied high.
+  Its leaf is that of the registers nearest to it: most spare flops are on the free-running tree, some on a branch
+  behind one of the block's clock gates (where no free-running leaf was within 150 um), and a spare flop far from
+  every register on a leaf buffer of its own; ``spare_cells.txt`` names each spare flop's clock source (the clock
+  port, or the clock gate whose branch it is on). A flop behind a clock gate runs only while the gate is enabled,
+  and in shift. A change connects its data input and, if the register needs the reset, its reset pin to the reset
+  net of its domain; its output already drives the next link of its chain, and the new loads are added to that net.
+  Its clock and scan connections stay as they are, so the chip's test patterns keep the chain order;
 - wires: only the nets that the change touches are routed again. The clock tree's non-default rule keeps the
   default spacing on Metal1 in release 1.2; on run r6's final database the detailed router, run again, still finds 2
   places on Metal2 that it would reroute, at the clock nets ``clknet_0_u_cfg.int_clk`` and
