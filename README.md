@@ -192,6 +192,25 @@ The before-and-after table is in `runs/r6-route.rst`. Open: the router's first p
 spacing violations at clock nets (`make v12-ndr-check` fails, so `make v12-checks` fails), one pin at 299.8 of 300
 fF, and `make signoff` with all three releases has not had a full run.
 
+Release 1.2's targets (figures from sign-off s12 of run r6, commit 365ce9d, unless another run is named):
+
+| target | requirement or goal | release 1.1 (s9) | release 1.2 | state |
+|---|---|---|---|---|
+| power, workload, typical | goal at most 90.0 mW | 102.06 mW | 86.21 mW | met |
+| clock network power | at most 18.35 mW (`make v12-power`) | 30.59 mW | 13.99 mW (`make v12-power` on s12's report) | met |
+| standard-cell area, spare cells in | goal at most 940,000 um2 | 1,009,086 um2 | 922,608 um2 | met |
+| setup, slow | +0.056 ns or better | +0.056 ns | +0.059 ns | met |
+| hold, fast, both modes | +0.050 ns or better | +0.050 ns | +0.050 ns | met |
+| mean clock arrival | goals: within 0.15 ns of release 1.1's at every corner | `clk` 2.330 / 1.486 / 1.025 ns | `clk` 2.304 / 1.419 / 0.929 ns, `pclk` 0.894 / 0.551 / 0.357 ns | met |
+| port skew | 0.5 ns (`func`), 1.2 ns (`shift`) | 0.411 ns | 0.474 ns (a spare flop), shift 0.562 ns | met |
+| clock slew | 150 ps at typical | 87 ps | 133 ps | met |
+| capacitance | no pin at its limit | 300 of 300 fF | 299.8 of 300 fF (`place21006/X`) | missed |
+| utilization | 52 +-2 points | 52.56% | 50.28% (`make v12-checks`) | met |
+| tie cells | at most eight loads each, beside them | 9,435, one a pin | 2,129, farthest pin 72.3 um (hand-off of run r6) | met |
+| spare cells | every place within about 150 um of a group | none | 201 groups, farthest place 147.1 um | met |
+| non-default spacing kept | no net rerouted by a later change | 90 places | 2 places (`make v12-ndr-check`, run r6) | missed |
+| `make signoff`, clean checkout | all three releases pass | run r5 (1.0, 1.1) | lanes of 1.0 and 1.1 pass (run r7); whole target not run | open |
+
 ## Release 1.1
 
 Release 1.1 is commit 5d78333 (tag v1.1): release 1.0's routed block with one functional ECO, for design review
