@@ -56,12 +56,12 @@
     "seconds": 40,
     "plusargs": [
       "+case=workload",
-      "+case=workload +stall=1 +seed=1",
+      "+case=workload +stall=1 +seed=1 +then=nofirst +thentilehold=1 +thenvindelay=5000",
       "+case=edges +stall=1 +seed=2",
       "+case=sizes +vinhold=1",
       "+case=sizes +stall=1 +seed=3",
       "+case=noise +stall=1 +seed=4",
-      "+case=tall",
+      "+case=tall +then=nofirst",
       "+case=edges +pixhold=1",
       "+case=workload +tilehold=1",
       "+case=noise +reset=1 +seed=5",

@@ -6,7 +6,7 @@
 
 V12_WORK = $(MEMC_ROOT)/build/v12
 V12_RESULTS = $(V12_WORK)/results/ihp-sg13g2/memc
-V12_DESIGN_JSON = $(MEMC_ROOT)/build/eco1/design.json
+V12_DESIGN_JSON = $(MEMC_ROOT)/design.json
 V12_RTL_FILES = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join("$(MEMC_ROOT)/"+f for f in d["files"]))' $(V12_DESIGN_JSON) 2>/dev/null)
 V12_RTL_INCLUDES = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join("$(MEMC_ROOT)/"+f for f in d["inc"]))' $(V12_DESIGN_JSON) 2>/dev/null)
 V12_ORFS = $(MAKE) --no-print-directory -C $(MEMC_ROOT) -f $(FLOW_HOME)/Makefile \
@@ -17,7 +17,7 @@ V12_ORFS = $(MAKE) --no-print-directory -C $(MEMC_ROOT) -f $(FLOW_HOME)/Makefile
 .PHONY: v12 v12-synth v12-floorplan v12-place v12-cts v12-grt v12-route v12-finish v12-eco
 
 # The sources first: the recipes read their list when they run
-v12-synth: eco1-src
+v12-synth:
 	TMPDIR=/tmp $(MAKE) --no-print-directory -f $(MEMC_ROOT)/Makefile v12-stage V12_STAGE=synth
 
 v12-floorplan v12-place v12-cts v12-grt v12-route v12-finish: v12-synth

@@ -51,9 +51,11 @@ module memc_curblk (
     end
   end
 
+  // After reset the buffer in use (1) counts as full, the state between two blocks, so that block 1 is held at
+  // the block port (block_ready low) until the first take, however late that take comes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      full_q <= 2'b00;
+      full_q <= 2'b10;
       fill_q <= 1'b0;
       half_q <= 1'b0;
       use_q <= 1'b1;

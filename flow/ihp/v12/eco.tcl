@@ -157,6 +157,13 @@ check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+# Last round: the detailed router over the whole database, as the check of the non-default rules runs it
+# (flow/ihp/v12/check_ndr.tcl). The incremental route of each round sees only the nets that it routes, and in run
+# r6 the check found two Metal2 spacing violations of clock-tree nets on the final database; this pass routes such
+# nets again, so that a later change reroutes only what it touches.
+if {$steps eq "shift"} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc_whole.rpt -verbose 1
+}
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
