@@ -27,7 +27,8 @@ stopped the whole block stops once its buffers are full.
 The DRAM fetch unit must send the tile stream in the order of the interface specification. A configuration packet
 applies to the next frame whose first current block follows it, and a frame without one keeps the configuration of
 the frame before, so the fetch unit can send a packet whenever software writes a new configuration. ``vin_`` must
-carry the field that ``vout_`` produced for the frame before, except for a frame marked ``first``.
+carry the field that ``vout_`` produced for the frame before, except for a frame marked ``first``. The tile stream
+and ``vin_`` are served independently: the block can hold either ready low until the other stream has moved.
 
 Outline and pins
 ----------------
@@ -56,17 +57,23 @@ south edge, and 99 TopMetal1 straps as the supply pins, the same ports as the ne
 Power
 -----
 
-The block's supply pins are the north-south TopMetal1 straps of its grid: 3.2 um wide, VSS every 50 um from
-x = 20.08 um and VDD every 50 um from x = 45.08 um (centres), the full height of the core. Below them the cells
-have Metal1 rails, and Metal5 straps run east-west over every memory, joined to the memories' Metal4 supply pins
-and up to TopMetal1. TopMetal2 is free for the chip. Sign-off computes the static drop with the supply fed where
-the chip's TopMetal2 straps are expected to cross the block's straps: east-west straps every 150 um from
-y = 50 um, that is 470 feed points on VDD and 480 on VSS (``[power]`` in ``signoff/memc.toml``). With those feed
-points the block's own static drop is 0.088% on VDD and 0.075% on VSS at 102.06 mW, the power of the workload
-bench run at the typical corner (sign-off s6 of run r4). The statement of work allows 2.5%; the drops of the
-two grids add, so the chip's grid may take up to 2.41% of the supply to the feed points if the sum is to stay
-within 2.5%. A feed point that the chip leaves out raises the block's share; the figure holds for the points
-listed.
+The block's supply pins are the north-south TopMetal1 straps of its grid: 3.2 um wide, 50 on VSS every 50 um
+from x = 20.08 um to 2,470.08 um and 49 on VDD every 50 um from x = 45.08 um to 2,445.08 um (centres), each the
+full height of the core, over the memories as well. Below them the cells have Metal1 rails, and Metal5 straps run
+east-west over every memory, joined to the memories' Metal4 supply pins and up to TopMetal1. TopMetal2 is free for
+the chip. Sign-off computes the static drop with the supply fed where the chip's TopMetal2 straps are expected to
+cross the block's straps: east-west straps every 150 um from y = 50 um, each crossing over the block a feed point.
+Every strap's metal reaches the 11 rows from y = 50 um to 1,550 um, so there are 539 feed points on VDD and 550 on
+VSS, the easternmost at x = 2,445.08 um on VDD and x = 2,470.08 um on VSS (counted on the floorplan database of
+flow variant v12). The list is generated from the block's straps by ``scripts/write_feed_points.tcl`` into
+``signoff/memc_feed_points.toml``, a point wherever a strap's metal crosses a row; ``make v12-feed-points`` writes
+it again from the final database and fails where the two differ. The earlier list, 470 feed points on VDD and 480
+on VSS (to x = 2,345.08 um and 2,370.08 um and y = 1,400 um), gave the block's own static drop as 0.088% on
+VDD and 0.075% on VSS at 102.06 mW, the power of the workload bench run at the typical corner (sign-off s6 of run
+r4); with the generated list the drop is FIGURE-PENDING on VDD and FIGURE-PENDING on VSS. The statement of work
+allows 2.5%; the drops of the two grids add, so on the figures of sign-off s6 the chip's grid may take up to 2.41%
+of the supply to the feed points if the sum is to stay within 2.5% (with the generated list: FIGURE-PENDING). A
+feed point that the chip leaves out raises the block's share; the figure holds for the points listed.
 
 Clocks
 ------
@@ -122,8 +129,11 @@ selects the scan inputs of the flops. Eight chains run from ``scan_in[7:0]`` to 
 flops each and 1,001 in chain 7 (chain report of run r4), stitched by place after global placement. The last chain passes from the ``clk`` domain into the
 ``pclk`` domain's flops through a lockup latch (``scan_lockup``, transparent while ``clk`` is low), which holds the
 shifted bit for half a cycle, since in shift the ``pclk`` domain's flops are clocked behind the mux. The shift
-mode's constraints (``constraints/memc_shift.sdc``; ``sdc/memc_shift.sdc`` of the hand-off) give the tester 10 ns,
-a quarter of the 40 ns shift period, on each input and output; sign-off times shift at every corner. The scan
+mode's constraints (``constraints/memc_shift.sdc``; ``sdc/memc_shift.sdc`` of the hand-off) hold ``scan_mode`` at 1
+and leave ``scan_en`` free, so they time shift, capture and the paths from ``scan_en`` to every scan-enable and
+test-enable pin, those of the ``pclk`` domain's flops behind the clock mux included. They give the tester 10 ns, a
+quarter of the 40 ns period, on each input and output, ``scan_en`` included: it may change from the mean clock
+arrival at the registers up to 10 ns after it. Sign-off times this mode at every corner. The scan
 flush test (``make scan-flush``) shifts a pattern through every chain of the final netlist.
 
 Hand-off views
@@ -178,11 +188,11 @@ flow's settings with its log in ``build/handoff/logs/``, and then ``make handoff
    * - constraints
      - ``sdc/memc_func.sdc``, ``sdc/memc_shift.sdc``
      - Each sign-off mode's SDC as OpenSTA reads it on the block with ideal clocks: clocks and their
-       uncertainty, case analysis on ``scan_en`` and ``scan_mode``, the port budgets against their clock, the
+       uncertainty, case analysis on ``scan_en`` and ``scan_mode`` (on ``scan_mode`` alone in shift), the port budgets against their clock, the
        drivers and loads, and the exceptions on ports (the bound and the hold exception on ``rst_n``). The
        exceptions on pins inside the block (the panel FIFO's synchronizers, the lockup latch) and the 5%
        derates stand in each file as comments: the block's sign-off covers the first, and the chip's analysis
-       sets its own derates. The flow's own settings (``scan_en`` left free, its multicycle paths) are not in
+       sets its own derates. The flow's own settings (``scan_en`` free in the functional mode, its multicycle paths) are not in
        them.
 
 ``make handoff-check`` reads the views as the chip's integration would, in a fresh OpenROAD session: the

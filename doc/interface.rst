@@ -59,7 +59,8 @@ Tile stream
 -----------
 
 The stream is a sequence of packets. A packet is a header beat followed by its payload beats, and its last beat
-has ``s_tile_tlast`` set. The header's bits 3..0 give the type.
+has ``s_tile_tlast`` set. The header's bits 3..0 give the type. Its other bits are ignored, but for the fields
+of a configuration header.
 
 =====  ==================  ==============  =======================================================================
 type   packet              payload beats   payload
@@ -72,7 +73,10 @@ other  ignored             any             discarded up to ``s_tile_tlast``
 =====  ==================  ==============  =======================================================================
 
 The unpacker keeps its framing on ``s_tile_tlast``. A packet of type 2, 3 or 4 with another length is a protocol
-error: the next packet is still read correctly, but window contents are then unspecified until the next reset.
+error: the unpacker passes on exactly the packet's length, completing a short packet with beats of zeros and
+discarding the beats of a long one beyond its length, so the next packet is still read correctly, and every block
+still gives its word on ``vout_`` and its 32 ``pix_`` beats, but their contents are unspecified until the next
+reset.
 
 Luma column (type 2)
   Column ``g`` of a block row ``r`` is eight pixels wide (``x = 8g .. 8g+7``) and 32 rows high, pixel rows
@@ -90,7 +94,8 @@ Current block (type 3)
   and beat 11) are padding and are discarded. Rows outside the frame carry zero.
 
 Configuration (type 1)
-  The header beat alone, with ``s_tile_tlast`` set. It sets the configuration of the frames that follow
+  The header beat alone, with ``s_tile_tlast`` set. Payload beats after it are discarded up to ``s_tile_tlast``;
+  the header still applies. It sets the configuration of the frames that follow
   (see Configuration and frame starts below).
 
   ===========  ======================  =============================================================
@@ -129,9 +134,10 @@ and from then on one luma column, the current block and one 4:2:2 column for eve
 ahead of block 0, so that the first blocks of a stream follow each other as closely as all later ones. Columns of
 the next frame follow the blocks of the current frame's last row. When the last frame of the stream ends, no further
 column is sent. A configuration packet may also come earlier, anywhere after the first current block of the frame
-before, and it may be left out for a frame that keeps the configuration of the frame before. The block never makes a
-source that keeps this order wait on a later packet for want of buffer space, so the source can hold this order
-without looking at ``s_tile_tready`` beyond the rules of the stream.
+before, and it may be left out for a frame that keeps the configuration of the frame before. Packets of other types
+may come anywhere between packets. The block never makes a source that keeps this order wait on a later packet for
+want of buffer space, so the source can hold this order without looking at ``s_tile_tready`` beyond the rules of the
+stream.
 
 First frame after reset without first
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -140,16 +146,17 @@ The set that reset leaves pending has ``first`` set, and a stream normally keeps
 configuration packet ahead of block 0 may clear it. From release 1.1 the block takes such a frame as any frame
 without ``first``: its estimators wait for the frame's previous field on ``vin_`` and read it, so the source has to
 supply that field, which no frame of the stream gave: one word a block of the frame's size, in block order, as
-``vout_`` would have given it. ``vin_`` accepts rows 0 and 1 of the field once the unpacker has taken the frame's
-first current block, and later rows as for any frame (Flow control and ordering). The frame's words and midway
-frame follow from that field as for any frame without ``first``, and no block is lost however late the field
+``vout_`` would have given it. ``vin_`` accepts rows 0 and 1 of the field once the unpacker has taken the header of
+the frame's first current block, and later rows as for any frame (Flow control and ordering). The frame's words and
+midway frame follow from that field as for any frame without ``first``, and no block is lost however late the field
 comes.
 
 Block 0 begins once the words of the field that it reads are in: row 0, which is discarded, and words 0 and 1 of
-row 1. Until then the block waits, without a time limit: it takes the tile stream up to the current block of
-block 1 and at most the header of the packet after it, then holds ``s_tile_tready`` low; ``vin_ready`` stays high,
-and no beat leaves on ``vout_`` or ``pix_``. When the words arrive, the frame goes on with nothing lost. If they
-never come, the block stays so until the next reset.
+row 1. Until then the block waits, without a time limit: the current block of block 1 waits until block 0 has begun
+(Flow control and ordering), so the tile port takes the stream up to that current block and at most the header of
+the packet after it, then holds ``s_tile_tready`` low; ``vin_ready`` stays high, and no beat leaves on ``vout_`` or
+``pix_``. When the words arrive, the frame goes on with nothing lost. If they never come, the block stays so until
+the next reset.
 
 Release 1.0 has a known fault here (Design review, row R17). Its current-block buffer takes block 1 while block 0
 waits for the field, and the start of block 0 then drops block 1: block 1 is lost, block 0's word is the only one
@@ -213,7 +220,8 @@ Updates
   A 16-bit shift register ``s`` is set to ``0xACE1`` by reset and steps three times for every block, giving
   ``s1``, ``s2`` and ``s3``, of which ``s3`` is kept for the next block. A step is
   ``s' = {s[14:0], s[15] ^ s[13] ^ s[12] ^ s[10]}``. Update ``u_k`` is entry ``s_{k+1}[3:0]`` of this table, and
-  both estimators use the same three updates for a block.
+  both estimators use the same three updates for a block. Updates are added to the neighbour's vector as stored,
+  before it is clamped for this block.
 
   =====  ======  =====  ======  =====  =======  =====  ======
   entry  vector  entry  vector  entry  vector   entry  vector
@@ -280,13 +288,13 @@ its four pairs left to right. One midway frame leaves for every input frame, 32 
 Configuration and frame starts
 ------------------------------
 
-A configuration packet writes the pending set, and is taken at once, whenever it comes. A frame begins with its
-first current block: when the unpacker takes that block, the frame takes the pending set as it stands, and the
-first bit of the pending set is cleared. So a packet applies to the frame whose first current block is the next
-to follow it in the stream, a later packet before that block replaces an earlier one, and a frame that no packet
-precedes keeps the configuration of the frame before, with ``first`` clear. Reset sets the pending set to 160 x 90
-blocks with ``first`` set and every other field zero. For example, a packet that arrives during the first block
-row of frame ``N`` applies to frame ``N+1``, and frame ``N`` keeps its own configuration throughout.
+A configuration packet writes the pending set whenever it comes, and never waits for a side to take the set. A frame
+begins with its first current block: when the unpacker takes that block's header, the frame takes the pending set as
+it stands, and the first bit of the pending set is cleared. So a packet applies to the frame whose first current
+block is the next to follow it in the stream, a later packet before that block replaces an earlier one, and a frame
+that no packet precedes keeps the configuration of the frame before, with ``first`` clear. Reset sets the pending
+set to 160 x 90 blocks with ``first`` set and every other field zero. For example, a packet that arrives during the
+first block row of frame ``N`` applies to frame ``N+1``, and frame ``N`` keeps its own configuration throughout.
 
 The frame's set then passes down the pipeline in three copies: the stream set, taken by the unpacker as above;
 the estimator set, which the estimators and the vector store take from the stream set when they start the frame;
@@ -303,25 +311,28 @@ has to guess it ahead of the frame.
 Flow control and ordering
 -------------------------
 
-Each packet type fills its own buffer, and ``s_tile_tready`` falls only while the buffer addressed by the current
-beat is full. Headers never wait. Windows hold a ring of columns:
-16 for each luma window and 12 for each 4:2:2 window. A column's slot is free for writing once no later block
-needs the column it held.
+The tile port holds up to three beats that the unpacker has not taken, and ``s_tile_tready`` falls only while they
+are held up behind a payload beat that waits for room, or behind a short packet while it is completed: a luma column
+beat while its ring slot is still needed or the estimators read (the windows are written between reads, through
+two-beat write buffers), a 4:2:2 column beat while its slot is still needed or the interpolator reads, and a current
+block until the block before it has begun. Headers and the beats of other packets wait only behind such a beat.
+Windows hold a ring of columns: 16 for each luma window and 12 for each 4:2:2 window. A column's slot is free for
+writing once no later block needs the column it held.
 
-The estimators start block ``n`` once luma columns up to ``n + 5`` (or the row's last column, if sooner) are written,
-the current block is buffered, the words of the previous field that its temporal candidates read have arrived
-(unless ``first`` is set or the row is the last), there is room for its word on ``vout_`` and towards the
-interpolator, and, at a frame start, the stream set of the frame is there and the interpolator has taken the set
-of the frame before. The interpolator starts a block once the words of
-the block and of its right neighbour are there, its 4:2:2 columns are written, and the panel FIFO has room for 32
-beats.
+The estimators start block ``n`` once luma columns up to ``n + 5`` (or the row's last column, if sooner) are
+written, the current block is buffered, the words of the previous field that its temporal candidates read have
+arrived (unless ``first`` is set or the row is the last), there is room for its word on ``vout_`` and towards the
+interpolator, and, at a frame start, the stream set of the frame is there and the interpolator has taken the set of
+the frame before. The interpolator starts block ``n`` once the words of the block and of its right neighbour are
+there, 4:2:2 columns up to ``n + 3`` (or the row's last column, if sooner) are written, and the panel FIFO has room
+for 32 beats.
 
 ``vin_`` accepts the words of a previous-field row ``p`` of frame ``F`` once the estimators have begun frame ``F``'s
-row ``p - 2`` (for rows 0 and 1, the previous frame's last row, and only once the unpacker has taken frame ``F``'s
-first current block), so ``vin_`` runs up to two rows ahead of the estimators. Since only data is compared, the
-exact cycle in which a beat moves is not specified; the order of beats on each port and their contents are. Requests
-never meet on one address: window columns, current blocks, vector store slots and panel FIFO entries are each
-written once and read after that, in the order above.
+row ``p - 2`` (for rows 0 and 1, the previous frame's last row, and only once the unpacker has taken the header of
+frame ``F``'s first current block), so ``vin_`` runs up to two rows ahead of the estimators. Since only data is
+compared, the exact cycle in which a beat moves is not specified; the order of beats on each port and their contents
+are. Requests never meet on one address: window columns, current blocks, vector store slots and panel FIFO entries
+are each written once and read after that, in the order above.
 
 Stalls
   A stall on ``vout_`` stops the estimators after the current block and its output buffer, and then the tile

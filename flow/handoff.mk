@@ -22,7 +22,7 @@ HANDOFF_GDS ?= $(MEMC_RESULTS)/6_final.gds
 HANDOFF_EXPECT ?= gds lef liberty netlist sdc spef
 # Modes of the SDC views as sign-off names them; the timing models are of the first
 HANDOFF_MODES ?= func shift
-HANDOFF_SIGNOFF_CONFIG ?= $(MEMC_ROOT)/signoff/memc.toml
+HANDOFF_SIGNOFF_CONFIG ?= $(MEMC_ROOT)/signoff/memc_v13.toml
 # Sign-off's corners of the kit: slow with max RC, typical, fast with min RC
 HANDOFF_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_PDK_ROOT ?= $(or $(PDK_ROOT),/opt/pdk)
@@ -50,23 +50,15 @@ handoff_session = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_
 
 .PHONY: handoff handoff-release handoff-views handoff-check
 
-# The views of one release, HANDOFF_RELEASE (default 1.2), into its own folder: 1.0 (build/handoff, the variant eco
-# of build/memc), 1.1 (build/handoff-eco1, the variant eco1 of build/memc) or 1.2 (build/handoff-v12, the variant eco
-# of build/v12, with the list of spare cells and the scan chain report)
-HANDOFF_RELEASE ?= 1.2
+# The views of the block: the variant eco of build/v12 into build/handoff, with the list of spare cells and the
+# scan chain report
 handoff:
-	@case "$(HANDOFF_RELEASE)" in \
-	1.0) $(MAKE) --no-print-directory -C $(MEMC_ROOT) handoff-release ;; \
-	1.1) $(MAKE) --no-print-directory -C $(MEMC_ROOT) handoff-release HANDOFF_VARIANT=eco1 \
-		HANDOFF_DIR=$(MEMC_ROOT)/build/handoff-eco1 HANDOFF_SIGNOFF_CONFIG=$(MEMC_ROOT)/signoff/memc_eco1.toml ;; \
-	1.2) $(MAKE) --no-print-directory -C $(MEMC_ROOT) handoff-release MEMC_WORK=$(MEMC_ROOT)/build/v12 HANDOFF_VARIANT=eco \
-		HANDOFF_DIR=$(MEMC_ROOT)/build/handoff-v12 HANDOFF_SIGNOFF_CONFIG=$(MEMC_ROOT)/signoff/memc_v12.toml && \
-		mkdir -p $(MEMC_ROOT)/build/handoff-v12/test && \
-		cp $(MEMC_ROOT)/build/v12/reports/ihp-sg13g2/memc/base/scan_chains.txt $(MEMC_ROOT)/build/handoff-v12/test/ && \
-		NUM_CORES=$(NUM_CORES) $(MEMC_ROOT)/scripts/check_spares.tcl \
-			-list $(MEMC_ROOT)/build/handoff-v12/spare_cells.txt $(MEMC_ROOT)/build/v12/results/ihp-sg13g2/memc/eco/6_final.odb ;; \
-	*) echo "memc hand-off: HANDOFF_RELEASE is $(HANDOFF_RELEASE), not 1.0, 1.1 or 1.2"; exit 1 ;; \
-	esac
+	$(MAKE) --no-print-directory -C $(MEMC_ROOT) handoff-release MEMC_WORK=$(MEMC_ROOT)/build/v12 HANDOFF_VARIANT=eco \
+		HANDOFF_DIR=$(MEMC_ROOT)/build/handoff HANDOFF_SIGNOFF_CONFIG=$(MEMC_ROOT)/signoff/memc_v13.toml
+	mkdir -p $(MEMC_ROOT)/build/handoff/test
+	cp $(MEMC_ROOT)/build/v12/reports/ihp-sg13g2/memc/base/scan_chains.txt $(MEMC_ROOT)/build/handoff/test/
+	NUM_CORES=$(NUM_CORES) $(MEMC_ROOT)/scripts/check_spares.tcl \
+		-list $(MEMC_ROOT)/build/handoff/spare_cells.txt $(MEMC_ROOT)/build/v12/results/ihp-sg13g2/memc/eco/6_final.odb
 
 # Views of the variant that sign-off reads, then their check
 handoff-release:

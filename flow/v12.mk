@@ -1,7 +1,7 @@
-# Release 1.2: a new layout of release 1.1's sources (build/eco1/src, scripts/eco1_source.sh) in its own work folder
-# build/v12, with the settings of flow/ihp/config_v12.mk. Release 1.0's and 1.1's work folders are not touched.
+# Flow variant v12: the layout of the block's sources (design.json) in its own work folder build/v12, with the
+# settings of flow/ihp/config_v12.mk, on release 1.0's floorplan and pins.
 #   v12-synth ... v12-finish   the flow's stages (synth, floorplan, place, cts, grt, route, finish)
-#   v12-eco                    the repair rounds on the routed database, as for release 1.0 (flow/ihp/v12/eco.tcl)
+#   v12-eco                    the repair rounds on the routed database (flow/ihp/v12/eco.tcl)
 #   v12                        all of them
 
 V12_WORK = $(MEMC_ROOT)/build/v12
@@ -33,7 +33,7 @@ v12-stage:
 	$(if $(filter cts $(V12_AFTER_CTS),$(V12_STAGE)),$(V12_ORFS) FLOW_VARIANT=base memc-shift-hold)
 	$(if $(V12_AFTER_CTS),$(V12_ORFS) FLOW_VARIANT=base $(V12_STAGE))
 
-# Repair rounds on the routed base variant, as for release 1.0 (flow/flow.mk), with release 1.2's script
+# Repair rounds on the routed base variant
 v12-eco: $(V12_RESULTS)/eco/6_final.odb
 
 # The first round is made again when the rounds' scripts change, and the later rounds follow it
@@ -63,37 +63,39 @@ v12-ndr-check:
 	$(V12_ORFS) FLOW_VARIANT=eco MEMC_NDR_ODB=$(V12_NDR_ODB) MEMC_NDR_OUT=$(V12_CHECKS)/ndr \
 		RUN_SCRIPT=$(MEMC_ROOT)/flow/ihp/v12/check_ndr.tcl RUN_LOG_NAME_STEM=check_ndr run
 
-# Release 1.2's own checks, each run whatever the others gave (v12-checks fails if any failed); outputs in
-# build/verif-v12. The sources are release 1.1's patched copy (build/eco1/src), which make eco1-src writes.
-#   v12-place-checks  the placement and floorplan checks of release 1.0 on release 1.2's placed database, and its
-#                     spare cells, their chains and the shared tie cells (scripts/check_spares.tcl)
-#   v12-xcheck        four-state reset check of the sources (the copy's make xcheck)
-#   v12-crosskit      the sky130 reference of the copy against release 1.2's final netlist, on release 1.1's runs
+# The layout's own checks, each run whatever the others gave (v12-checks fails if any failed); outputs in
+# build/verif-v12.
+#   v12-place-checks  the placement and floorplan checks on the placed database, and its spare cells, their chains
+#                     and the shared tie cells (scripts/check_spares.tcl)
+#   v12-xcheck        four-state reset check of the sources
+#   v12-crosskit      the sky130 reference of the same sources against the final netlist, on V12_CROSSKIT_RUNS
 #   v12-measure       measurements of the final database and the scan flush test of its netlist with its own
-#                     chain report (the copy's make measure)
+#                     chain report
 #   v12-spares        spare cells and shared tie cells (scripts/check_spares.tcl), with the list of spare cells
 #   v12-ndr-check     above
-#   v12-power         after sign-off: power by group from sign-off's power report of release 1.2, and the clock
-#                     network's bound, 60% of release 1.1's 30.585 mW (runs/m1-measure.rst)
+#   v12-feed-points   below
+#   v12-power         after sign-off: power by group from sign-off's power report, and the clock network's bound,
+#                     60% of release 1.1's 30.585 mW (runs/m1-measure.rst)
+# Cross-kit runs: scripts/crosskit.sh's own two workload runs, then a first frame without first as it comes and
+# with vin_ held back 5,000 cycles after reset (design review R17)
+V12_CROSSKIT_RUNS ?= "+case=workload" "+case=workload +stall=1 +seed=1" "+case=nofirst" "+case=nofirst +vindelay=5000"
 V12_FINAL_ODB = $(V12_RESULTS)/eco/6_final.odb
 V12_FINAL_NETLIST = $(V12_RESULTS)/eco/6_final.v
 V12_CHAINS = $(V12_WORK)/reports/ihp-sg13g2/memc/base/scan_chains.txt
 V12_CLOCK_POWER_MAX_MW = 18.35
-V12_SIGNOFF_DIR = $(MEMC_ROOT)/build/signoff/memc_v12
+V12_SIGNOFF_DIR = $(MEMC_ROOT)/build/signoff/memc_v13
 
-.PHONY: v12-checks v12-place-checks v12-xcheck v12-crosskit v12-measure v12-spares v12-power v12-720p
+.PHONY: v12-checks v12-place-checks v12-xcheck v12-crosskit v12-measure v12-spares v12-power
 
 v12_place_checks = $(V12_ORFS) FLOW_VARIANT=base MEMC_CHECK_ODB=$(V12_RESULTS)/base/3_place.odb memc-check-place && \
 	$(V12_ORFS) FLOW_VARIANT=base MEMC_CHECK_ODB=$(V12_RESULTS)/base/3_place.odb memc-check-floorplan && \
 	NUM_CORES=$(NUM_CORES) scripts/check_spares.tcl $(V12_RESULTS)/base/3_place.odb
-v12_xcheck = $(call eco1_copy,v12-xcheck) && \
-	XCHECK_OUT=$(V12_CHECKS)/xcheck $(MAKE) --no-print-directory -C $(ECO1_SRC) xcheck
-v12_crosskit = $(call eco1_copy,v12-crosskit) && \
-	$(MAKE) --no-print-directory -C $(ECO1_SRC) sky130 NUM_CORES=$(NUM_CORES) && \
+v12_xcheck = XCHECK_OUT=$(V12_CHECKS)/xcheck scripts/xcheck.sh
+v12_crosskit = $(MAKE) --no-print-directory -f $(MEMC_ROOT)/Makefile sky130 NUM_CORES=$(NUM_CORES) && \
 	CROSSKIT_OUT=$(V12_CHECKS)/crosskit IHP_NETLIST=$(V12_FINAL_NETLIST) \
-		SKY130_NETLIST=$(ECO1_SRC)/build/memc_sky130/memc.v $(ECO1_SRC)/scripts/crosskit.sh $(ECO1_CROSSKIT_RUNS)
-v12_measure = $(call eco1_copy,v12-measure) && \
-	SCAN_OUT=$(V12_CHECKS)/scan $(MAKE) --no-print-directory -C $(ECO1_SRC) measure NUM_CORES=$(NUM_CORES) MEASURE_OUT=$(V12_CHECKS)/measure \
+		SKY130_NETLIST=$(MEMC_ROOT)/build/memc_sky130/memc.v scripts/crosskit.sh $(V12_CROSSKIT_RUNS)
+v12_measure = SCAN_OUT=$(V12_CHECKS)/scan MEMC_RESULTS=$(V12_RESULTS)/base MEMC_REPORTS=$(V12_WORK)/reports/ihp-sg13g2/memc/base \
+	$(MAKE) --no-print-directory -f $(MEMC_ROOT)/Makefile measure NUM_CORES=$(NUM_CORES) MEASURE_OUT=$(V12_CHECKS)/measure \
 		MEASURE_ODB=$(V12_FINAL_ODB) AREA_SYNTH_ODB=$(V12_RESULTS)/base/1_synth.odb \
 		SCAN_NETLIST=$(V12_FINAL_NETLIST) SCAN_CHAINS=$(V12_CHAINS)
 v12_spares = NUM_CORES=$(NUM_CORES) scripts/check_spares.tcl -list $(V12_CHECKS)/spare_cells.txt $(V12_FINAL_ODB)
@@ -119,9 +121,6 @@ v12-power:
 		POWER_REPORT=$(V12_SIGNOFF_DIR)/power/instances.tsv POWER_JSON=$(V12_SIGNOFF_DIR)/report.json \
 		CLOCK_POWER_MAX_MW=$(V12_CLOCK_POWER_MAX_MW)
 
-# The 720p workload on the sources, outside v12-checks as bench-720p is outside make signoff; the RTL is release
-# 1.1's
-v12-720p: eco1-720p
 
 v12-checks:
 	@mkdir -p $(V12_CHECKS); failed=""; \
@@ -131,5 +130,16 @@ v12-checks:
 	( $(v12_measure) ) || failed="$$failed measure"; \
 	( $(v12_spares) ) || failed="$$failed spares"; \
 	$(MAKE) --no-print-directory -f $(MEMC_ROOT)/Makefile v12-ndr-check || failed="$$failed ndr-check"; \
+	$(MAKE) --no-print-directory -f $(MEMC_ROOT)/Makefile v12-feed-points || failed="$$failed feed-points"; \
 	if [ -n "$$failed" ]; then echo "make v12-checks: failed:$$failed"; exit 1; fi; \
 	echo "make v12-checks: every check passed"
+
+# Static drop feed points (signoff/memc_feed_points.toml, written by scripts/write_feed_points.tcl): written again
+# from the final database into build/verif-v12/feed_points and compared with those of the sign-off configuration,
+# which includes the committed fragment
+V12_FEED_POINTS = $(MEMC_ROOT)/signoff/memc_feed_points.toml
+.PHONY: v12-feed-points
+v12-feed-points:
+	@mkdir -p $(V12_CHECKS)/feed_points
+	$(MEMC_ROOT)/scripts/write_feed_points.tcl -o $(V12_CHECKS)/feed_points/memc_feed_points.toml $(V12_FINAL_ODB)
+	python3 $(MEMC_ROOT)/scripts/check_feed_points.py $(MEMC_ROOT)/signoff/memc_v13.toml $(V12_CHECKS)/feed_points/memc_feed_points.toml
