@@ -1,3 +1,5 @@
+# Outside the build: the top Makefile does not include this file. It runs at commit d3a62ce, where the tree holds
+# release 1.0's sources that eco/*.patch apply to.
 # Release 1.1: the functional ECO of design review R17 on release 1.0's routed database.
 #   eco1-src    the project's sources with eco/*.patch applied, in build/eco1/src (scripts/eco1_source.sh)
 #   eco1-synth  synthesis of the patched RTL in that copy, with release 1.0's flow (files.synth of the ECO)

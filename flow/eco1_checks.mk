@@ -1,3 +1,5 @@
+# Outside the build: the top Makefile does not include this file. It runs at commit d3a62ce, where the tree holds
+# release 1.0's sources that eco/*.patch apply to.
 # Release 1.1's own checks, as make signoff runs release 1.0's, and the hand-off views of the ECO's database.
 # Included from the top Makefile after flow/eco1.mk, whose ECO1_SRC (the sources with eco/*.patch applied) and
 # ECO1_RESULTS (results of the variant eco1) it reads.

@@ -1,4 +1,6 @@
 #!/usr/bin/env bash
+# Outside the build: it runs at commit d3a62ce, where the tree holds release 1.0's sources that eco/*.patch apply
+# to; this tree holds them applied.
 # Release 1.1 sources: copies the project's sources into build/eco1/src and applies the patches of eco/ (eco/*.patch,
 # in name order, patch -p1), so that the RTL, bench and flow files of release 1.0 stay as committed. Also writes
 # build/eco1/design.json, the patched design description with its source paths counted from the project's root, for

@@ -1,4 +1,6 @@
 include = "signoff/memc.limits.toml"
+# Release 1.0's sign-off configuration. It runs at commit d3a62ce, whose tree holds release 1.0's sources, flow
+# and repair rounds; this tree's sources are release 1.3's (signoff/memc_v13.toml), so it is outside the build.
 design = "design.json"
 # A flat block of 45,000 cells: every tool gets twice its time
 patience = 2

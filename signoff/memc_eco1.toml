@@ -1,4 +1,6 @@
 include = "signoff/memc.limits.toml"
+# Release 1.1's sign-off configuration. It runs at commit d3a62ce, where eco/*.patch apply to release 1.0's
+# sources; this tree's sources are release 1.3's (signoff/memc_v13.toml), so it is outside the build.
 # Release 1.1: the functional ECO of design review R17 on release 1.0's routed database (flow/eco1.mk,
 # flow/ihp/eco1.tcl). The RTL and bench are release 1.0's with the patches of eco/ applied, in build/eco1/src
 # (scripts/eco1_source.sh); everything else is as in signoff/memc.toml.

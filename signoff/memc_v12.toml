@@ -1,4 +1,6 @@
 include = "signoff/memc.limits.toml"
+# Release 1.2's sign-off configuration. It runs at commit d3a62ce, with release 1.1's sources; this tree's
+# sources are release 1.3's (signoff/memc_v13.toml), so it is outside the build.
 # Release 1.2: a new layout of release 1.1's sources (the RTL and bench of release 1.0 with the patches of eco/, in
 # build/eco1/src, scripts/eco1_source.sh) on release 1.0's floorplan, with shared tie cells, a clock tree sized for
 # its loads and spare cells (flow/v12.mk, flow/ihp/config_v12.mk, flow/ihp/v12). Everything else is as in
