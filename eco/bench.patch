@@ -1,3 +1,4 @@
+Outside the build: the tree carries this change; the patch applies at commit d3a62ce (scripts/eco1_source.sh).
 Release 1.1, design review R17: the bench takes a first frame without first whose previous field the case gives in
 vin.hex (each word checked to be one that vout_ can give), and names a stop with the current blocks taken at the tile
 port against the vout_ words and pix_ beats that came for them. New options: +vindelay=N holds vin_ back for N

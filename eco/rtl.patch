@@ -1,3 +1,4 @@
+Outside the build: the tree carries this change; the patch applies at commit d3a62ce (scripts/eco1_source.sh).
 Release 1.1, design review R17: memc_curblk resets full_q to 2'b10, the state between two blocks, so that after
 reset block 1 is held at the block port until the sequencer's first take, and no block is lost when that take comes
 late (a first frame without first waits for its vector field on vin_). Applied by scripts/eco1_source.sh to a copy.
