@@ -56,16 +56,16 @@
     "seconds": 40,
     "plusargs": [
       "+case=workload",
-      "+case=workload +stall=1 +seed=1",
+      "+case=workload +stall=1 +seed=1 +then=nofirst +thentilehold=1 +thenvindelay=5000",
       "+case=edges +stall=1 +seed=2",
-      "+case=sizes +vinhold=1",
-      "+case=sizes +stall=1 +seed=3",
+      "+case=sizes +vinhold=1 +badlen=2:8:15_4:8:16_3:8:1_3:8:9",
+      "+case=sizes +stall=1 +seed=3 +badlen=random +badframes=5",
       "+case=noise +stall=1 +seed=4",
-      "+case=tall",
+      "+case=tall +then=nofirst",
       "+case=edges +pixhold=1",
       "+case=workload +tilehold=1",
       "+case=noise +reset=1 +seed=5",
-      "+case=edges +pclk_ps=11017",
+      "+case=edges +pclk_ps=11017 +badcase=sizes +badlen=2:8:0_3:8:0_4:8:0",
       "+case=noise +scanmode=1 +stall=1 +seed=6"
     ]
   },

@@ -32,7 +32,12 @@ case           content
                candidates, so that vector store rows above 63 are used
 =============  ========================================================================================
 
-The twelve runs of ``design.json`` take about 7 s together:
+The twelve runs of ``design.json`` take about 5 s together. Three of them first run streams with protocol errors
+(``+badlen``; the bench's header comment gives the syntax): each a stream of the first frames of a case with
+packets of type 2, 3 or 4 made short, long or a header alone, then a reset. Each such stream must have every tile
+beat taken, every ``vout_`` word and 32 ``pix_`` beats a block, then 3,000 cycles with no beat moving; the case that
+follows the last reset is checked in full. The error streams are ahead of existing runs because sign-off's design
+check takes twelve runs at most.
 
 =========================================  =================================================================
 run                                        purpose
@@ -40,10 +45,16 @@ run                                        purpose
 ``+case=workload``                         sources and sinks always ready; prints ``FIGURE block_cycles``
 ``+case=workload +stall=1 +seed=1``        random gaps on every stream
 ``+case=edges +stall=1 +seed=2``           motion at the range ends with stalls
-``+case=sizes +vinhold=1``                 configuration packets and frame-size changes; ``vin_`` held back so
-                                           blocks wait on it
-``+case=sizes +stall=1 +seed=3``           the same with stalls, so that the estimators wait at a frame start
-                                           until the interpolator has taken the set of the frame before
+``+case=sizes +vinhold=1 +badlen=...``     first four error streams of the first two frames of ``sizes`` (6 x 3
+                                           blocks; frame 1 without ``first``): luma column 8 with 15 payload
+                                           beats, 4:2:2 column 8 with 16, current block 8 with 1 and with 9;
+                                           then configuration packets and frame-size changes; ``vin_`` held
+                                           back so blocks wait on it
+``+case=sizes +stall=1 +seed=3 +badlen=``  first an error stream of five frames of ``sizes`` with seven packets
+``random +badframes=5``                    of random length (one right before a configuration packet that
+                                           changes the size, and the stream's last packet); then ``sizes`` with
+                                           stalls, so that the estimators wait at a frame start until the
+                                           interpolator has taken the set of the frame before
 ``+case=noise +stall=1 +seed=4``           odd configuration values and ignored packets with stalls
 ``+case=tall``                             full-width frames with sources always ready, then a tall frame with
                                            penalties deciding
@@ -51,7 +62,8 @@ run                                        purpose
                                            ``s_tile_tready``
 ``+case=workload +tilehold=1``             ``vout_ready`` held every few blocks so that all write buffers fill
 ``+case=noise +reset=1 +seed=5``           a reset in mid-traffic, the stream restarted in the first cycle after it
-``+case=edges +pclk_ps=11017``             another panel clock; edges never meet ``clk``'s
+``+case=edges +pclk_ps=11017 +badcase=``   first three error streams with a header alone, of type 2, 3 and 4;
+``sizes +badlen=2:8:0_3:8:0_4:8:0``        then another panel clock, whose edges never meet ``clk``'s
 ``+case=noise +scanmode=1 +stall=1``       test mode with functional data: the panel side on ``clk`` through the
                                            test clock multiplexer, resets bypassing their synchronizers
 =========================================  =================================================================

@@ -76,9 +76,10 @@ v12-ndr-check:
 #   v12-feed-points   below
 #   v12-power         after sign-off: power by group from sign-off's power report, and the clock network's bound,
 #                     60% of release 1.1's 30.585 mW (runs/m1-measure.rst)
-# Cross-kit runs: scripts/crosskit.sh's own two workload runs, then a first frame without first as it comes and
-# with vin_ held back 5,000 cycles after reset (design review R17)
-V12_CROSSKIT_RUNS ?= "+case=workload" "+case=workload +stall=1 +seed=1" "+case=nofirst" "+case=nofirst +vindelay=5000"
+# Cross-kit runs: scripts/crosskit.sh's own two workload runs, a first frame without first as it comes and with vin_
+# held back 5,000 cycles after reset (design review R17), and the four error streams of packets of wrong length
+V12_CROSSKIT_RUNS ?= "+case=workload" "+case=workload +stall=1 +seed=1" "+case=nofirst" "+case=nofirst +vindelay=5000" \
+	"+case=sizes +vinhold=1 +badlen=2:8:15_4:8:16_3:8:1_3:8:9"
 V12_FINAL_ODB = $(V12_RESULTS)/eco/6_final.odb
 V12_FINAL_NETLIST = $(V12_RESULTS)/eco/6_final.v
 V12_CHAINS = $(V12_WORK)/reports/ihp-sg13g2/memc/base/scan_chains.txt

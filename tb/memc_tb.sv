@@ -8,10 +8,25 @@
 // cycles (from the last reset release) of its first tile beat, its first and last vout_ words and its last pix_ beat.
 // +vindelay=N holds vin_ back for N clk cycles after each reset release. +then=NAME goes on, once the case is done,
 // with a reset and case NAME (tests/cases/NAME) under the same options, except those given again as +thenstall=,
-// +thenpixhold=, +thentilehold=, +thenvinhold= or +thenvindelay=; +reset=1 acts in the first case only.
+// +thenpixhold=, +thentilehold=, +thenvinhold= or +thenvindelay=; +reset=1 acts in the case of +case only.
 // A first frame without first takes its previous field from the case's vin.hex. A stop (no beat at any port while
 // outputs are owed, or the cycle limit passed) fails with the blocks that the tile port took and the vout_ words and
 // pix_ beats that came for them, so that a lost block shows as a block taken whose word never came.
+// +badlen=STREAMS sends streams with protocol errors ahead of the case, each stream followed by a reset; streams are
+// separated by _. A stream is that of the first frames (+badframes=N, 2 unless given) of case +badcase=NAME (the
+// case of +case unless given): the packets of later frames are left out, and so are configuration packets that only
+// later frames would take. Packets of type 2, 3 or 4 in it are changed in length, as the stream's items, separated
+// by commas, say: TYPE:INDEX:BEATS sends packet INDEX (counted from 0 among the packets of its type) of type TYPE
+// with BEATS payload beats in place of its 16, 2 or 24 (0 for the header alone with tlast; a short packet ends with
+// tlast on its last beat, and a long one carries after its payload random beats whose bits 3..0 give type 3, as a
+// current block's header would); random (+seed) changes 5 packets of random type and index, each short or long by a
+// random number of beats, the packet right before a configuration packet that gives the next frame another size, if
+// the stream has one, and the last packet of type 2, 3 or 4 of the stream, made short. These streams run under
+// +stall alone, without holds or +reset, and frames without first take on vin_ the words that vout_ gave for the
+// frame before. Since window contents are unspecified after a protocol error, only counts are checked: every tile
+// beat is taken, every vout_ word and pix_ beat of every block comes, then no beat moves for 3000 clk cycles, after
+// which s_tile_tready is high; 4000 clk cycles without a beat before that fail as a stop. The case that follows the
+// last reset is checked in full.
 module memc_tb;
 
   // case file capacities; a build for larger cases sets them with verilator -G
@@ -35,6 +50,14 @@ module memc_tb;
   localparam int VIN_HOLD_EVERY = 11;
   localparam int VIN_HOLD_IDLE_CYCLES = 120;
 
+  // protocol errors
+  localparam int BADLEN_MAX = 64;
+  localparam int BADLEN_RANDOM_PACKETS = 5;
+  localparam int BADLEN_LONGEST_EXTRA = 8;
+  localparam int BADLEN_MAX_BEATS = 64;
+  localparam int BADLEN_QUIET_CYCLES = 3000;
+  localparam int BADLEN_STOP_CYCLES = 4000;
+
   // random streams
   localparam int RANDOM_TILE = 0;
   localparam int RANDOM_VIN = 1;
@@ -42,7 +65,8 @@ module memc_tb;
   localparam int RANDOM_PIX = 3;
   localparam int RANDOM_RESET = 4;
   localparam int RANDOM_IDLE_DATA = 5;
-  localparam int RANDOM_STREAMS = 6;
+  localparam int RANDOM_BADLEN = 6;
+  localparam int RANDOM_STREAMS = 7;
 
   // ports
   logic clk;
@@ -112,6 +136,23 @@ module memc_tb;
   longint frame_vout_last_cycle [META_DEPTH];
   longint frame_pix_last_cycle [META_DEPTH];
 
+  // protocol errors: the changes of packet lengths, and for each vin_ word of the changed stream the vout_ word
+  // that it repeats (-1 for a word of the case's vin.hex)
+  string badlen_text;
+  string badlen_list [$];
+  int badlen_streams;
+  string badlen_case;
+  string badlen_folder;
+  int badlen_frames;
+  bit badlen_random;
+  bit badlen_active;
+  int badlen_count;
+  int badlen_type [BADLEN_MAX];
+  int badlen_index [BADLEN_MAX];
+  int badlen_beats [BADLEN_MAX];
+  int vin_source [VECTOR_DEPTH];
+  logic [63:0] vout_given [VECTOR_DEPTH];
+
   // run options
   string case_name;
   string case_folder;
@@ -124,8 +165,18 @@ module memc_tb;
   int scanmode_mode;
   int vindelay_mode;
   string then_name;
+  // parts of the run, each after a reset: the streams with protocol errors, the case, the case of +then
   int part;
+  int part_total;
   bit part_done;
+  string main_case_name;
+  string main_case_folder;
+  int main_stall_mode;
+  int main_pixhold_mode;
+  int main_tilehold_mode;
+  int main_vinhold_mode;
+  int main_vindelay_mode;
+  int main_reset_mode;
   int log_mode;
   int seed;
   real period_ns;
@@ -417,6 +468,298 @@ module memc_tb;
     if (word != vin_count) fail($sformatf("vin.hex holds %0d words, the frames take %0d", vin_count, word));
   endtask
 
+  // payload beats of a packet of type 2, 3 or 4
+  function automatic int packet_length(int packet_type);
+    case (packet_type)
+      2: return 16;
+      3: return 2;
+      default: return 24;
+    endcase
+  endfunction
+
+  function automatic string packet_name(int packet_type);
+    case (packet_type)
+      2: return "luma column";
+      3: return "current block";
+      default: return "4:2:2 column";
+    endcase
+  endfunction
+
+  function automatic int clamp_size(int value, int most);
+    return value < 2 ? 2 : (value > most ? most : value);
+  endfunction
+
+  // a length other than the packet's own: short (0 to length - 1 payload beats) or long (up to
+  // BADLEN_LONGEST_EXTRA beats more), each half the time
+  function automatic int random_length(int packet_type);
+    if (next_random(RANDOM_BADLEN) % 2 == 0) return int'(next_random(RANDOM_BADLEN) % packet_length(packet_type));
+    return packet_length(packet_type) + 1 + int'(next_random(RANDOM_BADLEN) % BADLEN_LONGEST_EXTRA);
+  endfunction
+
+  function automatic int find_change(int packet_type, int index);
+    for (int c = 0; c < badlen_count; c++) begin
+      if (badlen_type[c] == packet_type && badlen_index[c] == index) return c;
+    end
+    return -1;
+  endfunction
+
+  task automatic add_change(int packet_type, int index, int beats);
+    if (badlen_count == BADLEN_MAX) fail($sformatf("+badlen: more than %0d packets", BADLEN_MAX));
+    if (find_change(packet_type, index) >= 0) fail($sformatf("+badlen: packet %0d:%0d given twice", packet_type, index));
+    badlen_type[badlen_count] = packet_type;
+    badlen_index[badlen_count] = index;
+    badlen_beats[badlen_count] = beats;
+    badlen_count = badlen_count + 1;
+  endtask
+
+  // one stream of +badlen: items TYPE:INDEX:BEATS and the word random, separated by commas
+  task automatic parse_badlen(string text);
+    string item;
+    int start;
+    int packet_type;
+    int index;
+    int beats;
+    badlen_count = 0;
+    badlen_random = 1'b0;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        item = i > start ? text.substr(start, i - 1) : "";
+        start = i + 1;
+        if (item == "random") begin
+          badlen_random = 1'b1;
+        end else begin
+          if ($sscanf(item, "%d:%d:%d", packet_type, index, beats) != 3) begin
+            fail($sformatf("+badlen: item '%s' is neither TYPE:INDEX:BEATS nor random", item));
+          end
+          if (packet_type < 2 || packet_type > 4) fail($sformatf("+badlen: item '%s' has type %0d, not 2, 3 or 4", item,
+                                                                 packet_type));
+          if (index < 0) fail($sformatf("+badlen: item '%s' has a negative index", item));
+          if (beats < 0 || beats > BADLEN_MAX_BEATS) fail($sformatf("+badlen: item '%s' gives %0d payload beats, not 0 to %0d",
+                                                                    item, beats, BADLEN_MAX_BEATS));
+          if (beats == packet_length(packet_type)) fail($sformatf("+badlen: item '%s' gives the packet its own length",
+                                                                  item));
+          add_change(packet_type, index, beats);
+        end
+      end
+    end
+    if (badlen_count == 0 && !badlen_random) fail("+badlen: no packet to change");
+  endtask
+
+  // the stream of the case's first badlen_frames frames, with the changes of packet length, in place of the case's
+  // stream; the counts of tile beats, vin_ words, vout_ words and pix_ beats follow it
+  task automatic build_badlen_stream();
+    logic [259:0] changed [$];
+    int kept_start [$];
+    int kept_end [$];
+    int kept_type [$];
+    int kept_number [$];
+    int size_before [$];
+    int kept_blocks;
+    int last_first_block;
+    int packet_start;
+    int packet_type;
+    int luma_number;
+    int block_number;
+    int column_number;
+    int number;
+    bit keep;
+    int change;
+    int beats;
+    int pick;
+    int tries;
+    int frame;
+    int width;
+    int height;
+    int length;
+    int word;
+    int luma_columns;
+    bit header_next;
+    string note;
+    logic [259:0] beat;
+    if (badlen_frames < 1 || badlen_frames > frame_count) begin
+      fail($sformatf("+badframes=%0d: the case has %0d frames", badlen_frames, frame_count));
+    end
+    last_first_block = frame_first_block[badlen_frames - 1];
+    kept_blocks = last_first_block + frame_blocks[badlen_frames - 1];
+    // packets of the kept frames: columns and current blocks of their blocks, configuration packets that a kept
+    // frame takes, and other packets ahead of the last kept current block
+    luma_number = 0;
+    block_number = 0;
+    column_number = 0;
+    packet_start = 0;
+    for (int i = 0; i < tile_count; i++) begin
+      if (tile_memory[i][256] || i == tile_count - 1) begin
+        packet_type = int'(tile_memory[packet_start][3:0]);
+        number = 0;
+        case (packet_type)
+          1: begin
+            keep = block_number <= last_first_block;
+          end
+          2: begin
+            keep = luma_number < kept_blocks;
+            number = luma_number;
+            luma_number = luma_number + 1;
+          end
+          3: begin
+            keep = block_number < kept_blocks;
+            number = block_number;
+            block_number = block_number + 1;
+          end
+          4: begin
+            keep = column_number < kept_blocks;
+            number = column_number;
+            column_number = column_number + 1;
+          end
+          default: begin
+            keep = block_number < kept_blocks;
+          end
+        endcase
+        if (keep) begin
+          if (packet_type >= 2 && packet_type <= 4 && i - packet_start != packet_length(packet_type)) begin
+            fail($sformatf("%s %0d of the case has %0d payload beats", packet_name(packet_type), number,
+                           i - packet_start));
+          end
+          kept_start.push_back(packet_start);
+          kept_end.push_back(i);
+          kept_type.push_back(packet_type);
+          kept_number.push_back(number);
+        end
+        packet_start = i + 1;
+      end
+    end
+    frame_count = badlen_frames;
+    // random changes
+    if (badlen_random) begin
+      for (int c = 0; c < BADLEN_RANDOM_PACKETS; c++) begin
+        tries = 0;
+        do begin
+          pick = int'(next_random(RANDOM_BADLEN) % kept_start.size());
+          tries = tries + 1;
+          if (tries > 10000) fail("+badlen=random: no packet of type 2, 3 or 4 left to change");
+        end while (kept_type[pick] < 2 || kept_type[pick] > 4 || find_change(kept_type[pick], kept_number[pick]) >= 0);
+        add_change(kept_type[pick], kept_number[pick], random_length(kept_type[pick]));
+      end
+      // the packet right before a configuration packet that gives the next frame another size than the frame in
+      // progress
+      block_number = 0;
+      for (int p = 0; p < kept_start.size(); p++) begin
+        if (kept_type[p] == 3) block_number = block_number + 1;
+        if (kept_type[p] == 1 && block_number > 0 && p > 0 && kept_type[p - 1] >= 2 && kept_type[p - 1] <= 4) begin
+          frame = 0;
+          while (frame + 1 < frame_count && block_number - 1 >= frame_first_block[frame + 1]) frame = frame + 1;
+          width = clamp_size(int'(tile_memory[kept_start[p]][15:8]), 160);
+          height = clamp_size(int'(tile_memory[kept_start[p]][23:16]), 90);
+          if (frame + 1 < frame_count && width == frame_width[frame + 1] && width * height == frame_blocks[frame + 1]
+              && (width != frame_width[frame] || width * height != frame_blocks[frame])) begin
+            size_before.push_back(p - 1);
+          end
+        end
+      end
+      if (size_before.size() == 0) begin
+        $display("memc_tb: protocol errors: no configuration packet of the stream changes the frame size");
+      end else begin
+        pick = int'(next_random(RANDOM_BADLEN) % size_before.size());
+        pick = size_before[pick];
+        width = clamp_size(int'(tile_memory[kept_start[pick + 1]][15:8]), 160);
+        height = clamp_size(int'(tile_memory[kept_start[pick + 1]][23:16]), 90);
+        $display("memc_tb: protocol errors: %s %0d comes right before the configuration packet of %0d x %0d blocks",
+                 packet_name(kept_type[pick]), kept_number[pick], width, height);
+        if (find_change(kept_type[pick], kept_number[pick]) < 0) begin
+          add_change(kept_type[pick], kept_number[pick], random_length(kept_type[pick]));
+        end
+      end
+      // the last packet of the stream short, so that it is completed with no beat behind it
+      pick = kept_start.size() - 1;
+      while (pick > 0 && (kept_type[pick] < 2 || kept_type[pick] > 4)) pick = pick - 1;
+      length = packet_length(kept_type[pick]);
+      change = find_change(kept_type[pick], kept_number[pick]);
+      if (change < 0) begin
+        add_change(kept_type[pick], kept_number[pick], int'(next_random(RANDOM_BADLEN) % length));
+      end else begin
+        badlen_beats[change] = int'(next_random(RANDOM_BADLEN) % length);
+      end
+      $display("memc_tb: protocol errors: %s %0d is the last packet of type 2, 3 or 4 in the stream",
+               packet_name(kept_type[pick]), kept_number[pick]);
+    end
+    // the changed stream; each change's count is stored negative until its packet is written, so that a change
+    // whose packet the stream lacks shows
+    for (int c = 0; c < badlen_count; c++) badlen_beats[c] = -1 - badlen_beats[c];
+    for (int p = 0; p < kept_start.size(); p++) begin
+      change = kept_type[p] >= 2 && kept_type[p] <= 4 ? find_change(kept_type[p], kept_number[p]) : -1;
+      if (change < 0) begin
+        for (int i = kept_start[p]; i <= kept_end[p]; i++) changed.push_back(tile_memory[i]);
+      end else begin
+        beats = -1 - badlen_beats[change];
+        badlen_beats[change] = beats;
+        length = packet_length(kept_type[p]);
+        beat = tile_memory[kept_start[p]];
+        beat[256] = beats == 0;
+        changed.push_back(beat);
+        for (int b = 0; b < beats; b++) begin
+          if (b < length) begin
+            beat = tile_memory[kept_start[p] + 1 + b];
+          end else begin
+            // a beat beyond the packet's length looks like the header of a current block, so that an unpacker that
+            // took it for a header would add a block
+            beat = 260'd0;
+            for (int w = 0; w < 8; w++) beat[32*w +: 32] = next_random(RANDOM_BADLEN);
+            beat[3:0] = 4'd3;
+          end
+          beat[256] = b == beats - 1;
+          changed.push_back(beat);
+        end
+      end
+    end
+    for (int c = 0; c < badlen_count; c++) begin
+      if (badlen_beats[c] < 0) begin
+        fail($sformatf("+badlen: the stream of the first %0d frames has no %s %0d", badlen_frames,
+                       packet_name(badlen_type[c]), badlen_index[c]));
+      end
+    end
+    if (changed.size() >= TILE_DEPTH) fail($sformatf("the changed stream of %0d beats is too long", changed.size()));
+    length = 0;
+    for (int p = 0; p < kept_start.size(); p++) length = length + kept_end[p] - kept_start[p] + 1;
+    $display("memc_tb: protocol errors: the first %0d frames of case %s (%0d blocks), %0d tile beats in place of %0d",
+             badlen_frames, case_name, kept_blocks, changed.size(), length);
+    for (int c = 0; c < badlen_count; c++) begin
+      note = badlen_beats[c] == 0 ? ", the header alone with tlast" : "";
+      $display("memc_tb: protocol error: %s %0d (%s) sent with %0d payload beats where its type has %0d%s",
+               packet_name(badlen_type[c]), badlen_index[c], block_place(badlen_index[c]), badlen_beats[c],
+               packet_length(badlen_type[c]), note);
+    end
+    tile_count = changed.size();
+    for (int i = 0; i < tile_count; i++) tile_memory[i] = changed[i];
+    tile_memory[tile_count] = {1'b1, 259'd0};
+    // tile beat of each frame's first luma column header
+    for (int f = 0; f < frame_count; f++) frame_first_tile[f] = -1;
+    luma_columns = 0;
+    header_next = 1'b1;
+    for (int i = 0; i < tile_count; i++) begin
+      if (header_next && tile_memory[i][3:0] == 4'd2) begin
+        for (int f = 0; f < frame_count; f++) begin
+          if (frame_first_block[f] == luma_columns) frame_first_tile[f] = i;
+        end
+        luma_columns = luma_columns + 1;
+      end
+      header_next = tile_memory[i][256];
+    end
+    // vin_ words: a frame without first takes the words that vout_ gave for the frame before; a first frame
+    // without first takes the case's vin.hex words
+    word = 0;
+    for (int f = 0; f < frame_count; f++) begin
+      if (!frame_first[f]) begin
+        for (int k = 0; k < frame_blocks[f]; k++) begin
+          vin_source[word] = f > 0 ? frame_first_block[f - 1] + k : -1;
+          word = word + 1;
+        end
+      end
+    end
+    vin_count = word;
+    vout_count = kept_blocks;
+    pix_count = 32 * kept_blocks;
+  endtask
+
   // clk side: sources
   task automatic offer_tile();
     if (tile_index < tile_count && !(stall_mode != 0 && draw_gap(RANDOM_TILE))) begin
@@ -432,11 +775,17 @@ module memc_tb;
     end
   endtask
 
+  // a vin_ word that repeats a vout_ word waits for it
+  function automatic bit vin_word_there();
+    return !badlen_active || vin_source[vin_index] < vout_index;
+  endfunction
+
   task automatic offer_vin();
-    if (vin_index < vin_count && !vin_held && clk_cycle >= vin_open_cycle
+    if (vin_index < vin_count && !vin_held && clk_cycle >= vin_open_cycle && vin_word_there()
         && !(stall_mode != 0 && draw_gap(RANDOM_VIN))) begin
       vin_valid = 1'b1;
-      vin_data = vin_memory[vin_index][63:0];
+      vin_data = badlen_active && vin_source[vin_index] >= 0 ? vout_given[vin_source[vin_index]]
+                                                             : vin_memory[vin_index][63:0];
       vin_offer = 1'b1;
     end else begin
       vin_valid = 1'b0;
@@ -523,7 +872,7 @@ module memc_tb;
       if (log_mode != 0) $display("LOG s_tile %0d %0d %064h", clk_cycle - release_cycle, s_tile_tlast, s_tile_tdata);
       // a current block counts as taken once its last beat has moved
       if (tile_packet_start) tile_block_packet = s_tile_tdata[3:0] == 4'd3;
-      if (tile_block_packet && s_tile_tlast && !tile_packet_start) tile_blocks = tile_blocks + 1;
+      if (tile_block_packet && s_tile_tlast) tile_blocks = tile_blocks + 1;
       tile_packet_start = s_tile_tlast;
       while (tile_frame < frame_count && frame_first_tile[tile_frame] < tile_index) begin
         tile_frame = tile_frame + 1;
@@ -564,7 +913,9 @@ module memc_tb;
       if (vout_index >= vout_count) fail($sformatf("vout word %0d beyond the %0d expected: %016h", vout_index,
                                                    vout_count, vout_data));
       expected = vout_memory[vout_index][63:0];
-      if (vout_data != expected) begin
+      // after a protocol error the words are counted only, and kept for vin_
+      if (badlen_active) vout_given[vout_index] = vout_data;
+      if (!badlen_active && vout_data != expected) begin
         fail($sformatf("vout word %0d (%s): expected %016h, got %016h; expected %s; got %s", vout_index,
                        block_place(vout_index), expected, vout_data, vector_fields(expected),
                        vector_fields(vout_data)));
@@ -640,9 +991,11 @@ module memc_tb;
     // cycles in which the bench holds vin_ back on purpose count as quiet
     if (moved || quiet || (vin_index < vin_count && clk_cycle < vin_open_cycle)) idle_cycles = 0;
     else idle_cycles = idle_cycles + 1;
-    if (idle_cycles > IDLE_LIMIT || clk_cycle > cycle_limit) begin
-      fail($sformatf("stop: %s with outputs owed; %s; tile %0d of %0d, vin %0d of %0d, vout %0d of %0d, pix %0d of %0d; s_tile_tready %0b vin_ready %0b vout_valid %0b pix_valid %0b",
-                     idle_cycles > IDLE_LIMIT ? $sformatf("%0d cycles without a beat at any port", idle_cycles)
+    if (idle_cycles > (badlen_active ? BADLEN_STOP_CYCLES : IDLE_LIMIT) || clk_cycle > cycle_limit) begin
+      fail($sformatf("stop%s: %s with outputs owed; %s; tile %0d of %0d, vin %0d of %0d, vout %0d of %0d, pix %0d of %0d; s_tile_tready %0b vin_ready %0b vout_valid %0b pix_valid %0b",
+                     badlen_active ? " after the protocol errors" : "",
+                     idle_cycles > (badlen_active ? BADLEN_STOP_CYCLES : IDLE_LIMIT)
+                       ? $sformatf("%0d cycles without a beat at any port", idle_cycles)
                                               : $sformatf("cycle limit %0d passed", cycle_limit),
                      output_progress(), tile_index, tile_count, vin_index, vin_count, vout_index, vout_count,
                      pix_index, pix_count, s_tile_tready, vin_ready, vout_valid, pix_valid));
@@ -699,7 +1052,7 @@ module memc_tb;
       if (pix_index >= pix_count) fail($sformatf("pix beat %0d beyond the %0d expected: %08h", pix_index, pix_count,
                                                  pix_data));
       expected = pix_memory[pix_index][31:0];
-      if (pix_data != expected) begin
+      if (!badlen_active && pix_data != expected) begin
         block = pix_index / 32;
         beat = pix_index % 32;
         fail($sformatf("pix beat %0d (%s, row %0d, pair %0d): expected %08h, got %08h", pix_index,
@@ -750,14 +1103,20 @@ module memc_tb;
     end
     if (tilehold_mode != 0 && vout_holds == 0) fail("no vout_ready hold took place");
     if (vinhold_mode != 0 && vin_holds == 0) fail("no vin_ hold took place");
-    $display("memc_tb: case %s: %0d tile beats and %0d vin words sent, %0d vout words and %0d pix beats compared",
-             case_name, tile_count, vin_count, vout_count, pix_count);
+    if (badlen_active) begin
+      $display("memc_tb: stream %0d with protocol errors: %0d tile beats taken and %0d vin words sent, %0d vout words and %0d pix beats counted, then %0d clk cycles without a beat",
+               part + 1, tile_count, vin_count, vout_count, pix_count, BADLEN_QUIET_CYCLES);
+    end else begin
+      $display("memc_tb: case %s: %0d tile beats and %0d vin words sent, %0d vout words and %0d pix beats compared",
+               case_name, tile_count, vin_count, vout_count, pix_count);
+    end
     if (last) begin
       $display("memc_tb: last output beat %0d clk cycles after reset, run ended at clk cycle %0d, pclk cycle %0d",
                last_beat_cycle - release_cycle, clk_cycle, pclk_cycle);
     end else begin
-      $display("memc_tb: case %s done: its last output beat came %0d clk cycles after its reset release, at clk cycle %0d",
-               case_name, last_beat_cycle - release_cycle, last_beat_cycle);
+      $display("memc_tb: %s done: its last output beat came %0d clk cycles after its reset release, at clk cycle %0d",
+               badlen_active ? $sformatf("stream %0d with protocol errors", part + 1) : {"case ", case_name},
+               last_beat_cycle - release_cycle, last_beat_cycle);
     end
     $display("memc_tb: %0d vout_ready holds, %0d vin_ holds", vout_holds, vin_holds);
     $display("memc_tb: longest gap between vout words of a frame %0d cycles, %0d past the first two words after reset",
@@ -769,7 +1128,7 @@ module memc_tb;
       end
     end
     if (stall_mode == 0 && pixhold_mode == 0 && tilehold_mode == 0 && vinhold_mode == 0 && reset_mode == 0
-        && case_name == "workload") begin
+        && badlen_text == "" && case_name == "workload") begin
       $display("FIGURE block_cycles %0d", block_cycles_max);
     end
   endtask
@@ -782,17 +1141,39 @@ module memc_tb;
   endtask
 
   // the case of +then=NAME, read while the block is in reset, under the options given again for it
-  task automatic start_then_case();
+  task automatic start_part(int next);
     int value;
-    part = 1;
-    case_name = then_name;
-    case_folder = {"tests/cases/", then_name};
-    if ($value$plusargs("thenstall=%d", value)) stall_mode = value;
-    if ($value$plusargs("thenpixhold=%d", value)) pixhold_mode = value;
-    if ($value$plusargs("thentilehold=%d", value)) tilehold_mode = value;
-    if ($value$plusargs("thenvinhold=%d", value)) vinhold_mode = value;
-    if ($value$plusargs("thenvindelay=%d", value)) vindelay_mode = value;
-    reset_mode = 0;
+    part = next;
+    badlen_active = part < badlen_streams;
+    if (badlen_active) begin
+      // a stream with protocol errors, under +stall alone
+      case_name = badlen_case;
+      case_folder = badlen_folder;
+      stall_mode = main_stall_mode;
+      pixhold_mode = 0;
+      tilehold_mode = 0;
+      vinhold_mode = 0;
+      vindelay_mode = 0;
+      reset_mode = 0;
+    end else if (part == badlen_streams) begin
+      case_name = main_case_name;
+      case_folder = main_case_folder;
+      stall_mode = main_stall_mode;
+      pixhold_mode = main_pixhold_mode;
+      tilehold_mode = main_tilehold_mode;
+      vinhold_mode = main_vinhold_mode;
+      vindelay_mode = main_vindelay_mode;
+      reset_mode = main_reset_mode;
+    end else begin
+      case_name = then_name;
+      case_folder = {"tests/cases/", then_name};
+      if ($value$plusargs("thenstall=%d", value)) stall_mode = value;
+      if ($value$plusargs("thenpixhold=%d", value)) pixhold_mode = value;
+      if ($value$plusargs("thentilehold=%d", value)) tilehold_mode = value;
+      if ($value$plusargs("thenvinhold=%d", value)) vinhold_mode = value;
+      if ($value$plusargs("thenvindelay=%d", value)) vindelay_mode = value;
+      reset_mode = 0;
+    end
     last_beat_cycle = clk_cycle;
     vout_holds = 0;
     vin_holds = 0;
@@ -812,19 +1193,29 @@ module memc_tb;
       frame_pix_last_cycle[f] = -1;
     end
     read_case();
+    if (badlen_active) begin
+      $display("memc_tb: stream %0d of %0d with protocol errors, +badlen item '%s', from case %s, stall %0d", part + 1,
+               badlen_streams, badlen_list[part], case_name, stall_mode);
+      parse_badlen(badlen_list[part]);
+      build_badlen_stream();
+    end else if (part > badlen_streams) begin
+      $display("memc_tb: then case %s, stall %0d, pixhold %0d, tilehold %0d, vinhold %0d, vindelay %0d", case_name,
+               stall_mode, pixhold_mode, tilehold_mode, vinhold_mode, vindelay_mode);
+    end else if (part > 0) begin
+      $display("memc_tb: case %s, after the streams with protocol errors", case_name);
+    end
     cycle_limit = clk_cycle + 50000 + 600 * longint'(vout_count) + longint'(vindelay_mode);
     quiet = 1'b0;
     pix_quiet = 1'b0;
     quiet_left = 0;
     part_done = 1'b0;
-    $display("memc_tb: then case %s, stall %0d, pixhold %0d, tilehold %0d, vinhold %0d, vindelay %0d", case_name,
-             stall_mode, pixhold_mode, tilehold_mode, vinhold_mode, vindelay_mode);
     $display("memc_tb: %0d frames, %0d tile beats, %0d vin words, %0d vout words, %0d pix beats", frame_count,
              tile_count, vin_count, vout_count, pix_count);
   endtask
 
   // setup
   task automatic setup();
+    int value;
     rst_n = 1'b0;
     scan_en = 1'b0;
     scan_mode = 1'b0;
@@ -910,6 +1301,29 @@ module memc_tb;
     if (!$value$plusargs("reset=%d", reset_mode)) reset_mode = 0;
     if (!$value$plusargs("vindelay=%d", vindelay_mode)) vindelay_mode = 0;
     if (!$value$plusargs("then=%s", then_name)) then_name = "";
+    if (!$value$plusargs("badlen=%s", badlen_text)) badlen_text = "";
+    if ($value$plusargs("badcase=%s", badlen_case)) begin
+      badlen_folder = {"tests/cases/", badlen_case};
+    end else begin
+      badlen_case = case_name;
+      badlen_folder = case_folder;
+    end
+    if (!$value$plusargs("badframes=%d", badlen_frames)) badlen_frames = 2;
+    badlen_active = 1'b0;
+    // streams separated by _
+    badlen_list.delete();
+    if (badlen_text != "") begin
+      value = 0;
+      for (int i = 0; i <= badlen_text.len(); i++) begin
+        if (i == badlen_text.len() || badlen_text[i] == "_") begin
+          badlen_list.push_back(i > value ? badlen_text.substr(value, i - 1) : "");
+          value = i + 1;
+        end
+      end
+    end
+    badlen_streams = badlen_list.size();
+    main_case_name = case_name;
+    main_case_folder = case_folder;
     // test mode with functional data: the panel side runs on clk through the test clock multiplexer
     if (!$value$plusargs("scanmode=%d", scanmode_mode)) scanmode_mode = 0;
     scan_mode = scanmode_mode != 0;
@@ -932,16 +1346,24 @@ module memc_tb;
       if (random_state[i] == 0) random_state[i] = 32'h2545f491;
       gap_left[i] = 0;
     end
-    read_case();
-    cycle_limit = 50000 + 600 * longint'(vout_count) + longint'(vindelay_mode);
+    main_stall_mode = stall_mode;
+    main_pixhold_mode = pixhold_mode;
+    main_tilehold_mode = tilehold_mode;
+    main_vinhold_mode = vinhold_mode;
+    main_vindelay_mode = vindelay_mode;
+    main_reset_mode = reset_mode;
+    part_total = badlen_streams + 1 + (then_name != "" ? 1 : 0);
     $display("memc_tb: case %s, stall %0d, pixhold %0d, tilehold %0d, vinhold %0d, reset %0d, scanmode %0d, seed %0d, clk %0d ps, pclk %0d ps, log %0d",
              case_name, stall_mode, pixhold_mode, tilehold_mode, vinhold_mode, reset_mode, scanmode_mode, seed,
              clk_period_ps, pclk_period_ps, log_mode);
     if (vindelay_mode != 0 || then_name != "") begin
       $display("memc_tb: vindelay %0d, then %s", vindelay_mode, then_name == "" ? "-" : then_name);
     end
-    $display("memc_tb: %0d frames, %0d tile beats, %0d vin words, %0d vout words, %0d pix beats", frame_count,
-             tile_count, vin_count, vout_count, pix_count);
+    if (badlen_streams > 0) begin
+      $display("memc_tb: %0d streams with protocol errors from case %s ahead of the case", badlen_streams,
+               badlen_case);
+    end
+    start_part(0);
   endtask
 
   // clk edges lie on whole picoseconds, pclk edges half a picosecond off them and the asynchronous reset edges a
@@ -988,10 +1410,9 @@ module memc_tb;
     offer_vin();
   endtask
 
-  task automatic run_reset();
+  task automatic run_mid_reset();
     int reset_at;
-    hold_and_release_reset();
-    if (reset_mode != 0) begin
+    if (reset_mode != 0 && !mid_reset_done) begin
       // a second reset in mid-traffic, at a random time between edges
       reset_at = vout_count / 4 + int'(next_random(RANDOM_RESET) % (vout_count / 2 + 1));
       while (vout_index < reset_at) @(posedge clk);
@@ -1007,19 +1428,26 @@ module memc_tb;
       $display("memc_tb: reset released at %0.4f ns", $realtime);
       mid_reset_done = 1'b1;
     end
-    if (then_name != "") begin
-      // once the first case is done, a reset between edges and the second case
+  endtask
+
+  task automatic run_reset();
+    hold_and_release_reset();
+    run_mid_reset();
+    while (part + 1 < part_total) begin
+      // once a part is done, a reset between edges and the next part
       wait (part_done);
       #(ps_to_ns(clk_period_ps * 3 / 8) + 0.00025);
-      $display("memc_tb: reset asserted at %0.4f ns, case %s done", $realtime, case_name);
+      $display("memc_tb: reset asserted at %0.4f ns, %s done", $realtime,
+               badlen_active ? $sformatf("stream %0d with protocol errors", part + 1) : {"case ", case_name});
       reset_number = reset_number + 1;
       clk_reset_edges = 0;
       pclk_reset_edges = 0;
       rst_n = 1'b0;
       withdraw_sources();
-      start_then_case();
+      start_part(part + 1);
       hold_and_release_reset();
       $display("memc_tb: reset released at %0.4f ns", $realtime);
+      run_mid_reset();
     end
   endtask
 
@@ -1032,12 +1460,17 @@ module memc_tb;
           && vin_index == vin_count && vout_index == vout_count && pix_index == pix_count) begin
         quiet = 1'b1;
         pix_quiet = 1'b1;
-        quiet_left = QUIET_CYCLES;
+        quiet_left = badlen_active ? BADLEN_QUIET_CYCLES : QUIET_CYCLES;
       end
       if (quiet && !part_done) begin
         quiet_left = quiet_left - 1;
         if (quiet_left == 0) begin
-          if (then_name != "" && part == 0) begin
+          // after the protocol errors the block has taken the whole stream and stands ready for the next packet
+          if (badlen_active && !s_tile_tready) begin
+            fail($sformatf("s_tile_tready low %0d clk cycles after the last beat of the stream with protocol errors",
+                           BADLEN_QUIET_CYCLES));
+          end
+          if (part + 1 < part_total) begin
             end_case(1'b0);
             part_done = 1'b1;
           end else begin
