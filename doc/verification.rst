@@ -117,6 +117,16 @@ id     mutant                                                 status
                                                               with 11 columns ahead, which that order never allows
 =====  =====================================================  ==========================================================
 
+With release 1.3's sources (commit fda48ce, which adds the protocol-error streams), ``signoff run
+signoff/memc_v13.toml --only lock,design,bench,coverage,mutants`` in a dry run of CI gave design 14 of 14, bench
+16 of 16, ``bench_block_cycles`` 82, coverage 99.8% of lines and branches, and mutants 26 of 30 over all modules
+and 18 of 20 in control logic, with the same six survivors; the mutants are numbered over the whole RTL, and the
+one of ``memc_cand`` listed above as 6 is drawn there as 5 (its proof, ``tests/formal/mutant_6``, keeps its
+name). No drawn mutant of the unpacker survives. One written by hand does: the beats that complete a short packet
+taken from the port's data in place of zeros. The specification leaves the windows' contents unspecified after a
+protocol error, so no run can tell the two apart; the zeros keep those contents free of unknown values in
+four-state simulation.
+
 A stream whose first frame after reset has no configuration packet, and so takes the reset set of 160 x 90
 blocks, is not among the committed cases (a case of that size is over a million cycles and about 140 MB); it is
 run outside CI by ``make bench-720p`` (section Full 720p workload), which passes.
