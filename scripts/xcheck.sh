@@ -54,7 +54,9 @@ for replacement in "${replacements[@]}"; do
 done
 
 # Icarus cannot assign a whole row of a two-dimensional unpacked array ("Assignment to an array slice is not
-# yet supported"), so such assignments are written out element by element in a copy under the output folder.
+# yet supported"), so such assignments are written out element by element in a copy under the output folder. Nor
+# does it take a conditional expression of two members of an enum as that enum ("This assignment requires an
+# explicit cast"), which SystemVerilog types so; such an assignment is written as an if and an else in the copy.
 sources=()
 for f in "${files[@]}"; do
   copy=$out/rtl/$(basename "$f")
@@ -67,9 +69,19 @@ text = open(source).read()
 inner = {}
 for match in re.finditer(r"^\s*logic\b[^;]*?\s(\w+)\s*\[(\d+)\]\s*\[(\d+)\]\s*;", text, re.M):
     inner[match.group(1)] = int(match.group(3))
+members = set()
+for body in re.findall(r"typedef\s+enum\b[^{]*\{([^}]*)\}", text):
+    members.update(re.findall(r"\b([A-Za-z_]\w*)\b(?:\s*=\s*[^,]+)?\s*(?:,|$)", body.strip()))
 count = 0
 lines = []
 for line in text.split("\n"):
+    match = re.match(r"^(\s*)(\w+) <= (\(.*\)) \? (\w+) : (\w+);\s*$", line)
+    if match and match.group(4) in members and match.group(5) in members:
+        indent, target, condition, when_true, when_false = match.groups()
+        line = "%sif %s %s <= %s; else %s <= %s;" % (indent, condition, target, when_true, target, when_false)
+        count += 1
+        lines.append(line)
+        continue
     match = re.match(r"^(\s*)(\w+)\[(\w+)\] <= (\w+)\[(\w+)\];\s*$", line)
     if match and match.group(2) in inner and match.group(4) in inner and match.group(3) == match.group(5):
         indent, target, index, value, _ = match.groups()
@@ -82,7 +94,7 @@ for line in text.split("\n"):
     lines.append(line)
 if count:
     open(copy, "w").write("\n".join(lines))
-    print("%s: %d array row assignments written out by element" % (source, count))
+    print("%s: %d assignments written out for Icarus" % (source, count))
 EOF
   then
     echo "XCHECK FAIL: could not prepare $f"
