@@ -133,6 +133,10 @@ proc spare_final_loads {net {depth 0}} {
             continue
         }
         set inst [$iterm getInst]
+        # An antenna diode that the router's repair put on the net protects a gate and is no load
+        if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+            continue
+        }
         if {$depth < 20 && [regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]] && \
                 ![string match scan_out_buffer_* [$inst getName]]} {
             foreach output [$inst getITerms] {
