@@ -41,3 +41,17 @@ memc_v12,setup_slack_ns,0.059042
 memc_v12,synth_cells,45631
 memc_v12,timed_endpoints,35472
 memc_v12,wire_length_um,3.84133e+06
+memc_v13,bench_block_cycles,82
+memc_v13,cell_area_um2,917085
+memc_v13,core_area_um2,3.80724e+06
+memc_v13,die_area_um2,3.89701e+06
+memc_v13,excepted_endpoints,50
+memc_v13,exceptions,11
+memc_v13,hold_slack_ns,0.050481
+memc_v13,max_delays_ns,10
+memc_v13,period_ns,8.333
+memc_v13,power_mw,86.564
+memc_v13,setup_slack_ns,0.139632
+memc_v13,synth_cells,46389
+memc_v13,timed_endpoints,43742
+memc_v13,wire_length_um,3.90992e+06
