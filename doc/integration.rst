@@ -57,23 +57,21 @@ south edge, and 99 TopMetal1 straps as the supply pins, the same ports as the ne
 Power
 -----
 
-The block's supply pins are the north-south TopMetal1 straps of its grid: 3.2 um wide, 50 on VSS every 50 um
-from x = 20.08 um to 2,470.08 um and 49 on VDD every 50 um from x = 45.08 um to 2,445.08 um (centres), each the
-full height of the core, over the memories as well. Below them the cells have Metal1 rails, and Metal5 straps run
-east-west over every memory, joined to the memories' Metal4 supply pins and up to TopMetal1. TopMetal2 is free for
-the chip. Sign-off computes the static drop with the supply fed where the chip's TopMetal2 straps are expected to
-cross the block's straps: east-west straps every 150 um from y = 50 um, each crossing over the block a feed point.
-Every strap's metal reaches the 11 rows from y = 50 um to 1,550 um, so there are 539 feed points on VDD and 550 on
-VSS, the easternmost at x = 2,445.08 um on VDD and x = 2,470.08 um on VSS (counted on the floorplan database of
-flow variant v12). The list is generated from the block's straps by ``scripts/write_feed_points.tcl`` into
+The block's supply pins are the north-south TopMetal1 straps of its grid: 3.2 um wide, 50 on VSS every 50 um from x
+= 20.08 um to 2,470.08 um and 49 on VDD every 50 um from x = 45.08 um to 2,445.08 um (centres), each the full height
+of the core, over the memories as well. Below them the cells have Metal1 rails, and Metal5 straps run east-west over
+every memory, joined to the memories' Metal4 supply pins and up to TopMetal1. TopMetal2 is free for the chip.
+Sign-off computes the static drop with the supply fed where the chip's TopMetal2 straps are expected to cross the
+block's straps: east-west straps every 150 um from y = 50 um, each crossing over the block a feed point. Every
+strap's metal reaches the 11 rows from y = 50 um to 1,550 um, so there are 539 feed points on VDD and 550 on VSS,
+the easternmost at x = 2,445.08 um on VDD and x = 2,470.08 um on VSS (counted on the floorplan database of flow
+variant v12). The list is generated from the block's straps by ``scripts/write_feed_points.tcl`` into
 ``signoff/memc_feed_points.toml``, a point wherever a strap's metal crosses a row; ``make v12-feed-points`` writes
-it again from the final database and fails where the two differ. The earlier list, 470 feed points on VDD and 480
-on VSS (to x = 2,345.08 um and 2,370.08 um and y = 1,400 um), gave the block's own static drop as 0.088% on
-VDD and 0.075% on VSS at 102.06 mW, the power of the workload bench run at the typical corner (sign-off s6 of run
-r4); with the generated list the drop is FIGURE-PENDING on VDD and FIGURE-PENDING on VSS. The statement of work
-allows 2.5%; the drops of the two grids add, so on the figures of sign-off s6 the chip's grid may take up to 2.41%
-of the supply to the feed points if the sum is to stay within 2.5% (with the generated list: FIGURE-PENDING). A
-feed point that the chip leaves out raises the block's share; the figure holds for the points listed.
+it again from the final database and fails where the two differ. With these points the block's own static drop is
+0.067% on VDD and 0.081% on VSS at 86.56 mW, the power of the workload bench run at the typical corner (sign-off s13
+of run r8). The statement of work allows 2.5%; the drops of the two grids add, so the chip's grid may take up to
+2.41% of the supply to the feed points if the sum is to stay within 2.5%. A feed point that the chip leaves out
+raises the block's share; the figure holds for the points listed.
 
 Clocks
 ------

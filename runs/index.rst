@@ -7,8 +7,9 @@ constraints and 5% derates; hold at the fast corner. A dash means the stage did 
 ``r2-routed.png`` (run r2, variant ``eco``, commit 0f0cf49) ``r3-routed.png`` (run r3, variant ``eco``, ECO of commit 436be9e) ``r4-routed.png`` (run r4, variant ``eco``,
 commit 044e9ae), ``eco1-before.png`` and ``eco1-after.png`` (run r5, variants ``eco`` and ``eco1``, commit
 5d78333: the region of release 1.1's ECO), ``r5-routed.png`` (run r5, variant ``eco1``, commit 5d78333), ``t8-routed.png`` (trial t8, release 1.2 not
-signed off, variant ``eco`` of ``build/v12``, flow of commit c96d5fb), and ``r6-routed.png`` (run r6, attempt r6e,
-release 1.2, variant ``eco`` of ``build/v12``, rounds of commit 365ce9d).
+signed off, variant ``eco`` of ``build/v12``, flow of commit c96d5fb), ``r6-routed.png`` (run r6, attempt r6e,
+release 1.2, variant ``eco`` of ``build/v12``, rounds of commit 365ce9d), and ``r8-routed.png`` (run r8, release 1.3,
+variant ``eco`` of ``build/v12``, flow of commit 2a600ac; run r9 built the same layout at fda48ce).
 
 .. list-table::
    :header-rows: 1
@@ -362,3 +363,29 @@ release 1.2, variant ``eco`` of ``build/v12``, rounds of commit 365ce9d).
      - 0
      - 1,009,086
      - ``r6-route.rst`` (section Run r7)
+   * - r8 (v12)
+     - 2a600ac
+     - release 1.3 from an empty ``build/`` (98 minutes at 8 threads), no overflow, 0 router violations, four repair
+       rounds, the router's first-pass check passed; sign-off s13 (fda48ce's configuration): 30 passed, the record
+       check failed for want of a row
+     - +0.140 (s13)
+     - 0
+     - +0.050 (fast, s13)
+     - 0
+     - 0 (router)
+     - 917,080
+     - ``r8-route.rst``, ``r8-routed.png``
+   * - r9 (v12)
+     - fda48ce
+     - ``make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -v"`` in a clean clone: the same layout as r8, figure for
+       figure; build 98 min, reference 0, sign-off 19, checks 16; sign-off s14 ``SIGNOFF PASS memc_v13: 30 passed``
+       (row of ``runs/signoff.csv``); two own checks failed on their own faults (four-state check's Icarus build,
+       spare check counting an antenna diode), mended at 025667a and d180480 and run again on r9's build; s15 with
+       ``--release`` on r9's build
+     - +0.140 (s14)
+     - 0
+     - +0.050 (fast, s14)
+     - 0
+     - 0 (router)
+     - 917,085
+     - ``r8-route.rst`` (section Run r9), ``s14-verdict.txt``
