@@ -81,26 +81,27 @@ pointers cross in Gray code through two-flop synchronizers; the chip must not as
 relation between them, and ``pclk`` may stop (the ``pclk`` domain then stops, and the block with it once its
 buffers are full). Each clock has its own tree inside the block, built from the clock pin. The insertion delay
 (the mean clock arrival at the registers, which the port budgets count from) and the spread of the arrivals at
-the registers, on the signed-off database (run r4, variant ``eco``), are below. The mean is sign-off s6's, with
-its extraction at each corner; minimum, maximum and spread at the flops are from ``scripts/measure_clocks.tcl``
-(``make measure``), which reads the flow's one nominal extraction at both corners, so its slow-corner arrivals
-are a little early against sign-off's (mean 2.273 against 2.330 ns for ``clk``).
+the registers, on release 1.3's signed-off database (run r9, variant ``eco``), are below. The mean is sign-off
+s14's, with its extraction at each corner; minimum, maximum and spread at the flops are from
+``scripts/measure_clocks.tcl`` (``make v12-measure``), which reads the flow's one nominal extraction at both
+corners, so its slow-corner arrivals are a little early against sign-off's (mean 2.236 against 2.331 ns for
+``clk``).
 
 ======  ======  ===============  ====================================  =============
 clock   corner  mean, sign-off   flops: min / mean / max (measured)    flop spread
 ======  ======  ===============  ====================================  =============
-clk     slow    2.330 ns         1.835 / 2.273 / 2.824 ns (7,846)      0.989 ns
-clk     typ     1.486 ns         not measured                          -
-clk     fast    1.025 ns         0.923 / 1.051 / 1.446 ns              0.523 ns
-pclk    slow    0.952 ns         0.921 / 0.936 / 0.952 ns (156)        0.031 ns
-pclk    typ     0.605 ns         not measured                          -
-pclk    fast    0.406 ns         0.401 / 0.415 / 0.426 ns              0.025 ns
+clk     slow    2.331 ns         1.738 / 2.236 / 2.959 ns (8,054)      1.222 ns
+clk     typ     1.428 ns         not measured                          -
+clk     fast    0.928 ns         0.765 / 0.968 / 1.409 ns              0.644 ns
+pclk    slow    0.879 ns         0.840 / 0.855 / 0.880 ns (156)        0.040 ns
+pclk    typ     0.543 ns         not measured                          -
+pclk    fast    0.353 ns         0.357 / 0.365 / 0.376 ns              0.019 ns
 ======  ======  ===============  ====================================  =============
 
-The memories are clocked ahead of the flops on purpose (``clk`` memories 0.27 ns earlier than the flops' mean at
-slow, ``pclk``'s FIFO read port 0.38 ns), which gives their read paths time. The port registers of ``clk`` lie
-within 0.5 ns of the mean at every corner, the scan chains' first and last flops among them; the farthest,
-``u_vstore.vin_vectors_q[1]``, 0.411 ns before it at slow (sign-off s6).
+The memories are clocked ahead of the flops on purpose (``clk`` memories 0.260 ns earlier than the flops' mean at
+slow, ``pclk``'s FIFO read port 0.324 ns; ``make v12-measure``), which gives their read paths time. The port
+registers of ``clk`` lie within 0.5 ns of the mean at every corner, the scan chains' first and last flops among
+them; the farthest, the spare flop ``memc_spare_8_sdfrbpq_1_0``, 0.365 ns before it at slow (sign-off s14).
 
 The chip balances its clock tree to the mean insertion delay; a port's budget holds between the chip's register
 and the block's mean arrival.
@@ -123,8 +124,9 @@ Scan
 Hold ``scan_en`` and ``scan_mode`` low in functional operation. For test, ``scan_mode`` high bypasses the reset
 synchronizers (the resets follow ``rst_n``) and switches the ``pclk`` domain to ``clk`` through the block's test
 clock multiplexer (``u_clkmux``), so that one clock, ``clk`` at 25 MHz, shifts everything; ``scan_en`` high
-selects the scan inputs of the flops. Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, 1,000
-flops each and 1,001 in chain 7 (chain report of run r4), stitched by place after global placement. The last chain passes from the ``clk`` domain into the
+selects the scan inputs of the flops. Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, 1,026
+flops each and 1,027 in chain 7, the spare flops among them (chain report of run r9), stitched by place after global
+placement. The last chain passes from the ``clk`` domain into the
 ``pclk`` domain's flops through a lockup latch (``scan_lockup``, transparent while ``clk`` is low), which holds the
 shifted bit for half a cycle, since in shift the ``pclk`` domain's flops are clocked behind the mux. The shift
 mode's constraints (``constraints/memc_shift.sdc``; ``sdc/memc_shift.sdc`` of the hand-off) hold ``scan_mode`` at 1
@@ -303,11 +305,11 @@ therefore cannot be made in the metal layers alone in them; a new cell, or a cel
 layers, so the only change possible is an ECO on all layers, as release 1.1's was (two inverters in place of filler
 cells, beside a register that stores its inverse).
 
-Release 1.2 (sign-off s12 of run r6 passed, not released; plan, section Release 1.2) carries 201 groups of spare cells, each of two
+Release 1.3 (plan, section Release 1.2, for the layout's reasons) carries 201 groups of spare cells, each of two
 ``sg13g2_inv_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one ``sg13g2_mux2_1``, one ``sg13g2_buf_2`` and
 one scan flop ``sg13g2_sdfrbpq_1``, named ``memc_spare_<group>_<cell>_<k>``, on a grid of at most 145 um, so that
 every standard-cell place of the core lies within 150 um (Manhattan) of a group. Their list, with type, name and
-place, is ``spare_cells.txt`` of release 1.2's hand-off. A metal-only change uses them so:
+place, is ``spare_cells.txt`` of the hand-off. A metal-only change uses them so:
 
 - a gate: its inputs are tied low through the block's shared tie cells (``memc_tie_low_*``, at most eight pins a
   cell): disconnect the input from its tie net in Metal1 to Metal5 and connect it to the new signal; its output is
@@ -322,10 +324,9 @@ place, is ``spare_cells.txt`` of release 1.2's hand-off. A metal-only change use
   net of its domain; its output already drives the next link of its chain, and the new loads are added to that net.
   Its clock and scan connections stay as they are, so the chip's test patterns keep the chain order;
 - wires: only the nets that the change touches are routed again. The clock tree's non-default rule keeps the
-  default spacing on Metal1 in release 1.2; on run r6's final database the detailed router, run again, still finds 2
-  places on Metal2 that it would reroute, at the clock nets ``clknet_0_u_cfg.int_clk`` and
-  ``clknet_0_u_cfg.stream_clk`` (release 1.1's start: 90; ``runs/r6-route.rst``), so a change can reroute those
-  nets besides its own until that is closed;
+  default spacing on Metal1, and the last repair round runs the detailed router over the whole database: on the
+  final database of runs r8 and r9 the router, run again, finds nothing to reroute (``make v12-ndr-check``;
+  release 1.1's start: 90 places);
 - timing: the change is signed off as release 1.1's ECO was, with the block's own sign-off and a goal on the cells
   and nets that it may touch.
 
