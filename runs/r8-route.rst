@@ -121,3 +121,17 @@ Every other step passed: the cross-kit comparison (5 runs, among them the four w
 flush through the eight chains of the final netlist, the measurements, the placement and floorplan checks, the
 router's first pass, the feed points, and the hand-off's own check. With the two checks mended, ``make v12-checks``
 and ``make handoff`` were run again on run r9's build (section below), and ``signoff run --release`` on it (s15).
+
+Checks again on run r9's build, and sign-off s15 with the release bars
+-----------------------------------------------------------------------
+
+In the clone of run r9, brought to commit d7415f5 (the two mended checks and release 1.3's row; no input of the flow
+changed, and nothing was built again):
+
+- ``make v12-checks NUM_CORES=6``: ``make v12-checks: every check passed`` (placement and floorplan checks, four-state
+  reset ``XCHECK PASS: 2 runs``, cross-kit ``CROSSKIT PASS: 5 runs``, measurements and scan flush, spare and tie
+  cells, ``NDR CHECK PASS``, feed points equal to the configuration's);
+- ``make handoff NUM_CORES=4``: ``memc hand-off check: PASS (gds, lef, liberty, netlist, sdc, spef checked)``, with
+  the spare cell list and the chain report;
+- ``signoff run signoff/memc_v13.toml -j 8 --release -v`` (s15, ``runs/s15-verdict.txt``): ``SIGNOFF PASS memc_v13:
+  31 passed; not applicable: rebuilt, levels, faults``, the record check comparing the figures with s14's row.
