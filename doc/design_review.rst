@@ -18,7 +18,9 @@ under 40 fF), in later repair of tie nets, in the four-state reset check (it sim
 keeps), in the cross-kit comparison (it compares transactions, and the sky130 reference needs no spare cells), in
 unconnected outputs for structure, equivalence and LVS (release 1.1's 573 dummy loads have them and passed), in the
 spare cells' leakage (about 0.3 uW), in clock-pin slew with smaller buffers, or in the TopMetal1 straps (the grid
-scripts are release 1.0's and ``[frozen]`` compares the layer).
+scripts are release 1.0's and ``[frozen]`` compares the layer). Release 1.3, the delivered release, is that
+layout (flow variant ``v12``) of the sources in the tree; where a row's test applies to it, the state column gives
+release 1.3's result (runs r8 and r9, sign-off s14) beside the earlier release's.
 
 .. list-table::
    :header-rows: 1
@@ -218,17 +220,19 @@ scripts are release 1.0's and ``[frozen]`` compares the layer).
        frame (MEMC interface and function, section Tile stream, First frame after reset without first) and the
        model does the same. The routed block takes the change as a functional ECO on release 1.0's database
        (``flow/ihp/eco1.tcl``, row R18).
-     - ``make eco1-case`` (``scripts/eco1_case.sh``): release 1.1's bench on case ``nofirst``, alone and in the
-       two runs of the patched ``design.json`` that go on with it (with output stalls, tile holds and ``vin_``
-       held back 5,000 cycles), stops on release 1.0's RTL with the bench's stop message and passes on release
-       1.1's; the same runs pass at gate level on the ECO's netlist in sign-off (``bench``, ``gatesim``).
-       ``make eco1-prove`` (``scripts/prove_r17.sh``, ``tests/formal/r17``): an unbounded SymbiYosys proof over
-       the sequencer and the current-block buffer, every other input and the reset free, that no block is lost,
-       no beat is written into a buffer in use and blocks begin in order, passes on release 1.1's RTL with its
-       covers reached (block 1 held at the block port while the first take waits, then begun in its turn), and
-       fails at the loss on release 1.0's.
+     - At commit d3a62ce, ``make eco1-case`` (``scripts/eco1_case.sh``): release 1.1's bench on case
+       ``nofirst``, alone and in the two runs of the patched ``design.json`` that go on with it (with output
+       stalls, tile holds and ``vin_`` held back 5,000 cycles), stops on release 1.0's RTL with the bench's stop
+       message and passes on release 1.1's; the same runs pass at gate level on the ECO's netlist in sign-off
+       (``bench``, ``gatesim``). ``make eco1-prove`` (``scripts/prove_r17.sh``, ``tests/formal/r17``): an
+       unbounded SymbiYosys proof over the sequencer and the current-block buffer, every other input and the
+       reset free, that no block is lost, no beat is written into a buffer in use and blocks begin in order,
+       passes on release 1.1's RTL with its covers reached (block 1 held at the block port while the first take
+       waits, then begun in its turn), and fails at the loss on release 1.0's. In the tree, two runs of
+       ``design.json`` go on with case ``nofirst``, and ``make v12-crosskit`` runs it twice.
      - closed in release 1.1 (``runs/eco1-route.rst``); release 1.0 keeps the fault, and its specification
-       section says so
+       section says so. Release 1.3's sources carry the fix: sign-off s14's bench (16 of 16) and gate-level runs
+       (24 of 24) pass, and the cross-kit comparison of run r9 (5 runs) is identical
    * - R18
      - The ECO's first form put the kit's scan flop with set and reset (``sg13g2_sdfbbp_1``) in place of
        ``full_q[1]``'s reset flop. The kit's Liberty marks that cell ``dont_use`` and ``dont_touch`` at every
@@ -256,15 +260,15 @@ scripts are release 1.0's and ``[frozen]`` compares the layer).
        state, so only the run with traffic would show a register of it left out of the reset.
      - minor
      - No change: the run with traffic reaches it; a copy with ``full_q`` left out of the reset failed that run.
-     - ``make xcheck`` and, for release 1.1, ``make eco1-checks``
+     - ``make xcheck``, and ``make v12-xcheck`` within ``make v12-checks``
      - open as a limit of the check
    * - R21
      - The flow's scan chain report names the register by its release 1.0 name, which the ECO changes.
      - minor
      - The ECO writes its own chain report with the new name (``flow/eco1.mk``); the scan flush of release 1.1
        reads it.
-     - ``make eco1-checks`` (scan flush on the ECO's netlist)
-     - closed
+     - ``make eco1-checks`` at commit d3a62ce (scan flush on the ECO's netlist)
+     - closed; release 1.3 is laid out anew and its flow writes its own chain report
    * - R22
      - Spare scan flops with the clock pin tied low are registers without a clock: the placement check, sign-off's
        constraint check and the clock measurements fail on them, and a metal change could not give one a clock,
@@ -278,11 +282,14 @@ scripts are release 1.0's and ``[frozen]`` compares the layer).
        its worst clock slew (134 ps) and port skew (0.493 ns) at spare flops. Second form (``runs/t9-tree.rst``):
        held apart from the tree builder and hung after it on the nearest leaf net of ``clk`` with room within 150
        um (free-running first, gated otherwise), or on a leaf buffer of their own where no register is that near.
-     - placement check on release 1.2's placed database, ``signoff run --early``, sign-off (equivalence,
-       structure, crossings, clocks), scan flush through release 1.2's chains, ``scripts/check_spares.tcl``
+     - placement check on the placed database, ``signoff run --early``, sign-off (equivalence, structure,
+       crossings, clocks), scan flush through the layout's chains, ``scripts/check_spares.tcl``
      - closed by run r6 (attempt r6e): sign-off s12 passes equivalence, structure, crossings and clocks; the scan flush
        passes through release 1.2's eight chains and ``scripts/check_spares.tcl`` passes (``make v12-checks``); port
-       skew 0.474 ns at slow at a spare flop, 0.026 ns under the limit
+       skew 0.474 ns at slow at a spare flop, 0.026 ns under the limit. Release 1.3 (run r9): sign-off s14 passes
+       the same checks; the scan flush passes through the eight chains of 1,026 and 1,027 flops (8,209, the spare
+       flops in) and ``make v12-checks`` passes; port skew 0.365 ns at slow at the spare flop
+       ``memc_spare_8_sdfrbpq_1_0``
    * - R23
      - The flow's pin placer puts each pin near its logic, and release 1.1's synthesis numbers its cells anew, so a
        new layout would move pins; ``[frozen]`` would find it only at the end.
@@ -292,7 +299,9 @@ scripts are release 1.0's and ``[frozen]`` compares the layer).
      - the hook's own check (every port placed from the file), ``[frozen]`` ports, pins and pin order, the
        hand-off LEF against release 1.1's
      - closed by sign-off s12: frozen ports, pins, pin order, outline and TopMetal1 pass against release 1.0's routed
-       database; the hand-off LEF (446 signal pins) was not compared with release 1.1's file
+       database; the hand-off LEF (446 signal pins) was not compared with release 1.1's file. Release 1.3's
+       sign-off s14 finds 0 changes against the run's own placed database, whose pins come from the committed list
+       written from release 1.0's routed database; the comparison with that database itself was not made again
    * - R24
      - Smaller clock buffers bring the clock earlier, while the chip's tree is balanced to the block's clock
        arrival (release 1.1: ``clk`` 2.330 / 1.486 / 1.025 ns, ``pclk`` 0.952 / 0.605 / 0.406 ns at slow /
@@ -304,9 +313,10 @@ scripts are release 1.0's and ``[frozen]`` compares the layer).
        read 0.247 ns late at slow. Second form (``runs/t9-tree.rst``): the tree builder's buffer distance 200 um
        in place of 100 (a shallower trunk), and a target of release 1.1's arrival plus trial t8's difference
        between the sizing step's estimate and sign-off.
-     - goals ``clock_arrival_*_func_*`` of ``signoff/memc_v12.toml``
+     - goals ``clock_arrival_*_func_*`` of ``signoff/memc_v12.toml`` and ``signoff/memc_v13.toml``
      - closed by sign-off s12 (run r6): ``clk`` 2.304 / 1.419 / 0.929 ns and ``pclk`` 0.894 / 0.551 / 0.357 ns at slow
-       / typical / fast, all 12 goals met
+       / typical / fast, all 12 goals met; release 1.3 (sign-off s14, run r9): ``clk`` 2.331 / 1.428 / 0.928 ns and
+       ``pclk`` 0.879 / 0.543 / 0.353 ns, all 12 goals met
    * - R25
      - Smaller leaf buffers alone leave the clock network at about 19.6 mW and the block at about 91 mW, over both
        power targets.
@@ -314,7 +324,8 @@ scripts are release 1.0's and ``[frozen]`` compares the layer).
      - Every buffer of the tree is sized by its load (plan), and the tree builder's dummy loads are left out
        (1.29 mW and 8,976 um2 in release 1.1).
      - goal ``power_mw``, ``make v12-power`` (clock network at most 18.35 mW)
-     - closed by sign-off s12: 86.21 mW (goal 90.0); clock network 13.99 mW by ``make v12-power`` (bound 18.35)
+     - closed by sign-off s12: 86.21 mW (goal 90.0); clock network 13.99 mW by ``make v12-power`` (bound 18.35).
+       Release 1.3 (sign-off s14, run r9): 86.56 mW; clock network 14.31 mW
    * - R26
      - The first draft's tie count (about 1,100) was the place-blind bound; in 30 um squares the pins need about
        2,350 ties (51,400 um2 saved, not 60,000), and the draft did not say how memory pins are grouped or count the
@@ -324,7 +335,9 @@ scripts are release 1.0's and ``[frozen]`` compares the layer).
        pins only with pins of the same memory along its edge, spare cells and their ties counted (plan).
      - goal ``cell_area_um2``, ``scripts/check_spares.tcl`` (at most eight loads a tie, distance)
      - closed by sign-off s12: ``cell_area_um2`` 922,610 (goal 940,000); 2,129 tie cells, at most eight loads, the
-       farthest tied pin 72.3 um from its cell (``scripts/check_spares.tcl`` in the hand-off of run r6)
+       farthest tied pin 72.3 um from its cell (``scripts/check_spares.tcl`` in the hand-off of run r6). Release
+       1.3 (sign-off s14, run r9): 917,085 um2; 2,126 tie cells for 12,651 tied pins, at most eight loads, the
+       farthest tied pin 55.3 um from its cell (``make v12-checks``)
    * - R27
      - Tie cells on ports (``scan_out``, ``vout_data[63:52]``) merged with others would put several ports on one
        net, and the scan stitching unties ``scan_out`` only while its net holds nothing else; the draft placed the
@@ -332,9 +345,9 @@ scripts are release 1.0's and ``[frozen]`` compares the layer).
      - moderate
      - Order after global placement: fences, spare cells, scan stitching, tie sharing; a tie cell on a port's net
        stays as it is.
-     - the hook's messages in release 1.2's placement log, ``scripts/check_spares.tcl``, scan flush
+     - the hook's messages in the placement log, ``scripts/check_spares.tcl``, scan flush
      - closed by run r6: the placement log keeps 12 tie cells on ports, ``scripts/check_spares.tcl`` and the scan flush
-       pass
+       pass; both pass on release 1.3's run r9 (``make v12-checks``)
    * - R28
      - Grid points on memories moved into the channels would add cells at window channel mouths that stand near
        their track supply (b2/b3: 483 guides against 469 tracks).
@@ -342,18 +355,19 @@ scripts are release 1.0's and ``[frozen]`` compares the layer).
      - A point on a memory, halo, fence or placement blockage (the channel mouths) moves to the nearest place
        outside all of them, and is dropped within half a pitch of another group.
      - global routing overflow, ``scripts/check_spares.tcl`` (every row place within 150 um of a group)
-     - closed by run r6: no overflow in global routing, every standard-cell place within 147.1 um of a group
+     - closed by run r6: no overflow in global routing, every standard-cell place within 147.1 um of a group;
+       release 1.3 (runs r8 and r9): no overflow, every place within 147.4 um of a group
    * - R29
      - The non-default-rule misses come from the flow's own detailed routing, not the repair rounds: the
        router's first pass on release 1.0's ``5_2_route.odb`` finds 157, on the final database 90, all at clock
        nets with the rule, most on Metal1 against the rails; the router's own standalone check sees none.
      - moderate
      - The tree's rules keep the default Metal1 spacing (``flow/ihp/v12/global_route.tcl``; records
-       ``runs/d1-ndr.rst``).
+       ``runs/d1-ndr.rst``). The last repair round runs the detailed router over the whole database (release 1.3).
      - ``make v12-ndr-check`` (the router's first pass on the final database, no violation)
-     - open: the router's first pass on run r6's final database finds 2 Metal2 spacing violations at the clock nets
-       ``clknet_0_u_cfg.int_clk`` and ``clknet_0_u_cfg.stream_clk`` (``make v12-ndr-check`` fails); trial t8's final
-       database read none
+     - closed by runs r8 and r9 (release 1.3): ``NDR CHECK PASS``, no violation on the final database. Release 1.2's
+       run r6 found 2 Metal2 spacing violations at the clock nets ``clknet_0_u_cfg.int_clk`` and
+       ``clknet_0_u_cfg.stream_clk``; trial t8's final database read none
    * - R30
      - The flow passes only a buffer list to the tree builder; other options need ``CTS_ARGS``, which replaces
        every argument, so cluster size, diameter and distance could be lost.
@@ -367,24 +381,31 @@ scripts are release 1.0's and ``[frozen]`` compares the layer).
        asked, 0.27 ns reached in release 1.1) and the gated branches may move against the flops.
      - moderate
      - Report the memory advance and each clock's spread at slow and fast after the tree and at sign-off.
-     - ``scripts/measure_clocks.tcl`` after the tree and on the final database; sign-off's clocks and timing
-     - reported for run r6 by ``make measure`` on the final database (one extraction read at each corner): memories'
-       clock minus flops -0.137 ns at slow, -0.019 at fast; flops' arrival 1.736 to 2.935 ns at slow; sign-off s12's
-       clocks and timing pass. The memory clock advance asked (0.35 ns) is not reached; open
+     - ``scripts/measure_clocks.tcl`` after the tree and on the final database (``make v12-measure``); sign-off's
+       clocks and timing
+     - open: the memory clock advance asked (0.35 ns) is not reached. Release 1.3 (``make v12-measure`` on run r9,
+       one extraction at each corner): memories clocked 0.260 ns ahead of the flops' mean at slow, 0.084 ns at
+       fast; flops' arrival ``clk`` 1.738 to 2.959 ns at slow, 0.765 to 1.409 ns at fast; sign-off s14's clocks and
+       timing pass. Release 1.2 (run r6, ``make measure``): memories' clock minus flops -0.137 ns at slow, -0.019
+       at fast; flops' arrival 1.736 to 2.935 ns at slow
    * - R32
      - CI's placement takes about 8 minutes; placing both release 1.0 and release 1.2 would pass 20 minutes.
      - moderate
-     - CI places release 1.2 only; releases 1.0 and 1.1 keep their lock, design and bench checks.
+     - CI places release 1.3 only (``make test``: the checks of the sources, ``make v12-place``, its checks and
+       the early sign-off); releases 1.0 to 1.2 are outside the build and CI (they run at commit d3a62ce).
      - CI's time
-     - a dry run of ``.ci/run`` on commit 2a4aaa6 with an empty HOME (6 threads) passed in 16 minutes; open until CI
-       runs it
+     - open until CI runs it; the routed flow, its sign-off and the own checks of the layout run only in ``make
+       signoff``. A dry run of ``.ci/run`` on commit 2a4aaa6 (release 1.2 placed) with an empty HOME (6 threads)
+       passed in 16 minutes
    * - R33
      - The repair rounds take only pins over a limit, so a pin exactly at its limit (release 1.1: a flop output at
        300 of 300 fF) stays.
      - minor
      - To be decided from release 1.2's first sign-off: a margin in the repair rounds' list of pins.
      - sign-off's electrical check, closest pin under its limit
-     - open: sign-off s12 reads ``place21006/X`` at 299.8 of 300 fF at slow; no margin was added to the repair rounds
+     - open: no margin was added to the repair rounds, so a pin near its limit can stay. Release 1.3 (sign-off
+       s14) has no pin at its limit, the closest ``place20649/X`` at 297.1 of 300 fF at slow; release 1.2 (s12)
+       had ``place21006/X`` at 299.8 of 300 fF
    * - R34
      - The configuration of release 1.2 must carry the supply feed points, inserted scan ports, allowances,
        crossings and port drivers of release 1.1's, and its synthesis must be release 1.1's.
@@ -392,13 +413,17 @@ scripts are release 1.0's and ``[frozen]`` compares the layer).
      - ``signoff/memc_v12.toml`` carries them; release 1.2's synthesis equals release 1.1's netlist but for the
        source paths in attributes (compared with those lines left out).
      - ``signoff validate``, sign-off
-     - closed by sign-off s12, which read and ran release 1.2's configuration
+     - closed by sign-off s12, which read and ran release 1.2's configuration. Release 1.3's
+       ``signoff/memc_v13.toml`` takes the flow's synthesis of the sources in the tree and the feed points generated
+       from the block's TopMetal1 straps (539 on VDD, 550 on VSS); sign-off s14 read and ran it
    * - R35
      - Scripts and targets default to release 1.0's folders (cross-kit, scan flush, hand-off), and the scan chain
        order changes, which the chip's test patterns need.
      - minor
      - Release 1.2's targets name its own databases, netlist and chain report (``flow/v12.mk``); the hand-off
        carries the chain report and the spare cell list.
-     - ``make v12-checks``, the hand-off of release 1.2
+     - ``make v12-checks``, ``make handoff``
      - closed by run r6: ``make v12-checks`` ran on release 1.2's databases (all but the router's first pass
-       passed), and the hand-off carries the chain report (``test/scan_chains.txt``) and the spare cell list
+       passed), and the hand-off carries the chain report (``test/scan_chains.txt``) and the spare cell list. On
+       release 1.3's build of run r9, with two own checks mended after that run, ``make v12-checks`` passes every
+       check and ``make handoff`` writes and checks the views with the chain report and the spare cell list

@@ -236,8 +236,9 @@ repairs and the ECO, and 991,813 um2 of memories, which is 56.4% of the first co
 that gives 52% at 1.6:1 is 1,980,839 / 0.52 = 3,809,306 um2, that is 2,469 x 1,543 um, or 2,468.64 x 1,543.08 um
 on the site grid (die 2,488.80 x 1,565.82 um, 3,897,010 um2). Global routing on it failed with 120 um window
 channels (runs g1 and g2a, see Floorplan) and passed with 150 um (run g2b); the flow is on this outline from
-commit d0bd483. The signed-off block (run r4, variant ``eco``) holds 1,009,075 um2 of standard cells, 52.55% of
-the core with the memories (``scripts/measure_utilization.tcl``; sign-off s6's ``cell_area_um2`` 1,009,070).
+commit d0bd483. Release 1.0's signed-off block (run r4, variant ``eco``) holds 1,009,075 um2 of standard cells,
+52.55% of the core with the memories (``scripts/measure_utilization.tcl``; sign-off s6's ``cell_area_um2``
+1,009,070); release 1.3's (run r9, sign-off s14) holds 917,085 um2, 50.14%.
 
 Growth of the standard-cell area from synthesis, by cause (``scripts/measure_area.tcl``, ``make measure`` within
 ``make signoff`` of run r4; ``runs/r4-area.txt``): 707,211 um2 after synthesis to 1,009,075 um2 routed, +301,864
@@ -266,20 +267,24 @@ synthesis buffers removed at the floorplan  -9,415  -69,649      -23.1%
 
 The ECO's four rounds added 9,246 um2 (4,066 of hold cells, 4,532 of long-net, tap and clock-slew buffers, 631 of
 diodes); of the long-net buffers, 71 at memory outputs with nets over 150 um (``runs/r4-route.rst``). Two causes are
-larger than their function needs and were not reduced: the tie cells, one for every tied pin where a shared tie
-cell could serve up to eight (about 60,000 um2, 1.5 points of utilization), and the clock tree, whose leaf
-buffers are all of the strongest size. Run r3, before the memory-output buffers, stood at 1,005,843 um2.
+larger than their function needs and are not reduced in release 1.0's layout: the tie cells, one for every tied pin
+where a shared tie cell could serve up to eight (about 60,000 um2, 1.5 points of utilization), and the clock tree,
+whose leaf buffers are all of the strongest size. Run r3, before the memory-output buffers, stood at 1,005,843 um2.
+The layout of releases 1.2 and 1.3 shares the tie cells and sizes the tree (section Release 1.2).
 
 RTL freeze
 ----------
 
 The RTL was frozen at commit 2f789fa. From there an RTL change needs a reason from a report, a review or a failing
-test, named in its commit message. The bench, the model and the flow may change without one. One change has been
-made since: commit e3cd6d9 passes the configuration sets from side to side (design review R12). That RTL is
-release 1.0's and stays as committed. Release 1.1 changes one reset value (design review R17: ``memc_curblk``
-resets ``full_q`` to ``2'b10``) as a patch, ``eco/rtl.patch``, applied to a copy with the bench patch
-``eco/bench.patch`` (``scripts/eco1_source.sh``); the routed block takes it as a functional ECO on release 1.0's
-database (``flow/eco1.mk``, ``flow/ihp/eco1.tcl``), not by a new layout.
+test, named in its commit message. The bench, the model and the flow may change without one. Three changes have
+been made since. Commit e3cd6d9 passes the configuration sets from side to side (design review R12); that RTL is
+release 1.0's, which commit d3a62ce holds. Release 1.1 changes one reset value (design review R17: ``memc_curblk``
+resets ``full_q`` to ``2'b10``); its routed block takes it as a functional ECO on release 1.0's database
+(``flow/eco1.mk``, ``flow/ihp/eco1.tcl``, run at commit d3a62ce with the patches ``eco/rtl.patch`` and
+``eco/bench.patch`` applied to a copy by ``scripts/eco1_source.sh``), not by a new layout. Release 1.3's sources,
+the RTL in the tree, carry that change and one more (commit 2a600ac): the unpacker passes on exactly the length of
+each packet of type 2, 3 or 4, so that no count behind it slips after a protocol error (MEMC interface and
+function, section Tile stream; the bench's runs with wrong-length streams fail on the unpacker of commit d3a62ce).
 
 Release 1.2
 -----------
@@ -287,11 +292,18 @@ Release 1.2
 Release 1.2 is a new layout of release 1.1's function (the RTL with ``eco/rtl.patch``, as
 ``scripts/eco1_source.sh`` builds it) that drops into the chip where release 1.1 sits: the same outline, ports,
 pin shapes and pin order, and the same TopMetal1 supply straps and feed points. It changes no RTL. It draws less
-power, holds fewer cells and carries spare cells. Release 1.0's and 1.1's flows and databases stay as they are; the
-new layout is the flow variant ``v12`` in a work folder of its own (``build/v12``, ``flow/v12.mk``), with its own
-settings (``flow/ihp/config_v12.mk``) and scripts (``flow/ihp/v12/``), and its own sign-off configuration
-(``signoff/memc_v12.toml``). Its synthesis equals release 1.1's netlist but for the source paths that Yosys writes
-into attributes.
+power, holds fewer cells and carries spare cells. Release 1.0's and 1.1's flows are left as they are (outside the
+build; they run at commit d3a62ce); the new layout is the flow variant ``v12`` in a work folder of its own
+(``build/v12``, ``flow/v12.mk``), with its own settings (``flow/ihp/config_v12.mk``) and scripts
+(``flow/ihp/v12/``), and its own sign-off configuration (``signoff/memc_v12.toml``). Its synthesis equals release
+1.1's netlist but for the source paths that Yosys writes into attributes. Release 1.2 was signed off (sign-off s12
+of run r6) but not released: the router's first pass found violations on its final database (item on the clock
+tree's non-default spacing below), and its lane of ``make signoff`` did not run in a clean clone.
+
+Release 1.3, the delivered release, is this layout (flow variant ``v12``) of the sources in the tree (section RTL
+freeze), signed off by ``signoff/memc_v13.toml`` (sign-off s14 of run r9; ``runs/r8-route.rst``). Its flow differs
+from release 1.2's in two points: the hold repairs in mode ``shift`` leave ``scan_en`` free, as that mode's
+sign-off constraints do, and the last repair round runs the detailed router over the whole database.
 
 Measured on release 1.1 (run r5, sign-off s9's power report, workload activity at the typical corner; record
 ``runs/m1-measure.rst``): 102.06 mW, of which the memories take 34.19, the clock network 30.58, the registers 28.11
@@ -301,26 +313,32 @@ a median of 7 clock pins and 39.7 fF. The standard cells hold 1,009,086 um2, of 
 (7,077 on reset pins of registers without a reset, 2,151 on memory pins, one cell for every tied pin) and 94,813
 the clock network.
 
-Targets, set before the first run (goals of ``signoff/memc_v12.toml`` and the project's own check):
+Targets, set before the first run (goals of ``signoff/memc_v12.toml`` and the project's own check; release 1.3's
+``signoff/memc_v13.toml`` keeps them):
 
-==================================  ===============  =======================================  =====================
-figure                              release 1.1      release 1.2 target                       release 1.2, run r6
-                                                                                              (sign-off s12)
-==================================  ===============  =======================================  =====================
-power, workload, typical            102.06 mW        at most 90.0 mW (goal ``power_mw``)      86.21 mW
-clock network power                 30.58 mW         at most 18.35 mW, 60% of release 1.1's   13.99 mW
-                                                     figure, as ``scripts/measure_power.py``
+==================================  ===============  ===============================  ===============  ===============
+figure                              release 1.1      release 1.2 target               release 1.2,     release 1.3,
+                                                                                      run r6           run r9
+                                                                                      (sign-off s12)   (sign-off s14)
+==================================  ===============  ===============================  ===============  ===============
+power, workload, typical            102.06 mW        at most 90.0 mW (goal            86.21 mW         86.56 mW
+                                                     ``power_mw``)
+clock network power                 30.58 mW         at most 18.35 mW, 60% of         13.99 mW         14.31 mW
+                                                     release 1.1's figure, as
+                                                     ``scripts/measure_power.py``
                                                      reads it from the same report
-standard-cell area, spare cells in  1,009,086 um2    at most 940,000 um2 (goal                922,608 um2
+standard-cell area, spare cells in  1,009,086 um2    at most 940,000 um2 (goal        922,608 um2      917,085 um2
                                                      ``cell_area_um2``)
-worst setup, slow                   +0.056 ns        +0.056 ns or better                      +0.059 ns
-worst hold, fast                    +0.050 ns        +0.050 ns or better                      +0.050 ns
-capacitance                         one pin at 300   no pin at its limit                      one pin at 299.8
-                                    of 300 fF                                                 of 300 fF (missed)
-==================================  ===============  =======================================  =====================
+worst setup, slow                   +0.056 ns        +0.056 ns or better              +0.059 ns        +0.140 ns
+worst hold, fast                    +0.050 ns        +0.050 ns or better              +0.050 ns        +0.050 ns
+capacitance                         one pin at 300   no pin at its limit              one pin at       closest pin
+                                    of 300 fF                                         299.8 of 300 fF  297.1 of 300 fF
+                                                                                      (missed)
+==================================  ===============  ===============================  ===============  ===============
 
 Release 1.2's figures come from sign-off s12 of run r6 (``runs/r6-route.rst``, which holds the before-and-after
-table); utilization with the memories is 50.28%, within the project's 52 +-2 points.
+table); utilization with the memories is 50.28%, within the project's 52 +-2 points. Release 1.3's come from
+sign-off s14 of run r9 and ``make v12-power`` on its report (``runs/r8-route.rst``); its utilization is 50.14%.
 
 Every locked limit holds in both modes at every corner, as for release 1.1. Utilization at release 1.0's outline
 is expected to fall below the project's 52 +-2 points (about 930,000 um2 of cells and 991,813 of memories in
@@ -394,7 +412,8 @@ Proposal:
   free-running tree that drives leaf buffers. Trial t10: 169 on leaf nets (25 gated), 32 on leaf buffers of their
   own. The hand-off's spare list names each spare flop's clock source.
 - Hold cells and repair buffers: the same repair settings as release 1.0 (hold margin 0.05 ns, slew and
-  capacitance to 80% of the limits); their number follows from the new tree and placement.
+  capacitance to 80% of the limits); their number follows from the new tree and placement (release 1.3, run r9:
+  1,536 hold cells and 7,162 repair buffers).
 - The repair rounds on the routed database (``flow/ihp/v12/eco.tcl``, from release 1.0's ``flow/ihp/eco.tcl``)
   read the constraints after the parasitics, as sign-off reads them, and make port taps only from leaf clock nets
   (``flow/ihp/v12/port_taps.tcl``; trial t3, ``runs/t3-eco.rst``).
@@ -405,11 +424,17 @@ Proposal:
   double spacing. The clock nets are routed on Metal2 to Metal5 and touch Metal1 only at pins, so release 1.2's rules
   keep the default Metal1 spacing (``flow/ihp/v12/global_route.tcl``); on release 1.0's wiring that leaves 8 errors
   in three places on Metal2. An own check runs the detailed router's first pass once more on the final database, in
-  a scratch session, and fails on any error.
+  a scratch session, and fails on any error (``make v12-ndr-check``). On release 1.2's final database (run r6) it
+  found 2 Metal2 spacing violations at two clock nets of ``u_cfg``; release 1.3's last repair round runs the
+  detailed router over the whole database, and the check finds none (runs r8 and r9).
 - Sign-off: ``signoff/memc_v12.toml`` includes the locked limits unchanged, carries release 1.1's feed points,
   scan ports, allowances, crossings and port drivers, takes release 1.1's synthesis as ``files.synth``, and has a
   ``[frozen]`` table whose start is release 1.0's routed database, keeping ports, pins, pin order and outline and the
-  layer TopMetal1 (the supply straps that the chip connects to).
+  layer TopMetal1 (the supply straps that the chip connects to). Release 1.3's ``signoff/memc_v13.toml`` differs in
+  three points: ``files.synth`` is the flow's synthesis of the sources in the tree; the static drop is fed at points
+  generated from the block's TopMetal1 straps by the chip's rule (539 on VDD, 550 on VSS, ``make v12-feed-points``);
+  and ``[frozen]`` starts from the run's own placed database, whose pins come from the list written from release
+  1.0's routed database.
 
 The proposal was reviewed before the first run (design review R22 to R35); the items above carry the review's
 fixes.

@@ -15,9 +15,11 @@ standard-cell area after synthesis  325,410.8 um2                          707,1
 memory area                         3,526,651.8 um2                        991,813.3 um2
 standard cells routed               not laid out                           1,009,070 um2 (run r4, sign-off s6);
                                                                            release 1.1 1,009,086 (s9); release 1.2
-                                                                           922,608 (run r6, sign-off s12)
+                                                                           922,608 (run r6, sign-off s12); release
+                                                                           1.3 917,085 (run r9, sign-off s14)
 power, workload, typical            not laid out                           release 1.1 102.06 mW (s9); release 1.2
-                                                                           86.21 mW (s12)
+                                                                           86.21 mW (s12); release 1.3 86.56 mW
+                                                                           (s14)
 flip-flops                          8,022                                  8,001, all scan flops
 clock gates                         19                                     19
 window banks (8)                    two 1RW+1R 256x32 each, RW port        one 1P 256x64 each
@@ -39,7 +41,9 @@ counts are sign-off's (``synth_cells``, ``logic_cells``, ``registers``). The rou
 ``cell_area_um2``, standard cells only. The growth from 707,162 to 1,009,070 um2 is broken down by cause in the
 plan (section Outline). Release 1.1 is release 1.0's layout with one ECO (sign-off s9 of run r5); release 1.2 is
 a new layout of release 1.1's RTL with shared tie cells, a sized clock tree and spare cells (sign-off s12 of run
-r6, ``runs/r6-route.rst``), and its synthesis has release 1.1's 45,631 cells.
+r6, ``runs/r6-route.rst``), and its synthesis has release 1.1's 45,631 cells. Release 1.3, the delivered release,
+is that layout of the sources in the tree: release 1.1's RTL and an unpacker that passes on exactly each packet's
+length, 8,008 registers in sign-off s14's equivalence (run r9, ``runs/r8-route.rst``).
 
 Constraints that changed
 ------------------------
@@ -53,7 +57,8 @@ vector port budgets      5.3 ns (45%)                3.75 ns (45%)              
 derates                  5%, 10% on memories         5% on cells and nets        sky130 memories have a typical view only
 port driver              ``sky130_fd_sc_hd__buf_4``  ``sg13g2_buf_4``            the kit's four-times buffer
 corners                  typical only                slow, typical, fast         the kits' views; sky130 is not laid out
-mode ``shift``           not constrained             40 ns, case analysis        scan is inserted in the IHP flow only
+mode ``shift``           not constrained             40 ns, ``scan_mode`` at 1,  scan is inserted in the IHP flow only
+                                                     ``scan_en`` free
 scan enable in the flow  not used                    four-cycle setup allowance  the tester shifts at 40 ns, not 8.333 ns
 =======================  ==========================  ==========================  ========================================
 

@@ -30,6 +30,8 @@ case           content
                wide as the one before, and a new sequence of the same size right after a frame that took a
                previous field; then 2 x 72 blocks of low contrast with penalties that decide between
                candidates, so that vector store rows above 63 are used
+``nofirst``    a first frame after reset whose configuration packet clears ``first``, the case of design
+               review R17 (section Release 1.1)
 =============  ========================================================================================
 
 The twelve runs of ``design.json`` take about 5 s together. Three of them first run streams with protocol errors
@@ -43,7 +45,9 @@ check takes twelve runs at most.
 run                                        purpose
 =========================================  =================================================================
 ``+case=workload``                         sources and sinks always ready; prints ``FIGURE block_cycles``
-``+case=workload +stall=1 +seed=1``        random gaps on every stream
+``+case=workload +stall=1 +seed=1``        random gaps on every stream; then, after a reset, case ``nofirst``
+``+then=nofirst +thentilehold=1``          with gaps, ``vout_ready`` held every few blocks and ``vin_`` held
+``+thenvindelay=5000``                     back 5,000 cycles
 ``+case=edges +stall=1 +seed=2``           motion at the range ends with stalls
 ``+case=sizes +vinhold=1 +badlen=...``     first four error streams of the first two frames of ``sizes`` (6 x 3
                                            blocks; frame 1 without ``first``): luma column 8 with 15 payload
@@ -56,8 +60,8 @@ run                                        purpose
                                            stalls, so that the estimators wait at a frame start until the
                                            interpolator has taken the set of the frame before
 ``+case=noise +stall=1 +seed=4``           odd configuration values and ignored packets with stalls
-``+case=tall``                             full-width frames with sources always ready, then a tall frame with
-                                           penalties deciding
+``+case=tall +then=nofirst``               full-width frames with sources always ready, then a tall frame with
+                                           penalties deciding; then, after a reset, case ``nofirst``
 ``+case=edges +pixhold=1``                 ``pix_ready`` held far longer than the panel FIFO; the stall must reach
                                            ``s_tile_tready``
 ``+case=workload +tilehold=1``             ``vout_ready`` held every few blocks so that all write buffers fill
@@ -75,7 +79,7 @@ Figures from ``signoff run signoff/memc.toml --only lock,design,bench,coverage,m
 design 14 of 14, bench 16 of 16, ``bench_block_cycles`` 82 (limit 88), coverage 99.8% of lines and 99.8% of
 branches, mutants 26 of 30 over all modules and 18 of 20 in control logic. The full sign-off s4 of run r3 gave the
 same (coverage 99.827% of lines and 99.812% of branches; sign-off proved two further mutants equivalent by
-itself), and its gate-level runs on the final netlist passed 24 of 24; sign-off s6 of run r4, on the released
+itself), and its gate-level runs on the final netlist passed 24 of 24; sign-off s6 of run r4, on release 1.0's
 layout, gave the same figures and again 24 of 24.
 
 Six mutants survive, the same six as before commit e3cd6d9 under new numbers; ``signoff run signoff/memc.toml
@@ -122,10 +126,11 @@ signoff/memc_v13.toml --only lock,design,bench,coverage,mutants`` in a dry run o
 16 of 16, ``bench_block_cycles`` 82, coverage 99.8% of lines and branches, and mutants 26 of 30 over all modules
 and 18 of 20 in control logic, with the same six survivors; the mutants are numbered over the whole RTL, and the
 one of ``memc_cand`` listed above as 6 is drawn there as 5 (its proof, ``tests/formal/mutant_6``, keeps its
-name). No drawn mutant of the unpacker survives. One written by hand does: the beats that complete a short packet
-taken from the port's data in place of zeros. The specification leaves the windows' contents unspecified after a
-protocol error, so no run can tell the two apart; the zeros keep those contents free of unknown values in
-four-state simulation.
+name). Sign-off s14 of release 1.3 (run r9) gave the same: bench 16 of 16, coverage 99.83% of lines and 99.82% of
+branches, mutants 26 of 30 and 18 of 20, and gate-level runs on the final netlist 24 of 24. No drawn mutant of the
+unpacker survives. One written by hand does: the beats that complete a short packet taken from the port's data in
+place of zeros. The specification leaves the windows' contents unspecified after a protocol error, so no run can
+tell the two apart; the zeros keep those contents free of unknown values in four-state simulation.
 
 A stream whose first frame after reset has no configuration packet, and so takes the reset set of 160 x 90
 blocks, is not among the committed cases (a case of that size is over a million cycles and about 140 MB); it is
@@ -292,14 +297,27 @@ Own checks
 ``scripts/xcheck.sh`` simulates the RTL in Icarus with four-state values and the kit's own cell models, resets it,
 and fails if any control output (``s_tile_tready``, ``vin_ready``, ``vout_valid``, ``pix_valid``, ``scan_out``) is
 unknown at any edge after reset. It passes idle and with traffic, and fails on a copy of the tile port with one
-flop's reset removed. Icarus does not take an assignment to an array slice in ``memc_interp``, so the script
-writes those two lines element by element in a copy, and it leaves the concurrent assertions out.
+flop's reset removed. Icarus does not take an assignment to an array slice in ``memc_interp``, nor a conditional
+expression of two enum members assigned to that enum (the unpacker's state), so the script writes those lines
+element by element, and that assignment as an if and an else, in a copy, and it leaves the concurrent assertions
+out.
 
 ``scripts/crosskit.sh`` runs the bench with ``+log=1`` (one line per transaction, with its cycle number) on the IHP
 netlist and on the sky130 reference netlist, both in Verilator with the memory models' delays kept, and
 ``scripts/crosskit_compare.py`` compares the two logs line by line. The sky130 flop primitives pass a value through
 a chain of flops on one edge under Verilator, so the script models the sequential sky130 cells from their Liberty
 functions; the combinational cells are the kit's models.
+
+On release 1.3's final database, ``make v12-checks`` runs these with the layout's other own checks, each whatever
+the others gave: the placement and floorplan checks, the four-state reset check (``make v12-xcheck``), the cross-kit
+comparison of the final netlist with the sky130 reference of the same sources (``make v12-crosskit``: two workload
+runs, case ``nofirst`` as it comes and with ``vin_`` held back 5,000 cycles, and the four error streams of packets
+of wrong length), the measurements and the scan flush through every chain of the final netlist (``make
+v12-measure``), the spare and tie cells (``make v12-spares``), the router's first pass (``make v12-ndr-check``) and
+the feed points against the final database's straps (``make v12-feed-points``). ``make v12-power`` reads sign-off's
+power report, and ``make handoff`` writes and checks the views. On run r9's build, with the four-state and
+spare-cell checks mended after that run's ``make signoff`` (``runs/r8-route.rst``): ``make v12-checks: every check
+passed`` (``XCHECK PASS: 2 runs``, ``CROSSKIT PASS: 5 runs``, ``NDR CHECK PASS``), and the hand-off check passed.
 
 Full 720p workload
 ------------------
@@ -388,9 +406,11 @@ Release 1.1
 -----------
 
 Release 1.1 is release 1.0 with one reset value changed (design review R17) as a patch, ``eco/rtl.patch``, and the
-bench changed by a second patch, ``eco/bench.patch``; ``scripts/eco1_source.sh`` applies both to a copy of the
-project in ``build/eco1/src``, and ``signoff/memc_eco1.toml`` signs off the copy's RTL and bench with the ECO's
-layout. The committed ``rtl/``, ``tb/`` and ``design.json`` stay release 1.0's.
+bench changed by a second patch, ``eco/bench.patch``. The tree's ``rtl/``, ``tb/memc_tb.sv`` and ``design.json``
+carry both changes, and release 1.3 keeps them. Release 1.1 itself is built at commit d3a62ce, whose tree holds
+release 1.0's sources: there ``scripts/eco1_source.sh`` applies both patches to a copy of the project in
+``build/eco1/src``, and ``signoff/memc_eco1.toml`` signs off the copy's RTL and bench with the ECO's layout. The
+make targets named below (``eco1-*``) are those of commit d3a62ce; the tree's Makefile has none of them.
 
 The new case ``nofirst`` (``model/gen_cases.py``) is written from the reference model: after reset, a 160 x 2
 frame whose configuration packet clears ``first``, its previous field supplied on ``vin_`` (the model's own field
