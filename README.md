@@ -132,7 +132,7 @@ Tools the project needs: the machine's `signoff` command (the sign-off, which th
 
 | command | what it does |
 |---|---|
-| `make test` | model tests; sign-off of lock, design, bench, coverage and mutants of the sources (`signoff/memc_v13.toml`); the flow through placement (`make v12-place`) with its placement, floorplan and spare-cell checks and its early sign-off on the placed database. This is what CI runs (`.ci/run`, 8 threads). |
+| `make test` | model tests; sign-off of lock, design, bench, coverage and mutants of the sources (`signoff/memc_v13.toml`); the flow through placement (`make v12-place`) with its placement, floorplan and spare-cell checks and its early sign-off on the placed database. This is what CI runs (`.ci/run`, 8 threads); a dry run of `.ci/run` at commit be0da1f with an empty HOME and 6 threads in place of 8 passed in 12 minutes. |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench`, `make xcheck` | the testbench on the RTL; the four-state reset check in Icarus |
 | `make bench-720p` | three full 720p frames from reset through the RTL bench, outside CI |
