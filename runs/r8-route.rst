@@ -135,3 +135,19 @@ changed, and nothing was built again):
   the spare cell list and the chain report;
 - ``signoff run signoff/memc_v13.toml -j 8 --release -v`` (s15, ``runs/s15-verdict.txt``): ``SIGNOFF PASS memc_v13:
   31 passed; not applicable: rebuilt, levels, faults``, the record check comparing the figures with s14's row.
+
+Run r11: frozen parts against release 1.0's placed database
+-----------------------------------------------------------
+
+Release 1.3's sign-off compares ports, pins, pin order, outline and TopMetal1 with the run's own placed database.
+To compare them with release 1.0 itself, release 1.0 was placed again in a clone at commit d3a62ce (``make place
+NUM_CORES=4``, 455 s; its pins, outline and grid are set there, and neither its routing nor its repair rounds move
+them), and sign-off s16 read run r9's final database against it: a copy of ``signoff/memc_v13.toml`` outside the
+tree with ``frozen.start`` set to that database, ``signoff run COPY --only frozen -v`` in run r9's clone:
+
+    PASS  frozen       5 of 5 items passed, 50 s
+            pass ports: 0 changes
+            pass pins: 0 changes
+            pass pin_order: 0 changes
+            pass outline: 0 changes
+            pass layer/TopMetal1: 0 changes

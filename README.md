@@ -118,8 +118,9 @@ extraction at each corner), against 0.35 ns that design review R31 asks (Open it
   register, and the spread of the sized tree's arrivals (1.738 to 2.959 ns at slow, `make v12-measure`) sets it.
 - Frozen parts: sign-off compares ports, pins, pin order, outline and TopMetal1 with the run's own placed database,
   whose pins come from the committed list written from release 1.0's routed database
-  (`flow/ihp/v12/pins_release10.tcl`); release 1.0's database itself is built only at commit d3a62ce, so the
-  comparison with it (made for release 1.2, sign-off s12) was not made again.
+  (`flow/ihp/v12/pins_release10.tcl`). Release 1.0's database is built only at commit d3a62ce; against its placed
+  database, rebuilt there, run r9's final database has 0 changes in all five (run r11, `runs/r8-route.rst`), but
+  that comparison is not part of `make signoff`.
 - CI (`make test`) runs the flow through placement only. The routed flow, its sign-off and the project's own checks
   of the layout run only in `make signoff`, outside CI (design review R32).
 
