@@ -301,7 +301,8 @@ release 1.3's result (runs r8 and r9, sign-off s14) beside the earlier release's
      - closed by sign-off s12: frozen ports, pins, pin order, outline and TopMetal1 pass against release 1.0's routed
        database; the hand-off LEF (446 signal pins) was not compared with release 1.1's file. Release 1.3's
        sign-off s14 finds 0 changes against the run's own placed database, whose pins come from the committed list
-       written from release 1.0's routed database; the comparison with that database itself was not made again
+       written from release 1.0's routed database, and 0 changes against release 1.0's placed database, rebuilt at
+       commit d3a62ce (run r11, sign-off s16, outside ``make signoff``)
    * - R24
      - Smaller clock buffers bring the clock earlier, while the chip's tree is balanced to the block's clock
        arrival (release 1.1: ``clk`` 2.330 / 1.486 / 1.025 ns, ``pclk`` 0.952 / 0.605 / 0.406 ns at slow /
