@@ -4,7 +4,7 @@ Run s4: full sign-off of the routed block r3
 ``signoff run signoff/memc.toml --record -v``, started by ``make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -v"``
 in the clone of run r3 at commit 94a7833 (its pending file empty), on the variant ``eco`` of run r3 (flow and ECO
 of commit 436be9e, RTL of e3cd6d9), both modes (``func``, ``shift``) at the slow, typical and fast corners. The
-figures were recorded into ``runs/signoff.csv``. In that clone there is no ``../shared/lock``, so the lock check
+figures were recorded into ``runs/signoff.csv``. That clone had no locked limits beside it, so the lock check
 was not applicable there; in the repository it passes (``signoff lock``).
 
 Verdict (``s4-verdict.txt`` has the lines)::
