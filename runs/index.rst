@@ -388,7 +388,7 @@ variant ``eco`` of ``build/v12``, flow of commit 2a600ac; run r9 built the same 
      - 0
      - 0 (router)
      - 917,085
-     - ``r8-route.rst`` (section Run r9), ``s14-verdict.txt``
+     - ``r8-route.rst`` (section Run r9), ``s14-verdict.txt``, ``s15-verdict.txt``, ``r9-handoff.txt``
    * - r11
      - d3a62ce
      - release 1.0 placed again (``make place NUM_CORES=4``, 455 s) as the start of a frozen-only sign-off of run r9's
