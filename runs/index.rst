@@ -400,3 +400,15 @@ variant ``eco`` of ``build/v12``, flow of commit 2a600ac; run r9 built the same 
      - -
      - -
      - ``r8-route.rst`` (section Run r11)
+   * - r10 (v12)
+     - be0da1f
+     - ``make signoff NUM_CORES=8`` (``--release``) in a clean clone: ``make signoff: every step passed``, 114 minutes
+       (build 94, reference 1, sign-off 19, checks 15); sign-off s17 ``SIGNOFF PASS memc_v13: 31 passed``; the same
+       layout as runs r8 and r9
+     - +0.140 (s17)
+     - 0
+     - +0.050 (fast, s17)
+     - 0
+     - 0 (router)
+     - 917,085
+     - ``r8-route.rst`` (section Run r10), ``s17-verdict.txt``

@@ -151,3 +151,22 @@ tree with ``frozen.start`` set to that database, ``signoff run COPY --only froze
             pass pin_order: 0 changes
             pass outline: 0 changes
             pass layer/TopMetal1: 0 changes
+
+Run r10: make signoff in a clean clone of be0da1f, with the release bars
+------------------------------------------------------------------------
+
+``make signoff NUM_CORES=8`` (``SIGNOFF_ARGS`` at its default, ``--release``) in a clean clone of commit be0da1f with
+an empty ``build/``, the two mended checks and release 1.3's row of ``runs/signoff.csv`` in it. Part times: build 94
+minutes, reference 1, sign-off with the clock network's power 19, checks and hand-off 15; 114 minutes in all
+(6,852 s). The layout equals runs r8 and r9: every figure of sign-off s17 equals s14's but the bench's simulation
+time, and the repair rounds read the same slack.
+
+    make signoff: every step passed
+
+- sign-off s17 (``runs/s17-verdict.txt``): ``SIGNOFF PASS memc_v13: 31 passed; not applicable: rebuilt, levels,
+  faults``, the record check comparing the figures with s14's row;
+- ``make v12-power``: clock network 14.314 mW, bound 18.350 mW: pass;
+- ``make v12-checks``: ``XCHECK PASS: 2 runs``, ``CROSSKIT PASS: 5 runs``, ``SCAN PASS``, ``NDR CHECK PASS``,
+  ``make v12-checks: every check passed``;
+- ``make handoff``: ``memc hand-off check: PASS (gds, lef, liberty, netlist, sdc, spef checked)``;
+- the reference lane: sky130 synthesis and its sign-off of design, bench, size and goals.

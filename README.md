@@ -17,15 +17,13 @@ south) along the core edges with 150 um channels between the banks of each windo
 and the band between the window pairs, and the luma windows' read-data registers fenced at their channels' inner
 ends.
 
-**Release 1.3 is signed off.** `make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -v"` in a clean clone of commit
-fda48ce with `build/` empty (run r9, 118 minutes) built the layout and passed sign-off s14, `SIGNOFF PASS memc_v13:
-30 passed`, which wrote release 1.3's row of `runs/signoff.csv`; `signoff run signoff/memc_v13.toml --release` on
-that build then gave `SIGNOFF PASS memc_v13: 31 passed` (s15, the record check comparing the figures with that row).
-In that run two of the project's own checks failed on faults of their own (the four-state check's Icarus build, and
-the spare-cell check counting an antenna diode as a load, in `make v12-checks` and `make handoff`); both were mended
-(commits 025667a and d180480) and run again on run r9's build: `make v12-checks: every check passed`, and `make
-handoff` wrote and checked the views. `make signoff` has not had a clean run with the mended checks.
-`signoff/pending` is empty. What is open is listed under Open items.
+**Release 1.3 is signed off.** `make signoff NUM_CORES=8` in a clean clone of commit be0da1f with `build/` empty
+(run r10, 114 minutes) built the layout, passed sign-off with the release bars, `SIGNOFF PASS memc_v13: 31 passed`
+(s17), and ended with `make signoff: every step passed`: the sky130 reference, the clock network's power, every own
+check of `make v12-checks` and the hand-off views. The row of `runs/signoff.csv` that the release bars compare with
+was written by sign-off s14 (`--record`, `SIGNOFF PASS memc_v13: 30 passed`) in the same target's run r9 at commit
+fda48ce, which built the same layout; two own checks failed there on faults of their own, mended in commits 025667a
+and d180480 before run r10. `signoff/pending` is empty. What is open is listed under Open items.
 
 Release 1.3 is the block's sources in the tree (`rtl/`, `tb/memc_tb.sv`, `design.json`) laid out by flow variant
 v12 and signed off by `signoff/memc_v13.toml`. It is made to drop into the chip where release 1.1 sits: the flow
@@ -63,7 +61,7 @@ on.
 ## Targets and results
 
 Release 1.3's figures are from sign-off s14 of run r9 (`runs/s14-verdict.txt`, `runs/r8-route.rst`), equal to those
-of s13 on run r8, and from `make v12-checks` and `make v12-power` on run r9. Release 1.1's figures, for comparison,
+of s13 on run r8 and s17 on run r10, and from `make v12-checks` and `make v12-power` on run r9. Release 1.1's figures, for comparison,
 are from its sign-off s9 (`signoff run signoff/memc_eco1.toml --record -v` within `make signoff` of run r5, commit
 5d78333; `runs/eco1-route.rst`, `runs/s9-slack.txt`). The goals of power, cell area and clock arrival are those of
 `signoff/memc_v13.toml`, set against release 1.1's figures.
@@ -92,16 +90,13 @@ are from its sign-off s9 (`signoff run signoff/memc_eco1.toml --record -v` withi
 | scan | eight chains balanced within one flop | 1,000 and 1,001 flops | 8,209 flops in chains of 1,026 and 1,027 (spare flops in); the flush passes through every chain of the final netlist | met |
 | cross-kit comparison | identical frames, vectors and cycles | 4 runs | 5 runs identical against the sky130 reference of the same sources, among them the four wrong-length streams | met |
 | coverage, mutants | 90% lines and branches; 85% of all mutants, 70% in control | 99.8%, 26 of 30, 18 of 20 | 99.83% and 99.82%; 26 of 30, 18 of 20 | met |
-| `make signoff`, clean checkout | every step passes | run r5 (releases 1.0 and 1.1) | run r9: every step but two own checks, which failed on their own faults; mended and run again on its build | open |
+| `make signoff`, clean checkout | every step passes | run r5 (releases 1.0 and 1.1) | run r10 at be0da1f: every step passed, 114 minutes, with `--release` | met |
 
 Memories are clocked 0.260 ns ahead of the flops' mean at slow and 0.084 ns at fast (`make v12-measure`, one
 extraction at each corner), against 0.35 ns that design review R31 asks (Open items).
 
 ## Open items
 
-- `make signoff` from a clean checkout has not passed as a whole: in run r9 (commit fda48ce) two own checks failed
-  on faults of their own, mended in commits 025667a and d180480 and run again on run r9's build (above); no clean
-  run of the target has followed.
 - Mutant 30 is neither proved nor caught (Verification, section Formal proofs of surviving mutants); the other five
   survivors are proved equivalent (`make prove-mutants`, outside CI and sign-off). Release 1.3's sources draw the
   same six (26 of 30, 18 of 20 in control; the one listed there as 6 is drawn as 5). One mutant of the unpacker
