@@ -130,7 +130,8 @@ name). Sign-off s14 of release 1.3 (run r9) gave the same: bench 16 of 16, cover
 branches, mutants 26 of 30 and 18 of 20, and gate-level runs on the final netlist 24 of 24. No drawn mutant of the
 unpacker survives. One written by hand does: the beats that complete a short packet taken from the port's data in
 place of zeros. The specification leaves the windows' contents unspecified after a protocol error, so no run can
-tell the two apart; the zeros keep those contents free of unknown values in four-state simulation.
+tell the two apart. The zeros are there so that those contents hold no unknown value in four-state simulation;
+no run checks that.
 
 A stream whose first frame after reset has no configuration packet, and so takes the reset set of 160 x 90
 blocks, is not among the committed cases (a case of that size is over a million cycles and about 140 MB); it is

@@ -9,7 +9,8 @@ commit 044e9ae), ``eco1-before.png`` and ``eco1-after.png`` (run r5, variants ``
 5d78333: the region of release 1.1's ECO), ``r5-routed.png`` (run r5, variant ``eco1``, commit 5d78333), ``t8-routed.png`` (trial t8, release 1.2 not
 signed off, variant ``eco`` of ``build/v12``, flow of commit c96d5fb), ``r6-routed.png`` (run r6, attempt r6e,
 release 1.2, variant ``eco`` of ``build/v12``, rounds of commit 365ce9d), and ``r8-routed.png`` (run r8, release 1.3,
-variant ``eco`` of ``build/v12``, flow of commit 2a600ac; run r9 built the same layout at fda48ce).
+variant ``eco`` of ``build/v12``, flow of commit 2a600ac; the same picture made from run r10's database, commit
+be0da1f, is byte for byte equal).
 
 .. list-table::
    :header-rows: 1

@@ -11,7 +11,7 @@ model, the testbench, the constraints and the OpenROAD flow for IHP SG13G2 at 12
 ![routed block](runs/r8-routed.png)
 
 The routed block of release 1.3 (run r8, flow of commit 2a600ac; `make picture-routed MEMC_WORK=build/v12
-FLOW_VARIANT=eco` on that run's database; run r9 built the same layout at fda48ce), 2,488.80 x 1,565.82 um on release
+FLOW_VARIANT=eco` on that run's database; made again from run r10's database at be0da1f, it is byte for byte equal), 2,488.80 x 1,565.82 um on release
 1.0's floorplan, outline and pins: eight window banks and the vector store (west, south) and panel FIFO (east,
 south) along the core edges with 150 um channels between the banks of each window, the logic in the centre column
 and the band between the window pairs, and the luma windows' read-data registers fenced at their channels' inner
